@@ -1,0 +1,83 @@
+{
+  "top": "hns",
+  "files": [
+    "rtl/hns_sync.sv",
+    "rtl/hns_reset_sync.sv",
+    "rtl/hns_clock_gate.sv",
+    "rtl/hns_sram_hist.sv",
+    "rtl/hns_sram_coef.sv",
+    "rtl/hns_sram_node.sv",
+    "rtl/hns_rsqrt_table.sv",
+    "rtl/hns_recip_table.sv",
+    "rtl/hns_fp_mul.sv",
+    "rtl/hns_fp_add.sv",
+    "rtl/hns_fp_half.sv",
+    "rtl/hns_fp_twice.sv",
+    "rtl/hns_fp_less.sv",
+    "rtl/hns_rsqrt_seed.sv",
+    "rtl/hns_recip_seed.sv",
+    "rtl/hns_mbist_lane.sv",
+    "rtl/hns_mbist_march.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hns_tb",
+    "files": [
+      "tb/hns_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/simulate.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "updates_per_lane_step",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
