@@ -1,0 +1,654 @@
+#!/usr/bin/env python3
+"""Schedule compiler: network description to per-lane slot words, constants and line files."""
+
+import argparse
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fp32  # noqa: E402
+
+SLOTS = 320
+LOOP = 25
+MAX_NODES = 32
+MAX_LINES = 64
+HISTORY_WORDS = 512
+NODE_SRAM_WORDS = 256
+SENSE_POINTS = 32
+CHANNELS = 16
+
+NOP, GATHER, NODE, SCATTER = 0, 1, 2, 3
+OP_NAMES = {NOP: "NOP", GATHER: "GATHER", NODE: "NODE", SCATTER: "SCATTER"}
+NO_PORT, NODE_PORT, BOUNDARY_PORT = 0, 1, 2
+FIXED_ORIFICE = 16
+
+GATHER_AFTER_GATHER = 3
+NODE_AFTER_GATHER = 16
+READ_AFTER_WRITE = 16
+REMOTE_SPACING = 4
+REMOTE_LAST_SLOT = 303
+
+
+class ScheduleError(Exception):
+    """A broken rule, named by its rule number, lane and slot."""
+
+    def __init__(self, rule, message, lane=None, slot=None):
+        self.rule = rule
+        where = ""
+        if lane is not None:
+            where += " lane %d" % lane
+        if slot is not None:
+            where += " slot %d" % slot
+        super().__init__("%s%s: %s" % (rule, where, message))
+
+
+class NetworkError(Exception):
+    """A network description that no schedule can serve."""
+
+
+# slot words
+
+def gather_word(node, line, first, k):
+    return (GATHER << 62) | (node << 57) | (line << 51) | (int(first) << 50) | k
+
+
+def node_word(node, last, sense, ports):
+    word = (NODE << 62) | (node << 57) | (int(last) << 56) | (sense << 50)
+    for index, (kind, other, channel) in enumerate(ports):
+        shift = 38 - 12 * index
+        word |= (kind << (shift + 10)) | (other << (shift + 5)) | (channel << shift)
+    return word
+
+
+def scatter_word(node, line, lane, line_to, sense, y):
+    return (SCATTER << 62) | (node << 57) | (line << 51) | (lane << 48) | (line_to << 42) | (sense << 36) | y
+
+
+def decode(word):
+    op = word >> 62
+    fields = {"op": op, "node": (word >> 57) & 31}
+    if op == GATHER:
+        fields.update(line=(word >> 51) & 63, first=(word >> 50) & 1, k=word & 0xFFFFFFFF,
+                      reserved=(word >> 32) & 0x3FFFF)
+    elif op == NODE:
+        ports = []
+        for index in range(2):
+            shift = 38 - 12 * index
+            ports.append(((word >> (shift + 10)) & 3, (word >> (shift + 5)) & 31, (word >> shift) & 31))
+        fields.update(last=(word >> 56) & 1, sense=(word >> 50) & 63, ports=ports,
+                      reserved=word & 0x3FFFFFF)
+    elif op == SCATTER:
+        fields.update(line=(word >> 51) & 63, lane=(word >> 48) & 7, line_to=(word >> 42) & 63,
+                      sense=(word >> 36) & 63, y=word & 0xFFFFFFFF, reserved=(word >> 32) & 15)
+    else:
+        fields.update(reserved=word & ((1 << 62) - 1))
+    return fields
+
+
+def sense_field(point):
+    return 0 if point is None else 32 | point
+
+
+def line_record(base, tau, phase):
+    return base | (tau << 16) | (phase << 32)
+
+
+def ring_order(lanes):
+    """Lanes in the order the exchange ring visits them."""
+    return list(range(0, lanes, 2)) + [lane for lane in range(lanes - 1, 0, -1) if lane % 2]
+
+
+# network description
+
+def _float(value):
+    return fp32.from_float(float(value))
+
+
+def build_lanes(network):
+    """Local node indices, ends, lines and ports of every lane."""
+    lanes = network["lanes"]
+    if not 1 <= lanes <= 6:
+        raise NetworkError("lanes must be 1 to 6, got %d" % lanes)
+    nodes = network["nodes"]
+    lane_nodes = [[] for _ in range(lanes)]
+    local = []
+    for index, node in enumerate(nodes):
+        lane = node["lane"]
+        if not 0 <= lane < lanes:
+            raise NetworkError("node %d is in lane %d, outside 0..%d" % (index, lane, lanes - 1))
+        local.append(len(lane_nodes[lane]))
+        lane_nodes[lane].append(index)
+    for lane, members in enumerate(lane_nodes):
+        if len(members) > MAX_NODES:
+            raise NetworkError("lane %d owns %d nodes, more than %d" % (lane, len(members), MAX_NODES))
+
+    ends = [[] for _ in nodes]
+    for pipe_index, pipe in enumerate(network["pipes"]):
+        for side in ("a", "b"):
+            ends[pipe[side]].append((pipe_index, side))
+
+    ports = [[] for _ in nodes]
+    for valve_index, valve in enumerate(network.get("valves", [])):
+        channel = valve.get("channel")
+        channel = FIXED_ORIFICE if channel is None else channel
+        if not 0 <= channel < 32:
+            raise NetworkError("valve %d: conductance channel %d outside 0..31" % (valve_index, channel))
+        a = valve["a"]
+        if "b" in valve:
+            b = valve["b"]
+            if nodes[a]["lane"] != nodes[b]["lane"]:
+                raise NetworkError("valve %d joins nodes %d and %d in different lanes; the partition must "
+                                   "place both in one lane" % (valve_index, a, b))
+            if a == b:
+                raise NetworkError("valve %d joins node %d to itself" % (valve_index, a))
+            ports[a].append((NODE_PORT, local[b], channel, valve["g"], valve_index))
+            ports[b].append((NODE_PORT, local[a], channel, valve["g"], valve_index))
+        else:
+            boundary = valve["boundary"]
+            if not 0 <= boundary < CHANNELS:
+                raise NetworkError("valve %d: boundary head channel %d outside 0..15" % (valve_index, boundary))
+            ports[a].append((BOUNDARY_PORT, boundary, channel, valve["g"], valve_index))
+    for index, node_ports in enumerate(ports):
+        if len(node_ports) > 2:
+            raise NetworkError("node %d has %d valve or orifice ports; split it into nodes with at most two"
+                               % (index, len(node_ports)))
+        if not ends[index]:
+            raise NetworkError("node %d has no pipe end" % index)
+
+    # one line per end, numbered in node order within the lane
+    line_of = {}
+    lane_ends = [[] for _ in range(lanes)]
+    for lane, members in enumerate(lane_nodes):
+        for node in members:
+            for end in ends[node]:
+                line_of[end] = len(lane_ends[lane])
+                lane_ends[lane].append((node, end))
+        if len(lane_ends[lane]) > MAX_LINES:
+            raise NetworkError("lane %d has %d pipe ends, more than %d" % (lane, len(lane_ends[lane]), MAX_LINES))
+    return lane_nodes, local, ends, ports, line_of, lane_ends
+
+
+def _ops_for_lane(network, lane, lane_nodes, local, ends, ports, line_of, sweeps, node_sense, end_sense):
+    nodes = network["nodes"]
+    pipes = network["pipes"]
+    members = lane_nodes[lane]
+
+    def remote_count(node):
+        count = 0
+        for pipe_index, side in ends[node]:
+            other = pipes[pipe_index]["b" if side == "a" else "a"]
+            if nodes[other]["lane"] != lane:
+                count += 1
+        return count
+
+    # nodes with remote ends sweep first, so that their scatters reach the ring early
+    order = sorted(members, key=lambda node: (-remote_count(node), local[node]))
+    period = max(len(order), LOOP)
+    most_ends = max([len(ends[node]) for node in order], default=0)
+
+    ops = []
+    gathers = []
+    for round_index in range(most_ends):
+        for node in order:
+            if round_index < len(ends[node]):
+                gathers.append((node, round_index))
+    gather_count = len(gathers)
+    for position, (node, round_index) in enumerate(gathers):
+        ops.append({"kind": GATHER, "node": node, "index": round_index, "target": position})
+    start = gather_count
+    for sweep in range(sweeps):
+        for position, node in enumerate(order):
+            ops.append({"kind": NODE, "node": node, "index": sweep,
+                        "target": start + sweep * period + position})
+    start = gather_count + (sweeps - 1) * period + LOOP
+    position = 0
+    for node in order:
+        for round_index, (pipe_index, side) in enumerate(ends[node]):
+            other = pipes[pipe_index]["b" if side == "a" else "a"]
+            ops.append({"kind": SCATTER, "node": node, "index": round_index,
+                        "remote": nodes[other]["lane"] != lane, "target": start + position})
+            position += 1
+    return ops, order
+
+
+def schedule_lane(ops, sweeps, slots=SLOTS):
+    """Greedy list schedule: each slot takes the ready op with the smallest target."""
+    state = {}
+    for op in ops:
+        entry = state.setdefault(op["node"], {"gathers": 0, "gathers_done": 0, "nodes": 0,
+                                             "last_gather": None, "last_node": None, "scatters": 0})
+        if op["kind"] == GATHER:
+            entry["gathers"] += 1
+    pending = sorted(ops, key=lambda op: op["target"])
+    placed = [None] * slots
+    last_remote = None
+    for slot in range(slots):
+        chosen = None
+        for op in pending:
+            entry = state[op["node"]]
+            if op["kind"] == GATHER:
+                if op["index"] != entry["gathers_done"]:
+                    continue
+                if entry["last_gather"] is not None and slot - entry["last_gather"] < GATHER_AFTER_GATHER:
+                    continue
+            elif op["kind"] == NODE:
+                if entry["gathers_done"] < entry["gathers"] or op["index"] != entry["nodes"]:
+                    continue
+                if slot - entry["last_gather"] < NODE_AFTER_GATHER:
+                    continue
+                if entry["last_node"] is not None and slot - entry["last_node"] < LOOP:
+                    continue
+            else:
+                if entry["nodes"] < sweeps or slot - entry["last_node"] < LOOP:
+                    continue
+                if op["remote"]:
+                    if slot > REMOTE_LAST_SLOT:
+                        continue
+                    if last_remote is not None and slot - last_remote < REMOTE_SPACING:
+                        continue
+            chosen = op
+            break
+        if chosen is None:
+            continue
+        pending.remove(chosen)
+        placed[slot] = chosen
+        entry = state[chosen["node"]]
+        if chosen["kind"] == GATHER:
+            entry["gathers_done"] += 1
+            entry["last_gather"] = slot
+        elif chosen["kind"] == NODE:
+            entry["nodes"] += 1
+            entry["last_node"] = slot
+        else:
+            entry["scatters"] += 1
+            if chosen["remote"]:
+                last_remote = slot
+    return placed, pending
+
+
+def compile_network(network, sweeps=None, phases=None):
+    """Compile a network description into the program every lane loads."""
+    sweeps = network.get("sweeps", 8) if sweeps is None else sweeps
+    if sweeps < 1:
+        raise NetworkError("at least one Newton sweep per step is needed")
+    lanes = network["lanes"]
+    nodes = network["nodes"]
+    pipes = network["pipes"]
+    lane_nodes, local, ends, ports, line_of, lane_ends = build_lanes(network)
+
+    # sense points
+    node_sense = {}
+    end_sense = {}
+    for entry in network.get("sense", []):
+        point = entry["point"]
+        if not 0 <= point < SENSE_POINTS:
+            raise NetworkError("sense point %d outside 0..31" % point)
+        if "node" in entry:
+            node_sense[entry["node"]] = point
+        else:
+            end_sense[(entry["pipe"], entry["end"])] = point
+
+    program = {"lanes": lanes, "sweeps": sweeps, "hvap": _float(network["hvap"]),
+               "delta": _float(network["delta"]), "lane": []}
+    program["valve_init"] = [_float(value) for value in network.get("valve_init", [0.0] * CHANNELS)]
+
+    for lane in range(lanes):
+        members = lane_nodes[lane]
+
+        # line file, packed from address 0
+        lines = [None] * MAX_LINES
+        base = 0
+        for line, (node, (pipe_index, side)) in enumerate(lane_ends[lane]):
+            tau = pipes[pipe_index]["tau"]
+            if not 1 <= tau <= 511:
+                raise NetworkError("pipe %d: tau %d outside 1..511" % (pipe_index, tau))
+            phase = 0 if phases is None else phases(lane, line, tau)
+            lines[line] = (base, tau, phase)
+            base += tau + 1
+        if base > HISTORY_WORDS:
+            raise NetworkError("lane %d needs %d history words, more than %d" % (lane, base, HISTORY_WORDS))
+
+        # constants and initial state
+        constants = [(0, 0, 0, 0)] * MAX_NODES
+        heads = [0] * MAX_NODES
+        volumes = [0] * MAX_NODES
+        clamps = [0] * MAX_NODES
+        for node in members:
+            n = local[node]
+            cs = _float(nodes[node]["cs"])
+            admittance = cs
+            for pipe_index, side in ends[node]:
+                admittance = fp32.ADD(_float(pipes[pipe_index]["y"]), admittance)
+            conductances = [_float(port[3]) for port in ports[node]] + [0, 0]
+            constants[n] = (admittance, cs, conductances[0], conductances[1])
+            heads[n] = _float(nodes[node]["head"])
+            volumes[n] = _float(nodes[node].get("volume", 0.0))
+            clamps[n] = int(nodes[node].get("clamped", 0))
+
+        # history and end records start from each pipe's initial flow
+        hist_char = {}
+        hist_flow = {}
+        node_sram = {}
+        for line, (node, (pipe_index, side)) in enumerate(lane_ends[lane]):
+            pipe = pipes[pipe_index]
+            partner = pipe["b" if side == "a" else "a"]
+            y = _float(pipe["y"])
+            flow = pipe.get("flow", 0.0)
+            partner_flow = _float(flow if side == "a" else -flow)
+            partner_head = _float(nodes[partner]["head"])
+            word = fp32.SUB(fp32.MUL(y, partner_head), partner_flow)
+            base, tau, phase = lines[line]
+            for address in range(base, base + tau + 1):
+                hist_char[address] = word
+                hist_flow[address] = partner_flow
+            node_sram[line] = word
+
+        # slot words
+        ops, order = _ops_for_lane(network, lane, lane_nodes, local, ends, ports, line_of, sweeps,
+                                   node_sense, end_sense)
+        placed, left = schedule_lane(ops, sweeps)
+        if left:
+            raise ScheduleError("C8", "%d updates do not fit in %d slots (first left: %s of node %d)"
+                                % (len(left), SLOTS, OP_NAMES[left[0]["kind"]], local[left[0]["node"]]),
+                                lane=lane)
+        slots = [0] * SLOTS
+        for slot, op in enumerate(placed):
+            if op is None:
+                continue
+            node = op["node"]
+            n = local[node]
+            if op["kind"] == GATHER:
+                pipe_index, side = ends[node][op["index"]]
+                pipe = pipes[pipe_index]
+                k = _float(float(pipe["y"]) * float(pipe["r"]))
+                slots[slot] = gather_word(n, line_of[(pipe_index, side)], op["index"] == 0, k)
+            elif op["kind"] == NODE:
+                last = op["index"] == sweeps - 1
+                point = node_sense.get(node) if last else None
+                fields = [(kind, other, channel) for kind, other, channel, _, _ in ports[node]]
+                fields += [(NO_PORT, 0, 0)] * (2 - len(fields))
+                slots[slot] = node_word(n, last, sense_field(point), fields)
+            else:
+                pipe_index, side = ends[node][op["index"]]
+                pipe = pipes[pipe_index]
+                partner_side = "b" if side == "a" else "a"
+                partner = pipe[partner_side]
+                point = end_sense.get((pipe_index, side))
+                slots[slot] = scatter_word(n, line_of[(pipe_index, side)], nodes[partner]["lane"],
+                                           line_of[(pipe_index, partner_side)], sense_field(point),
+                                           _float(pipe["y"]))
+
+        program["lane"].append({
+            "slots": slots, "nodes": len(members), "members": list(members), "order": [local[n] for n in order],
+            "constants": constants, "lines": lines, "heads": heads, "volumes": volumes, "clamps": clamps,
+            "hist_char": hist_char, "hist_flow": hist_flow, "node_sram": node_sram,
+            "ends": len(lane_ends[lane]),
+        })
+    program["local"] = local
+    program["line_of"] = {"%d%s" % key: value for key, value in line_of.items()}
+    check_program(program)
+    return program
+
+
+# rules
+
+def _cyclic_gap(later, earlier):
+    return (later - earlier) % SLOTS
+
+
+def check_program(program):
+    """Check C1 to C7 on the slot words and line files; raise ScheduleError at the first break."""
+    lanes = program["lanes"]
+    writers = {}
+    sense_writers = {}
+    for lane, data in enumerate(program["lane"]):
+        slots = data["slots"]
+        lines = data["lines"]
+        if len(slots) != SLOTS:
+            raise ScheduleError("C8", "%d slot words instead of %d" % (len(slots), SLOTS), lane=lane)
+        per_node = {}
+        remote_slots = []
+        gathered_lines = {}
+        for slot, word in enumerate(slots):
+            fields = decode(word)
+            op = fields["op"]
+            if fields["reserved"]:
+                raise ScheduleError("C7", "reserved bits of a %s word are not zero" % OP_NAMES[op],
+                                    lane=lane, slot=slot)
+            if op == NOP:
+                if word & ~(3 << 62):
+                    raise ScheduleError("C7", "NOP word is not zero", lane=lane, slot=slot)
+                continue
+            node = fields["node"]
+            if node >= data["nodes"]:
+                raise ScheduleError("C7", "node %d is not a node of this lane" % node, lane=lane, slot=slot)
+            entry = per_node.setdefault(node, {GATHER: [], NODE: [], SCATTER: []})
+            entry[op].append((slot, fields))
+            if op in (GATHER, SCATTER) and lines[fields["line"]] is None:
+                raise ScheduleError("C7", "line %d is not in the line file" % fields["line"], lane=lane, slot=slot)
+            if op == GATHER:
+                if fields["line"] in gathered_lines:
+                    raise ScheduleError("C7", "line %d is gathered twice in a step" % fields["line"],
+                                        lane=lane, slot=slot)
+                gathered_lines[fields["line"]] = (slot, node)
+            if op == NODE:
+                for kind, other, channel in fields["ports"]:
+                    if kind == 3:
+                        raise ScheduleError("C7", "port kind 3 is not defined", lane=lane, slot=slot)
+                    if kind == NODE_PORT and (other == node or other >= data["nodes"]):
+                        raise ScheduleError("C7", "port names node %d, which is not another node of this lane"
+                                            % other, lane=lane, slot=slot)
+                    if kind == BOUNDARY_PORT and other >= CHANNELS:
+                        raise ScheduleError("C7", "boundary head channel %d outside 0..15" % other,
+                                            lane=lane, slot=slot)
+            if op == SCATTER:
+                target = fields["lane"]
+                if target != lane:
+                    remote_slots.append(slot)
+                key = (target, fields["line_to"])
+                if target < lanes:
+                    if key in writers:
+                        raise ScheduleError("C7", "line %d of lane %d has two writers" % key[::-1],
+                                            lane=lane, slot=slot)
+                    writers[key] = (lane, slot)
+                if target >= lanes and not program.get("missing_lane_allowed"):
+                    raise ScheduleError("C7", "scatter to lane %d, which does not exist" % target,
+                                        lane=lane, slot=slot)
+            if op in (NODE, SCATTER) and fields["sense"] & 32:
+                point = fields["sense"] & 31
+                if point in sense_writers:
+                    raise ScheduleError("C6", "sense point %d is written again (first in lane %d slot %d)"
+                                        % ((point,) + sense_writers[point]), lane=lane, slot=slot)
+                sense_writers[point] = (lane, slot)
+
+        # line file
+        spans = []
+        for line, record in enumerate(lines):
+            if record is None:
+                continue
+            base, tau, phase = record
+            if not 1 <= tau <= 511:
+                raise ScheduleError("C7", "line %d: tau %d outside 1..511" % (line, tau), lane=lane)
+            if phase > tau:
+                raise ScheduleError("C7", "line %d: phase %d above tau %d" % (line, phase, tau), lane=lane)
+            if base + tau > 511:
+                raise ScheduleError("C7", "line %d: base %d + tau %d above 511" % (line, base, tau), lane=lane)
+            spans.append((base, base + tau, line))
+        spans.sort()
+        for (start_a, end_a, line_a), (start_b, end_b, line_b) in zip(spans, spans[1:]):
+            if start_b <= end_a:
+                raise ScheduleError("C7", "lines %d and %d overlap" % (line_a, line_b), lane=lane)
+
+        # per node order and distances, the schedule repeating every step
+        for node in range(data["nodes"]):
+            entry = per_node.get(node, {GATHER: [], NODE: [], SCATTER: []})
+            gathers = entry[GATHER]
+            updates = entry[NODE]
+            scatters = entry[SCATTER]
+            if not gathers:
+                raise ScheduleError("C6", "node %d has no GATHER" % node, lane=lane)
+            if not updates:
+                raise ScheduleError("C6", "node %d has no NODE update" % node, lane=lane)
+            for position, (slot, fields) in enumerate(gathers):
+                if fields["first"] != (position == 0):
+                    raise ScheduleError("C6", "first flag of node %d is %s on its GATHER number %d"
+                                        % (node, "set" if fields["first"] else "clear", position),
+                                        lane=lane, slot=slot)
+            for position, (slot, fields) in enumerate(updates):
+                if fields["last"] != (position == len(updates) - 1):
+                    raise ScheduleError("C6", "last flag of node %d is %s on its NODE update number %d"
+                                        % (node, "set" if fields["last"] else "clear", position),
+                                        lane=lane, slot=slot)
+            for (slot_a, _), (slot_b, _) in zip(gathers, gathers[1:] + [(gathers[0][0] + SLOTS, None)]):
+                if slot_b - slot_a < GATHER_AFTER_GATHER:
+                    raise ScheduleError("C2", "GATHER of node %d only %d slots after its GATHER at slot %d"
+                                        % (node, slot_b - slot_a, slot_a), lane=lane, slot=slot_b % SLOTS)
+            last_gather = gathers[-1][0]
+            for slot, _ in updates:
+                if slot - last_gather < NODE_AFTER_GATHER:
+                    raise ScheduleError("C2", "NODE update of node %d is %d slots after its last GATHER "
+                                        "at slot %d, needs %d" % (node, slot - last_gather, last_gather,
+                                                                  NODE_AFTER_GATHER), lane=lane, slot=slot)
+            for (slot_a, _), (slot_b, _) in zip(updates, updates[1:] + [(updates[0][0] + SLOTS, None)]):
+                if slot_b - slot_a < LOOP:
+                    raise ScheduleError("C1", "NODE update of node %d only %d slots after its NODE update at "
+                                        "slot %d" % (node, slot_b - slot_a, slot_a), lane=lane,
+                                        slot=slot_b % SLOTS)
+            last_update = updates[-1][0]
+            for slot, _ in scatters:
+                if slot - last_update < LOOP:
+                    raise ScheduleError("C3", "SCATTER of node %d is %d slots after its last NODE update at "
+                                        "slot %d" % (node, slot - last_update, last_update), lane=lane, slot=slot)
+            first_gather = gathers[0][0] + SLOTS
+            if first_gather - last_update < LOOP:
+                raise ScheduleError("C3", "first GATHER of node %d in the next step is %d slots after its last "
+                                    "NODE update at slot %d" % (node, first_gather - last_update, last_update),
+                                    lane=lane, slot=gathers[0][0])
+            gathered = sorted(fields["line"] for _, fields in gathers)
+            scattered = sorted(fields["line"] for _, fields in scatters)
+            if gathered != scattered:
+                raise ScheduleError("C7", "node %d gathers lines %s but scatters ends %s"
+                                    % (node, gathered, scattered), lane=lane)
+            for slot, fields in scatters:
+                gather_slot = gathered_lines[fields["line"]][0]
+                if gather_slot > slot:
+                    raise ScheduleError("C3", "SCATTER of end %d comes before its GATHER at slot %d"
+                                        % (fields["line"], gather_slot), lane=lane, slot=slot)
+
+        # exchange ring budget
+        for slot in remote_slots:
+            if slot > REMOTE_LAST_SLOT:
+                raise ScheduleError("C5", "remote SCATTER in the last 16 slots of the step", lane=lane, slot=slot)
+        for earlier, later in zip(remote_slots, remote_slots[1:]):
+            if later - earlier < REMOTE_SPACING:
+                raise ScheduleError("C5", "remote SCATTER %d slots after the one at slot %d, at most one in any "
+                                    "%d slots" % (later - earlier, earlier, REMOTE_SPACING), lane=lane, slot=later)
+        data["_gathered"] = gathered_lines
+
+    # writers against readers, across lanes
+    for lane, data in enumerate(program["lane"]):
+        for line, (read_slot, node) in data["_gathered"].items():
+            writer = writers.get((lane, line))
+            if writer is None and program.get("missing_lane_allowed"):
+                continue
+            if writer is None:
+                raise ScheduleError("C7", "line %d is read but no SCATTER writes it" % line, lane=lane,
+                                    slot=read_slot)
+            source_lane, write_slot = writer
+            tau = data["lines"][line][1]
+            if source_lane != lane:
+                if tau < 2:
+                    raise ScheduleError("C5", "line %d is written from lane %d and has tau %d, needs at least 2"
+                                        % (line, source_lane, tau), lane=lane, slot=read_slot)
+            elif tau * SLOTS + read_slot - write_slot < READ_AFTER_WRITE:
+                raise ScheduleError("C4", "line %d is read %d slots after it is written at slot %d"
+                                    % (line, tau * SLOTS + read_slot - write_slot, write_slot),
+                                    lane=lane, slot=read_slot)
+        for (target, line), (source_lane, write_slot) in writers.items():
+            if target == lane and line not in data["_gathered"]:
+                raise ScheduleError("C7", "line %d is written but never read" % line, lane=source_lane,
+                                    slot=write_slot)
+    for data in program["lane"]:
+        del data["_gathered"]
+    return True
+
+
+# reports
+
+def fill_report(program):
+    rows = []
+    total = 0
+    for lane, data in enumerate(program["lane"]):
+        counts = {GATHER: 0, NODE: 0, SCATTER: 0, NOP: 0}
+        remote = 0
+        first_nop = None
+        for slot, word in enumerate(data["slots"]):
+            fields = decode(word)
+            counts[fields["op"]] += 1
+            if fields["op"] == SCATTER and fields["lane"] != lane:
+                remote += 1
+            if fields["op"] == NOP and first_nop is None:
+                first_nop = slot
+        filled = SLOTS - counts[NOP]
+        total += filled
+        rows.append("lane %d: %2d nodes, %2d ends (%d remote), %3d GATHER + %3d NODE + %3d SCATTER = %3d of %d "
+                    "slots filled%s" % (lane, data["nodes"], data["ends"], remote, counts[GATHER], counts[NODE],
+                                        counts[SCATTER], filled, SLOTS,
+                                        "" if first_nop is None else ", first NOP at slot %d" % first_nop))
+    rows.append("updates per step: %d of %d (%d lanes, %d sweeps)"
+                % (total, SLOTS * program["lanes"], program["lanes"], program["sweeps"]))
+    return "\n".join(rows), total
+
+
+def listing(program, lane):
+    rows = []
+    for slot, word in enumerate(program["lane"][lane]["slots"]):
+        fields = decode(word)
+        op = fields["op"]
+        text = "%3d %016x %-7s" % (slot, word, OP_NAMES[op])
+        if op == GATHER:
+            text += " n%-2d line %-2d%s" % (fields["node"], fields["line"], " first" if fields["first"] else "")
+        elif op == NODE:
+            text += " n%-2d%s" % (fields["node"], " last" if fields["last"] else "")
+        elif op == SCATTER:
+            text += " n%-2d end %-2d -> lane %d line %-2d" % (fields["node"], fields["line"], fields["lane"],
+                                                            fields["line_to"])
+        rows.append(text.rstrip())
+    return "\n".join(rows)
+
+
+def main():
+    import networks
+
+    parser = argparse.ArgumentParser(
+        description="Compile a network into per-lane schedules (320 slot words), node constants and line "
+        "files, check rules C1 to C7 of the schedule and print the slot fill of every lane (C8). "
+        "With no network given, the peak workload is compiled.")
+    parser.add_argument("--lanes", type=int, default=5, help="lane count, 1 to 6 (default 5)")
+    parser.add_argument("--case", default="workload", choices=sorted(networks.CASES),
+                        help="built-in network to compile (default workload)")
+    parser.add_argument("--network", help="JSON network description to compile instead of a built-in case")
+    parser.add_argument("--sweeps", type=int, help="Newton sweeps per node and step (default 8)")
+    parser.add_argument("--listing", type=int, metavar="LANE", help="also print the slot listing of one lane")
+    args = parser.parse_args()
+
+    if args.network:
+        with open(args.network) as handle:
+            network = json.load(handle)
+    else:
+        network = networks.CASES[args.case](args.lanes)["network"]
+    try:
+        program = compile_network(network, sweeps=args.sweeps)
+    except (ScheduleError, NetworkError) as error:
+        print("rejected: %s" % error)
+        sys.exit(1)
+    report, _ = fill_report(program)
+    print(report)
+    print("rules C1 to C7: pass")
+    if args.listing is not None:
+        print(listing(program, args.listing))
+
+
+if __name__ == "__main__":
+    main()

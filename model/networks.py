@@ -1,0 +1,313 @@
+"""Test networks and their valve frames, one builder per case, for any lane count from 1 to 6."""
+
+import math
+import random
+
+import compiler
+import fp32
+
+# physical scale: heads in metres, flows in m3/s, 2.5 us steps
+SUPPLY = 60.0
+TANK = 10.0
+HVAP = 0.25
+DELTA = 0.01
+ADMITTANCE = 7.5e-8
+FRICTION = 2.0e9
+STORAGE = 1.0e-6
+ORIFICE = 2.5e-6
+
+
+class Builder:
+    def __init__(self, lanes, seed):
+        self.lanes = lanes
+        self.random = random.Random(seed)
+        self.nodes = []
+        self.pipes = []
+        self.valves = []
+        self.sense = []
+
+    def node(self, lane, head=35.0, cs=None, **extra):
+        cs = STORAGE * self.random.uniform(0.5, 1.5) if cs is None else cs
+        self.nodes.append(dict(lane=lane, cs=cs, head=head, **extra))
+        return len(self.nodes) - 1
+
+    def pipe(self, a, b, tau, y=None, r=None, flow=0.0):
+        y = ADMITTANCE * self.random.uniform(0.7, 1.3) if y is None else y
+        r = FRICTION * self.random.uniform(0.5, 1.5) if r is None else r
+        self.pipes.append(dict(a=a, b=b, y=y, r=r, tau=tau, flow=flow))
+        return len(self.pipes) - 1
+
+    def valve(self, a, b=None, boundary=None, g=ORIFICE, channel=None):
+        entry = dict(a=a, g=g, channel=channel)
+        if b is not None:
+            entry["b"] = b
+        else:
+            entry["boundary"] = boundary
+        self.valves.append(entry)
+
+    def sense_head(self, point, node):
+        self.sense.append(dict(point=point, node=node))
+
+    def sense_flow(self, point, pipe, end):
+        self.sense.append(dict(point=point, pipe=pipe, end=end))
+
+    def network(self, initial):
+        return dict(lanes=self.lanes, sweeps=8, hvap=HVAP, delta=DELTA, nodes=self.nodes, pipes=self.pipes,
+                    valves=self.valves, sense=self.sense, valve_init=initial)
+
+
+def _bits(values):
+    return [value if isinstance(value, int) else fp32.from_float(value) for value in values]
+
+
+def spool_frames(steps, seed, supply=SUPPLY, tank=TANK):
+    """Channel 0 supply head, channel 1 tank head, channels 2 to 15 spool positions."""
+    rng = random.Random(seed)
+    phases = [rng.uniform(0.0, 2.0 * math.pi) for _ in range(16)]
+    frames = []
+    for step in range(steps):
+        values = [supply + 0.5 * math.sin(0.3 * step), tank]
+        for channel in range(2, 16):
+            values.append(0.55 + 0.4 * math.sin(0.25 * step + phases[channel]))
+        frames.append([1, _bits(values)])
+    return frames
+
+
+def initial_channels():
+    return [SUPPLY, TANK] + [0.5] * 14
+
+
+def _spread_sense(builder, heads, flows):
+    point = 0
+    for node in heads[:16]:
+        builder.sense_head(point, node)
+        point += 1
+    point = 16
+    for pipe, end in flows[:16]:
+        builder.sense_flow(point, pipe, end)
+        point += 1
+
+
+def workload_sizes(lanes):
+    total = int(round(25.6 * lanes))
+    return [26 if lane < total - 25 * lanes else 25 for lane in range(lanes)]
+
+
+def workload(lanes):
+    """Peak workload: 25 or 26 nodes per lane, every slot filled at eight sweeps."""
+    builder = Builder(lanes, 1)
+    sizes = workload_sizes(lanes)
+    members = []
+    for lane, size in enumerate(sizes):
+        members.append([builder.node(lane, head=builder.random.uniform(30.0, 40.0)) for _ in range(size)])
+
+    # local ring in every lane
+    for lane, nodes in enumerate(members):
+        for index, node in enumerate(nodes):
+            builder.pipe(node, nodes[(index + 1) % len(nodes)], builder.random.randint(2, 7))
+
+    # two pipes from each lane to the next, so every lane has four remote ends
+    degree = {node: 2 for nodes in members for node in nodes}
+    if lanes > 1:
+        pairs = [(lane, (lane + 1) % lanes) for lane in range(lanes)] if lanes > 2 else [(0, 1), (1, 0)]
+        for lane, other in pairs:
+            for count in range(2):
+                a = members[lane][count]
+                b = members[other][2 + count]
+                builder.pipe(a, b, builder.random.randint(2, 9))
+                degree[a] += 1
+                degree[b] += 1
+
+    # local chords bring every lane to exactly 320 updates a step
+    for lane, nodes in enumerate(members):
+        ends = sum(degree[node] for node in nodes)
+        wanted = (320 - 8 * len(nodes)) // 2
+        spare = [node for node in nodes if degree[node] == 2]
+        spare = spare[len(spare) // 3:]
+        chords = (wanted - ends) // 2
+        for index in range(chords):
+            a = spare[index]
+            b = spare[index + chords]
+            builder.pipe(a, b, builder.random.randint(2, 5))
+            degree[a] += 1
+            degree[b] += 1
+
+    # valves: supply and tank orifices, and valves between neighbouring nodes
+    for lane, nodes in enumerate(members):
+        for index, node in enumerate(nodes):
+            channel = 2 + (index + 3 * lane) % 14
+            if index % 4 == 0:
+                builder.valve(node, boundary=0, channel=channel)
+            elif index % 4 == 1 and index + 1 < len(nodes):
+                builder.valve(node, nodes[index + 1], channel=channel)
+            elif index % 4 == 2:
+                builder.valve(node, boundary=1, channel=channel)
+            else:
+                builder.valve(node, boundary=1, g=0.5 * ORIFICE)
+
+    heads = [members[point % lanes][(7 * point) % 25] for point in range(16)]
+    stride = len(builder.pipes) // 16
+    flows = [(stride * point, "ab"[point % 2]) for point in range(16)]
+    _spread_sense(builder, heads, flows)
+    steps = 20
+    return dict(network=builder.network(initial_channels()), steps=steps, frames=spool_frames(steps, 11))
+
+
+def basic(lanes):
+    """Seven nodes in one or two lanes, the other lanes idle."""
+    builder = Builder(lanes, 2)
+    second = 1 if lanes > 1 else 0
+    a = [builder.node(0, head=h) for h in (40.0, 38.0, 36.0, 34.0)]
+    b = [builder.node(second, head=h) for h in (32.0, 30.0, 28.0)]
+    pipes = [
+        builder.pipe(a[0], a[1], 3),
+        builder.pipe(a[1], a[2], 1),
+        builder.pipe(a[2], a[3], 4),
+        builder.pipe(a[3], b[0], 5),
+        builder.pipe(b[0], b[1], 2),
+        builder.pipe(b[1], b[2], 6),
+        builder.pipe(b[2], a[0], 7),
+    ]
+    builder.valve(a[0], boundary=0, channel=2)
+    builder.valve(a[2], a[3], channel=3)
+    builder.valve(b[1], boundary=1, channel=4)
+    builder.valve(b[2], boundary=1)
+    for point, node in enumerate(a + b):
+        builder.sense_head(point, node)
+    for point, pipe in enumerate(pipes):
+        builder.sense_flow(16 + point, pipe, "a")
+    steps = 10
+    return dict(network=builder.network(initial_channels()), steps=steps, frames=spool_frames(steps, 12))
+
+
+def xlane(lanes):
+    """A pipe between every pair of lanes, so packets travel every hop count of the ring."""
+    builder = Builder(lanes, 3)
+    members = [[builder.node(lane, head=30.0 + 2.0 * lane + offset) for offset in (0.0, 1.0, 2.0)]
+               for lane in range(lanes)]
+    pipes = []
+    for lane in range(lanes):
+        pipes.append(builder.pipe(members[lane][0], members[lane][1], 2))
+    count = 0
+    for lane in range(lanes):
+        for other in range(lane + 1, lanes):
+            tau = 2 + count % 4
+            pipes.append(builder.pipe(members[lane][2], members[other][(count % 3)], tau))
+            pipes.append(builder.pipe(members[other][2], members[lane][1 + count % 2], tau + 1))
+            count += 1
+    for lane in range(lanes):
+        builder.valve(members[lane][0], boundary=0, channel=2 + lane)
+        builder.valve(members[lane][1], boundary=1, channel=8 + lane)
+    for point in range(min(16, 3 * lanes)):
+        builder.sense_head(point, members[point % lanes][point // lanes])
+    for point, pipe in enumerate(pipes[lanes:lanes + 8]):
+        builder.sense_flow(16 + 2 * point, pipe, "a")
+        builder.sense_flow(17 + 2 * point, pipe, "b")
+    steps = 12
+    return dict(network=builder.network(initial_channels()), steps=steps, frames=spool_frames(steps, 13))
+
+
+def valves(lanes):
+    """Valves between nodes, a closed valve, exactly equal heads and a boundary head."""
+    builder = Builder(lanes, 4)
+    n = [builder.node(0, head=30.0, cs=STORAGE) for _ in range(6)]
+    pipes = [
+        builder.pipe(n[0], n[1], 3, y=ADMITTANCE, r=FRICTION),
+        builder.pipe(n[2], n[3], 3, y=ADMITTANCE, r=FRICTION),
+        builder.pipe(n[4], n[5], 4),
+        builder.pipe(n[1], n[4], 2),
+    ]
+    # n0 and n2 are twins at one head, joined by a valve, so their difference is exactly zero
+    builder.valve(n[0], n[2], channel=2)
+    # n1 to n3 through a valve that stays closed
+    builder.valve(n[1], n[3], channel=3)
+    # n4 to a boundary head equal to its own head, n5 to supply, n3 to tank
+    builder.valve(n[4], boundary=5, channel=4)
+    builder.valve(n[5], boundary=0, channel=6)
+    builder.valve(n[3], boundary=1)
+    for point, node in enumerate(n):
+        builder.sense_head(point, node)
+    for point, pipe in enumerate(pipes):
+        builder.sense_flow(16 + 2 * point, pipe, "a")
+        builder.sense_flow(17 + 2 * point, pipe, "b")
+    steps = 10
+    frames = []
+    for step in range(steps):
+        values = [SUPPLY, TANK, 0.8, 0.0, 1.0, 30.0, 0.3 + 0.05 * step] + [0.5] * 9
+        frames.append([1, _bits(values)])
+    initial = [SUPPLY, TANK, 0.8, 0.0, 1.0, 30.0, 0.3] + [0.5] * 9
+    return dict(network=builder.network(initial), steps=steps, frames=frames)
+
+
+def cavity(lanes):
+    """A node drawn below vapor head through a drain valve, held while its cavity grows, then refilled."""
+    builder = Builder(lanes, 5)
+    feed = builder.node(0, head=20.0, cs=STORAGE)
+    low = builder.node(0, head=20.0, cs=0.2 * STORAGE)
+    far = builder.node(0, head=20.0, cs=STORAGE)
+    pipes = [
+        builder.pipe(feed, low, 2, y=ADMITTANCE, r=FRICTION),
+        builder.pipe(low, far, 3, y=ADMITTANCE, r=FRICTION),
+    ]
+    builder.valve(feed, boundary=0, channel=2, g=4.0 * ORIFICE)
+    builder.valve(far, boundary=0, channel=2, g=4.0 * ORIFICE)
+    builder.valve(low, boundary=3, channel=4, g=0.8 * ORIFICE)
+    for point, node in enumerate((feed, low, far)):
+        builder.sense_head(point, node)
+    for point, (pipe, end) in enumerate(((0, "a"), (0, "b"), (1, "a"), (1, "b"))):
+        builder.sense_flow(16 + point, pipes[pipe], end)
+    steps = 20
+    frames = []
+    for step in range(steps):
+        drain = 1.0 if step < 4 else 0.0
+        values = [20.0, TANK, 1.0, -40.0, drain] + [0.5] * 11
+        frames.append([1, _bits(values)])
+    initial = [20.0, TANK, 1.0, -40.0, 1.0] + [0.5] * 11
+    return dict(network=builder.network(initial), steps=steps, frames=frames)
+
+
+def underrun(lanes):
+    """The basic network with some valve frames withheld, so the previous values stay in use."""
+    case = basic(lanes)
+    for step in (0, 3, 4, 8):
+        case["frames"][step][0] = 0
+    return case
+
+
+def errors(lanes):
+    """A NaN on a spool channel, and one scatter sent to a lane that does not exist."""
+    case = basic(lanes)
+    for step in range(3, 6):
+        case["frames"][step][1][3] = fp32.NAN
+    case["missing_lane"] = True
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "basic": basic,
+    "xlane": xlane,
+    "valves": valves,
+    "cavity": cavity,
+    "underrun": underrun,
+    "errors": errors,
+}
+
+
+def compile_case(case):
+    """Compile a case; the error case then sends one scatter to the first lane number that does not exist."""
+    program = compiler.compile_network(case["network"])
+    if case.get("missing_lane"):
+        lanes = program["lanes"]
+        slots = program["lane"][0]["slots"]
+        candidates = []
+        for slot, word in enumerate(slots):
+            fields = compiler.decode(word)
+            if fields["op"] == compiler.SCATTER and slot <= compiler.REMOTE_LAST_SLOT:
+                candidates.append((fields["lane"] == 0, slot, fields))
+        _, slot, fields = min(candidates)
+        slots[slot] = compiler.scatter_word(fields["node"], fields["line"], lanes, fields["line_to"],
+                                            fields["sense"], fields["y"])
+        program["missing_lane_allowed"] = True
+        compiler.check_program(program)
+    return program
