@@ -188,6 +188,8 @@ def xlane(lanes):
     pipes = []
     for lane in range(lanes):
         pipes.append(builder.pipe(members[lane][0], members[lane][1], 2))
+    if lanes == 1:
+        pipes.append(builder.pipe(members[0][1], members[0][2], 3))
     count = 0
     for lane in range(lanes):
         for other in range(lane + 1, lanes):

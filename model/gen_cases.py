@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+"""Write the testbench cases: load stream, valve frames, expected sense frames, error bits and run facts."""
+
+import argparse
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import compiler  # noqa: E402
+import networks  # noqa: E402
+import simulate  # noqa: E402
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+SPACE_COEF = 0
+SPACE_CHAR = 1
+SPACE_FLOW = 2
+SPACE_NODE_SRAM = 3
+SPACE_NODE_STATE = 4
+SPACE_CONSTANTS = 5
+SPACE_LINES = 6
+SPACE_GLOBALS = 7
+SPACE_CHANNELS = 8
+
+
+def header(space, lane, start, count):
+    return (space << 60) | (lane << 56) | (start << 32) | count
+
+
+def load_stream(program):
+    words = []
+
+    def command(space, lane, start, data):
+        if data:
+            words.append(header(space, lane, start, len(data)))
+            words.extend(data)
+
+    for lane, data in enumerate(program["lane"]):
+        command(SPACE_COEF, lane, 0, list(data["slots"]))
+        used = max([base + tau + 1 for base, tau, _ in filter(None, data["lines"])], default=0)
+        command(SPACE_CHAR, lane, 0, [data["hist_char"][address] for address in range(used)])
+        command(SPACE_FLOW, lane, 0, [data["hist_flow"][address] for address in range(used)])
+        command(SPACE_NODE_SRAM, lane, 0, [data["node_sram"][address] for address in range(data["ends"])])
+        command(SPACE_NODE_STATE, lane, 0, data["heads"] + data["volumes"] + data["clamps"])
+        command(SPACE_CONSTANTS, lane, 0, [value for entry in data["constants"] for value in entry])
+        command(SPACE_LINES, lane, 0, [0 if record is None else compiler.line_record(*record)
+                                       for record in data["lines"]])
+    command(SPACE_GLOBALS, 0, 0, [program["hvap"], program["delta"]])
+    command(SPACE_CHANNELS, 0, 0, list(program["valve_init"]))
+    return words
+
+
+def program_from_load(words, lanes, sweeps):
+    """Rebuild every memory and file from a load stream, as the hub's load port would write them."""
+    program = {"lanes": lanes, "sweeps": sweeps, "lane": [], "hvap": 0, "delta": 0, "valve_init": [0] * 16}
+    for lane in range(lanes):
+        program["lane"].append({
+            "slots": [None] * 512, "nodes": compiler.MAX_NODES, "constants": [[0] * 4 for _ in range(32)],
+            "lines": [None] * compiler.MAX_LINES, "heads": [0] * 32, "volumes": [0] * 32, "clamps": [0] * 32,
+            "hist_char": {}, "hist_flow": {}, "node_sram": {},
+        })
+    position = 0
+    while position < len(words):
+        command = words[position]
+        space = command >> 60
+        lane = (command >> 56) & 15
+        start = (command >> 32) & 0xFFFF
+        count = command & 0xFFFFFFFF
+        data = words[position + 1:position + 1 + count]
+        position += 1 + count
+        for offset, word in enumerate(data):
+            address = start + offset
+            value = word & 0xFFFFFFFF
+            if space == SPACE_GLOBALS:
+                program["hvap" if address == 0 else "delta"] = value
+                continue
+            if space == SPACE_CHANNELS:
+                program["valve_init"][address] = value
+                continue
+            target = program["lane"][lane]
+            if space == SPACE_COEF:
+                target["slots"][address] = word
+            elif space == SPACE_CHAR:
+                target["hist_char"][address] = value
+            elif space == SPACE_FLOW:
+                target["hist_flow"][address] = value
+            elif space == SPACE_NODE_SRAM:
+                target["node_sram"][address] = value
+            elif space == SPACE_NODE_STATE:
+                field = ("heads", "volumes", "clamps")[address // 32]
+                target[field][address % 32] = value & 1 if field == "clamps" else value
+            elif space == SPACE_CONSTANTS:
+                target["constants"][address // 4][address % 4] = value
+            elif space == SPACE_LINES:
+                tau = (word >> 16) & 0x1FF
+                target["lines"][address] = (word & 0x1FF, tau, (word >> 32) & 0x1FF) if tau else None
+    for data in program["lane"]:
+        data["slots"] = data["slots"][:compiler.SLOTS]
+        if None in data["slots"]:
+            raise RuntimeError("load stream leaves slot words unwritten")
+    return program
+
+
+def write_hex(path, count, words):
+    with open(path, "w") as handle:
+        handle.write("%016x\n" % count)
+        for word in words:
+            handle.write("%016x\n" % word)
+
+
+def frame_words(values):
+    return [(values[2 * k + 1] << 32) | values[2 * k] for k in range(8)]
+
+
+def generate(name, lanes, out_root, dump_root, verify):
+    case = networks.CASES[name](lanes)
+    program = networks.compile_case(case)
+    steps = case["steps"]
+    frames = case["frames"][:steps]
+
+    dump_path = os.path.join(dump_root, "lanes%d" % lanes, "%s.dump" % name)
+    os.makedirs(os.path.dirname(dump_path), exist_ok=True)
+    with open(dump_path, "w") as dump:
+        for lane in range(lanes):
+            dump.write("schedule of lane %d\n%s\n\n" % (lane, compiler.listing(program, lane)))
+        result = simulate.simulate(program, frames, steps, dump=dump)
+
+    words = load_stream(program)
+    if verify:
+        rebuilt = simulate.simulate(program_from_load(words, lanes, program["sweeps"]), frames, steps)
+        if rebuilt["sense"] != result["sense"] or rebuilt["lane_errors"] != result["lane_errors"]:
+            raise RuntimeError("%s: the load stream does not reproduce the compiled program" % name)
+
+    folder = os.path.join(out_root, "lanes%d" % lanes, name)
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "load.hex"), len(words), words)
+    valve = []
+    for flag, values in frames:
+        valve.append(flag)
+        valve.extend(frame_words(values))
+    write_hex(os.path.join(folder, "valve.hex"), steps, valve)
+    write_hex(os.path.join(folder, "sense.hex"), steps, [word for frame in result["sense"] for word in frame])
+    write_hex(os.path.join(folder, "errors.hex"), lanes + 1, result["lane_errors"] + [result["error"]])
+    _, updates = compiler.fill_report(program)
+    write_hex(os.path.join(folder, "info.hex"), 4, [lanes, steps, updates, program["hvap"]])
+    return program, result, len(words), updates, dump_path
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Compile and run every test case for one lane count and write tests/cases/lanes<L>/<case>/ "
+        "with load.hex (load stream: command headers and data words), valve.hex (per step a send flag and the "
+        "8 frame words), sense.hex (per step the 17 expected sense words), errors.hex (LANE_ERROR of every "
+        "lane, then ERROR) and info.hex (lanes, steps, updates per step, Hvap). Line 0 of every file is its "
+        "count (steps for valve.hex and sense.hex). Each case also gets a dump below build/model/lanes<L>/: the "
+        "slot listing of every lane, then one line per update (step, slot, lane, op, node, then its inputs and "
+        "results as binary32 patterns in hex).")
+    parser.add_argument("--lanes", type=int, required=True, help="lane count, 1 to 6")
+    parser.add_argument("--case", action="append", choices=sorted(networks.CASES),
+                        help="case to write, may be repeated (default: all)")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="case root folder")
+    parser.add_argument("--dump", default=os.path.join(ROOT, "build", "model"), help="dump root folder")
+    parser.add_argument("--no-verify", action="store_true",
+                        help="skip rebuilding each program from its load stream and running it again")
+    args = parser.parse_args()
+    if not 1 <= args.lanes <= 6:
+        parser.error("--lanes must be 1 to 6")
+
+    began = time.time()
+    for name in args.case or list(networks.CASES):
+        program, result, load_words, updates, dump_path = generate(name, args.lanes, args.out, args.dump,
+                                                                   not args.no_verify)
+        errors = " ".join("%02x" % value for value in result["lane_errors"])
+        print("%-8s lanes %d: %2d steps, %4d updates per step, %5d load words, lane errors %s, underruns %d"
+              % (name, args.lanes, len(result["sense"]), updates, load_words, errors, result["underruns"]))
+    print("done in %.1f s" % (time.time() - began))
+
+
+if __name__ == "__main__":
+    main()
