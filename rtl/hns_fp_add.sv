@@ -76,7 +76,7 @@ module hns_fp_add (
   logic [27:0] step_8;
   logic [27:0] step_4;
   logic [27:0] step_2;
-  logic [27:0] normalized;
+  logic [26:0] normalized;
   logic [4:0]  leading;
 
   assign leading[4] = mid_sum[27:12] == 16'd0;
@@ -88,17 +88,17 @@ module hns_fp_add (
   assign leading[1] = step_4[27:26] == 2'd0;
   assign step_2 = leading[1] ? {step_4[25:0], 2'd0} : step_4;
   assign leading[0] = !step_2[27];
-  assign normalized = leading[0] ? {step_2[26:0], 1'b0} : step_2;
+  assign normalized = leading[0] ? {step_2[25:0], 1'b0} : step_2[26:0];
 
   logic        exact_zero;
   logic [9:0]  exponent;
-  logic [23:0] mantissa;
+  logic [22:0] fraction;
   logic        guard;
   logic        sticky;
 
   assign exact_zero = mid_sum == 28'd0;
   assign exponent = {2'b00, mid_exponent} + 10'd1 - {5'd0, leading};
-  assign mantissa = normalized[27:4];
+  assign fraction = normalized[26:4];
   assign guard = normalized[3];
   assign sticky = normalized[2:0] != 3'd0;
 
@@ -108,8 +108,8 @@ module hns_fp_add (
   logic        tiny;
   logic        overflow;
 
-  assign round_up = guard && (sticky || mantissa[0]);
-  assign rounded = {exponent, mantissa[22:0]} + {32'd0, round_up};
+  assign round_up = guard && (sticky || fraction[0]);
+  assign rounded = {exponent, fraction} + {32'd0, round_up};
   assign tiny = exponent[9] || exponent == 10'd0;
   assign overflow = rounded[32:23] >= 10'd255;
 

@@ -48,13 +48,13 @@ module hns_fp_mul (
 
   // normalize by one place
   logic        carry;
-  logic [23:0] mantissa;
+  logic [22:0] fraction;
   logic        guard;
   logic        sticky;
   logic [9:0]  exponent;
 
   assign carry = mid_product[25];
-  assign mantissa = carry ? mid_product[25:2] : mid_product[24:1];
+  assign fraction = carry ? mid_product[24:2] : mid_product[23:1];
   assign guard = carry ? mid_product[1] : mid_product[0];
   assign sticky = mid_sticky || (carry && mid_product[0]);
   assign exponent = mid_exponent + {9'd0, carry};
@@ -65,8 +65,8 @@ module hns_fp_mul (
   logic        tiny;
   logic        overflow;
 
-  assign round_up = guard && (sticky || mantissa[0]);
-  assign rounded = {exponent, mantissa[22:0]} + {32'd0, round_up};
+  assign round_up = guard && (sticky || fraction[0]);
+  assign rounded = {exponent, fraction} + {32'd0, round_up};
   assign tiny = exponent[9] || exponent == 10'd0;
   assign overflow = rounded[32:23] >= 10'd255;
 

@@ -46,14 +46,14 @@ module hns_recip_seed (
       end else if (t_exponent >= 10'd255) begin
         t = {x[31], 31'h7f800000};
       end else begin
-        t = {x[31], t_exponent[7:0], tm[22:0]};
+        t = {x[31] ^ tm[31], t_exponent[7:0], tm[22:0]};
       end
       if (t2_exponent[9] || t2_exponent == 10'd0) begin
         t2 = 32'h00000000;
       end else if (t2_exponent >= 10'd255) begin
         t2 = 32'h7f800000;
       end else begin
-        t2 = {1'b0, t2_exponent[7:0], t2m[22:0]};
+        t2 = {t2m[31], t2_exponent[7:0], t2m[22:0]};
       end
     end
   end

@@ -50,14 +50,14 @@ module hns_rsqrt_seed (
       end else if (t1_exponent >= 10'd255) begin
         t1 = 32'h7f800000;
       end else begin
-        t1 = {1'b0, t1_exponent[7:0], t1m[22:0]};
+        t1 = {t1m[31], t1_exponent[7:0], t1m[22:0]};
       end
       if (t3_exponent[9] || t3_exponent == 10'd0) begin
         t3 = 32'h00000000;
       end else if (t3_exponent >= 10'd255) begin
         t3 = 32'h7f800000;
       end else begin
-        t3 = {1'b0, t3_exponent[7:0], t3m[22:0]};
+        t3 = {t3m[31], t3_exponent[7:0], t3m[22:0]};
       end
     end
   end

@@ -45,7 +45,7 @@ def main():
         return 1
 
     binary_folder = os.path.join(args.build, "sim")
-    build = ["verilator", "--binary", "--timing", "-Wall", "-Wno-DECLFILENAME", "-Wno-UNUSEDSIGNAL",
+    build = ["verilator", "--binary", "--timing", "-Wall", "-Wno-DECLFILENAME",
              "--top-module", "hns_fp_tb", "--Mdir", binary_folder, "--build-jobs", "4", "-O2", "--timescale", "1ns/1ps"]
     build += [os.path.join(ROOT, source) for source in SOURCES]
     if run(build) != 0:
