@@ -94,11 +94,6 @@ def line_record(base, tau, phase):
     return base | (tau << 16) | (phase << 32)
 
 
-def ring_order(lanes):
-    """Lanes in the order the exchange ring visits them."""
-    return list(range(0, lanes, 2)) + [lane for lane in range(lanes - 1, 0, -1) if lane % 2]
-
-
 # network description
 
 def _float(value):
@@ -169,7 +164,7 @@ def build_lanes(network):
     return lane_nodes, local, ends, ports, line_of, lane_ends
 
 
-def _ops_for_lane(network, lane, lane_nodes, local, ends, ports, line_of, sweeps, node_sense, end_sense):
+def _ops_for_lane(network, lane, lane_nodes, local, ends, sweeps):
     nodes = network["nodes"]
     pipes = network["pipes"]
     members = lane_nodes[lane]
@@ -345,8 +340,7 @@ def compile_network(network, sweeps=None, phases=None):
             node_sram[line] = word
 
         # slot words
-        ops, order = _ops_for_lane(network, lane, lane_nodes, local, ends, ports, line_of, sweeps,
-                                   node_sense, end_sense)
+        ops, order = _ops_for_lane(network, lane, lane_nodes, local, ends, sweeps)
         placed, left = schedule_lane(ops, sweeps)
         if left:
             raise ScheduleError("C8", "%d updates do not fit in %d slots (first left: %s of node %d)"
@@ -386,7 +380,6 @@ def compile_network(network, sweeps=None, phases=None):
             "ends": len(lane_ends[lane]),
         })
     program["local"] = local
-    program["line_of"] = {"%d%s" % key: value for key, value in line_of.items()}
     check_program(program)
     return program
 

@@ -15,9 +15,11 @@ import simulate  # noqa: E402
 from compiler import GATHER, NODE, NODE_PORT, SCATTER  # noqa: E402
 from fp32 import to_float  # noqa: E402
 
-# heads agree within 1 mm: about 250 binary32 ulps at 60 m and far below any pressure
-# sensor of the transmission (0.1 % of a 100 m range is 0.1 m)
+# converged heads must agree within 1 mm, far below the transmission's pressure sensors
+# (0.1 % of a 100 m range is 0.1 m); against the schedule's own sweeps in double precision only
+# rounding and seed error remain, so 0.2 mm (about 25 ulps at 60 m over a run) is allowed
 TOLERANCE = 1.0e-3
+TOLERANCE_SCHEDULED = 2.0e-4
 
 
 class DoubleLane:
@@ -270,7 +272,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Solve a case in double precision with Newton to full convergence at every step and "
         "report the largest head difference against the bit-exact binary32 run (eight damped sweeps). "
-        "Fails when a difference exceeds %.0e m." % TOLERANCE)
+        "Fails when a difference exceeds %.0e m (%.0e m with --scheduled)." % (TOLERANCE, TOLERANCE_SCHEDULED))
     parser.add_argument("--lanes", type=int, default=5, help="lane count, 1 to 6 (default 5)")
     parser.add_argument("--case", action="append", choices=sorted(networks.CASES),
                         help="case to check, may be repeated (default: every case without injected errors)")
@@ -281,12 +283,13 @@ def main():
     args = parser.parse_args()
 
     cases = args.case or [name for name in sorted(networks.CASES) if name != "errors"]
+    tolerance = TOLERANCE_SCHEDULED if args.scheduled else TOLERANCE
     failed = False
     for name in cases:
         worst, per_step = compare(networks.CASES[name](args.lanes), scheduled=args.scheduled)
         difference, where = worst
-        verdict = "ok" if difference <= TOLERANCE else "FAIL"
-        failed |= difference > TOLERANCE
+        verdict = "ok" if difference <= tolerance else "FAIL"
+        failed |= difference > tolerance
         text = "%-8s lanes %d: largest head difference %.3e m" % (name, args.lanes, difference)
         if where:
             text += " (step %d lane %d node %d: %.6f against %.6f)" % where

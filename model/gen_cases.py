@@ -144,7 +144,7 @@ def generate(name, lanes, out_root, dump_root, verify):
     write_hex(os.path.join(folder, "errors.hex"), lanes + 1, result["lane_errors"] + [result["error"]])
     _, updates = compiler.fill_report(program)
     write_hex(os.path.join(folder, "info.hex"), 4, [lanes, steps, updates, program["hvap"]])
-    return program, result, len(words), updates, dump_path
+    return result, len(words), updates
 
 
 def main():
@@ -169,8 +169,7 @@ def main():
 
     began = time.time()
     for name in args.case or list(networks.CASES):
-        program, result, load_words, updates, dump_path = generate(name, args.lanes, args.out, args.dump,
-                                                                   not args.no_verify)
+        result, load_words, updates = generate(name, args.lanes, args.out, args.dump, not args.no_verify)
         errors = " ".join("%02x" % value for value in result["lane_errors"])
         print("%-8s lanes %d: %2d steps, %4d updates per step, %5d load words, lane errors %s, underruns %d"
               % (name, args.lanes, len(result["sense"]), updates, load_words, errors, result["underruns"]))

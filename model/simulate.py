@@ -12,9 +12,7 @@ from fp32 import (ABS, ADD, HALF, LESS, MUL, ONE, SUB, TWICE, is_finite, recip_s
                   rsqrt_seed)
 
 ERROR_NONFINITE = 1 << 0
-ERROR_COLLISION = 1 << 1
 ERROR_RING = 1 << 2
-ERROR_FIFO = 1 << 3
 ERROR_HAZARD = 1 << 4
 
 HEADER = 0xA5

@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import compiler  # noqa: E402
 import networks  # noqa: E402
-from compiler import GATHER, NODE, NOP, SCATTER, NetworkError, ScheduleError  # noqa: E402
+from compiler import GATHER, NODE, SCATTER, NetworkError, ScheduleError  # noqa: E402
 
 
 def slots_of(program, lane, op, node=None):

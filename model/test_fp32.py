@@ -9,7 +9,7 @@ import sys
 import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from fp32 import (ABS, ADD, HALF, LESS, MUL, NAN, NINF, PINF, SUB, TWICE, from_float,  # noqa: E402
+from fp32 import (ABS, ADD, HALF, LESS, MUL, NAN, NINF, PINF, SUB, TWICE,  # noqa: E402
                   recip, recip_seed, rsqrt, rsqrt_seed, to_float)
 
 MAX = 0x7F7FFFFF
