@@ -111,8 +111,8 @@ module hns_mbist_march #(
   end
 
   // read check pipeline
-  // A read leaves the access register at edge 0, the macro samples it at edge 1, the pin flop
-  // captures DOUT at edge 2 and the comparison lands at edge 3.
+  // a read leaves the access register at edge 0, the macro samples it at edge 1, the pin flop
+  // captures DOUT at edge 2 and the comparison lands at edge 3
   logic                        check_issue;
   logic                        check_macro;
   logic                        check_capture;
