@@ -36,6 +36,7 @@ module hns_fpu (
   output logic [31:0] residual,
   output logic [31:0] correction,
   output logic        residual_finite,
+  output logic [31:0] head_late,
   output logic [31:0] difference0,
   output logic [31:0] difference1,
   output logic        active0,
@@ -82,7 +83,7 @@ module hns_fpu (
   assign node_12 = op[12] == OP_NODE;
 
   // decode operands
-  logic [31:0] head [3:10];
+  logic [31:0] head [3:23];
   logic [31:0] other0_3;
   logic [31:0] other1_3;
   logic [31:0] scale0_3;
@@ -100,7 +101,7 @@ module hns_fpu (
     scale1_3 <= conductance1;
     factor1_3 <= channel1;
     coefficient[3] <= low_word;
-    for (int stage = 4; stage <= 10; stage++) begin
+    for (int stage = 4; stage <= 23; stage++) begin
       head[stage] <= head[stage - 1];
     end
     for (int stage = 4; stage <= 7; stage++) begin
@@ -488,6 +489,7 @@ module hns_fpu (
   assign residual = residual_held[21];
   assign correction = correction_23;
   assign residual_finite = finite[23];
+  assign head_late = head[23];
   assign difference0 = diff0[23];
   assign difference1 = diff1[23];
   assign active0 = active_0[23];

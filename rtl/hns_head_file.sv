@@ -12,11 +12,7 @@ module hns_head_file (
   input  logic [4:0]  port1_index,
   output logic [31:0] own_head,
   output logic [31:0] port0_head,
-  output logic [31:0] port1_head,
-
-  // own head again before the corrected head is formed
-  input  logic [4:0]  late_index,
-  output logic [31:0] late_head
+  output logic [31:0] port1_head
 );
 
   logic [31:0] head [32];
@@ -42,6 +38,5 @@ module hns_head_file (
   assign own_head = head[own_index];
   assign port0_head = head[port0_index];
   assign port1_head = head[port1_index];
-  assign late_head = head[late_index];
 
 endmodule

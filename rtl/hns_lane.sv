@@ -262,8 +262,6 @@ module hns_lane #(
   logic [31:0] own_head;
   logic [31:0] port0_file_head;
   logic [31:0] port1_file_head;
-  logic [4:0]  late_index;
-  logic [31:0] late_head;
   logic        newton_head_write;
   logic [4:0]  newton_write_index;
   logic [31:0] newton_head_value;
@@ -283,9 +281,7 @@ module hns_lane #(
     .port1_index  (other1),
     .own_head     (own_head),
     .port0_head   (port0_file_head),
-    .port1_head   (port1_file_head),
-    .late_index   (late_index),
-    .late_head    (late_head)
+    .port1_head   (port1_file_head)
   );
 
   // port heads: a boundary port reads a valve channel
@@ -510,6 +506,7 @@ module hns_lane #(
   logic [31:0] residual;
   logic [31:0] correction;
   logic        residual_finite;
+  logic [31:0] head_late;
   logic [31:0] difference0;
   logic [31:0] difference1;
   logic        active0;
@@ -545,6 +542,7 @@ module hns_lane #(
     .residual        (residual),
     .correction      (correction),
     .residual_finite (residual_finite),
+    .head_late       (head_late),
     .difference0     (difference0),
     .difference1     (difference1),
     .active0         (active0),
@@ -572,8 +570,7 @@ module hns_lane #(
     .active1         (active1),
     .volume_index    (volume_index),
     .volume          (volume),
-    .head_index      (late_index),
-    .head            (late_head),
+    .head            (head_late),
     .clamp_index     (clamp_index),
     .clamp           (clamp),
     .head_write      (newton_head_write),

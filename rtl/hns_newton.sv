@@ -22,7 +22,6 @@ module hns_newton (
   // node state reads
   output logic [4:0]  volume_index,
   input  logic [31:0] volume,
-  output logic [4:0]  head_index,
   input  logic [31:0] head,
   output logic [4:0]  clamp_index,
   input  logic        clamp,
@@ -184,8 +183,6 @@ module hns_newton (
   logic        integrated_finite [24:26];
   logic        integrated_positive [24:26];
   logic        integrated_positive_23;
-
-  assign head_index = index[23];
 
   hns_fp_less u_less_integrated (
     .a  (POSITIVE_ZERO),
