@@ -385,12 +385,6 @@ port in one cycle.
      -
      -
      - 2
-   * - Head file, late read
-     -
-     - read H_n
-     -
-     -
-     - 23
    * - Head file, write
      -
      - write H_n
@@ -539,9 +533,9 @@ each line's base, tau and phase) are held in files loaded with the model.
 Head visibility and the Newton loop
 -----------------------------------
 
-The head file has three read ports at decode (the node's own head and two port heads), a fourth
-read of the node's own head before the corrected head is formed, and one write port at the loop's
-write-back. Slot time t = 320 * step + slot runs on through a run.
+The head file has three read ports at decode (the node's own head and two port heads) and one write
+port at the loop's write-back. The head read at decode is carried down the pipeline to the corrected
+head's adder, so the whole update uses one value of H. Slot time t = 320 * step + slot runs on through a run.
 
   A NODE update issued at slot time t sees, in the head file, the write of every NODE update issued
   at t - 25 or earlier, and of none issued later.
@@ -577,7 +571,7 @@ loaded. Slot distances are in slot time, across step boundaries.
      - Reason
    * - C1
      - Two NODE updates of one node are at least 25 slots apart.
-     - The second must see the first one's head. The lane flags a loop hazard if this is broken, and the head it then writes is not defined.
+     - The second must see the first one's head. The lane flags a loop hazard if this is broken, and the update still follows the visibility rule, so the lane and the model agree.
    * - C2
      - A GATHER of node n is at least 3 slots after the previous GATHER of n. A NODE update of n is at least 16 slots after n's last GATHER.
      - The step sum is read, added to and written back over three cycles, and a NODE update must see the complete sum.
