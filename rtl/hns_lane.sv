@@ -928,6 +928,10 @@ module hns_lane #(
     end
   end
 
+  // the hub loads only while the lane is stopped
+  load_while_stopped: assert property (@(posedge clk) disable iff (!rst_n)
+    load_valid |-> !issue[0] && !issue[1] && !issue[2]);
+
   // idle once the last issue or load has left every pipeline stage
   logic [4:0] drain_count;
 
