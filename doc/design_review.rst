@@ -1,0 +1,154 @@
+=======================
+Sapote-HNS design review
+=======================
+
+Before design work the plan was reviewed by reviewers who had no part in it and had only the
+Statement of Work and the plan. They worked concrete cases through it in three classes (ordinary
+operation, limits, errors and mode changes, and budgets) and reported only faults they could show
+with a failing case (R1 to R12). Later changes to the numerics, the node state, the register ring
+crossing and the exchange ring had the same kind of review (S1 to S5). Each row gives the failing
+case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``), model
+check or flow run that covers it. The flow runs marked as to come have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a Newton loop of 30 cycles a node can be updated only every 30 slots, and gathers and
+       scatters cannot fill the gaps between sweeps. A lane of 25 or 26 nodes loses 5 to 11 slots,
+       so a step retires 1,411 to 1,563 updates instead of 1,600.
+     - serious
+     - Loop fixed at 25 cycles, so sweeps over 25 or 26 nodes fill every slot.
+     - ``model/compiler.py`` fill report for the workload. ``+test=workload`` prints 320 updates
+       per lane and step.
+   * - R2
+     - Node 5 with a valve to node 9 in the same lane must read both heads in the cycle in which an
+       earlier update writes its head back: three accesses on the two-port node SRAM, before the
+       step sums are counted.
+     - serious
+     - Flip-flop head file of 32 entries with three reads at decode and one write at write-back.
+       Every SRAM port is used at one fixed stage, listed in the specification's port table.
+     - ``model/compiler.py`` rule checks. ``+test=valves``, bit-exact against the model.
+   * - R3
+     - A scatter needs the end's incoming characteristic from about 240 cycles earlier, friction at
+       the reading end needs the partner's flow as well, and a gather needs about 93 bits of fields
+       against a 64-bit slot word.
+     - serious
+     - Characteristic and flow words in two history SRAMs at one address, read together. End
+       records in the node SRAM. Constants that do not fit the slot word in loaded files.
+     - ``+test=basic`` and ``+test=xlane``, bit-exact against the model.
+   * - R4
+     - After a load of the coefficients alone, a cross-lane pipe with tau = 40 is gathered in steps
+       0 to 39 from words nothing has written, and the first sweep reads unwritten heads, which on
+       silicon may be NaN.
+     - serious
+     - The load port writes every slot word, head, record and delay-line word while the solver is
+       stopped, and a run starts at step 0.
+     - ``+test=basic``. ``+test=resets`` from a random start state.
+   * - R5
+     - Equal heads or a closed valve give a head difference of zero, whose seeded reciprocal square
+       root is infinity, and 0 times infinity puts NaN into the head. A node that leaves the vapor
+       clamp as soon as its head rises never collapses its cavity.
+     - serious
+     - Linear region of the flow law below delta. Stated results for zero, infinity and NaN. A
+       non-finite result keeps the old head and sets a sticky error. The clamp is left only when the
+       cavity volume returns to zero.
+     - ``+test=valves`` (closed valve, equal heads), ``+test=cavity``, ``+test=errors``.
+   * - R6
+     - The register ring has no back-pressure, so a core register write during core reset would be
+       accepted. A core reset between acknowledge and request release replays the write. A ring
+       reset alone would stop the solver mid-step.
+     - serious
+     - The ring node answers core registers itself during core reset. Each reset clears both sides
+       of the crossing. Run control lives in the core domain. Minimum reset length 16 ring_clk
+       periods.
+     - ``+test=resets`` (each reset alone in mid-traffic, both together, an access in the first
+       cycle after each, every cycle of a crossing transfer), ``+test=ring``.
+   * - R7
+     - mbist_mode rising mid-step puts a coefficient read in the cycle beside the BIST_EN change,
+       which the datasheet forbids and timing cannot check. In shift the flops driving MEN take
+       random data and access the SRAMs.
+     - serious
+     - mbist_mode synchronized, the solver stopped at a step boundary, BIST_EN from a flop with MEN
+       and BIST_MEN low on both sides of every change, MEN forced low and BIST_EN held in
+       test_mode.
+     - ``+test=mbist`` with the wrappers' guard assertion. The scan shift simulation.
+   * - R8
+     - One node update per cycle needs about 9 multipliers and 4 adders, about 36,600 cells per
+       lane in a kit without a full-adder cell, so about 190,000 cells at five lanes against the
+       100,000 planned.
+     - serious
+     - LANES chosen from the first synthesis, likely 3, with the floorplan and peak workload
+       following it.
+     - Synthesis count at LANES = 5 and at the chosen LANES, recorded in ``runs/``.
+   * - R9
+     - With Metal5 straps over the logic only, each tap's 52 mA runs about 800 um down TopMetal1
+       before it spreads, and a sheet model gives 34 mV, 2.8% at 1.25 times peak power.
+     - serious
+     - Metal5 straps across the full width, over the SRAM strips too (14 to 21 mV in the same
+       model).
+     - First full pass: IR drop and electromigration (to come).
+   * - R10
+     - Hold at the SRAM data inputs is about 1.0 ns at slow against about 0.36 ns from a register
+       beside the pin, some 4,000 delay cells that no budget held. The read path assumed 0.2 ns of
+       setup where the scan flop needs 0.29 ns.
+     - serious
+     - Delay cells budgeted in the lanes, or falling-edge launch. Early SRAM clock tap of up to
+       0.3 ns. Read margin recomputed.
+     - Placement: read margin in the slack check. First full pass: routed hold at slow and fast
+       (to come).
+   * - R11
+     - A 32-bit step count wraps every 2.98 hours, and since 2^32 is not a multiple of tau + 1 the
+       delay lines then read stale words.
+     - minor
+     - Per-line phase counters. The step count register has 48 bits.
+     - ``+test=basic``, whose ten steps pass the phase wrap of every line.
+   * - R12
+     - At five lanes a packet for lane 5 to 7 circles the exchange ring forever and blocks a slot.
+     - minor
+     - Such a scatter is dropped at the sender, and a packet that returns to its sender is removed.
+       Both set the lane's routing error.
+     - ``+test=errors``.
+   * - S1
+     - Undamped Newton on the square-root law oscillates. Starting from a head of 1 with one open
+       valve the iterates run -0.83, 0.70 and so on, and still stand at 0.32 after eight sweeps.
+     - serious
+     - A correction that would carry the head past a port's head difference is halved, once per
+       update.
+     - ``model/converge.py`` against a converged double-precision solution. ``+test=valves``.
+   * - S2
+     - With the step sums, cavity volumes, clamp flags and heads in the node SRAM, an update needs
+       three accesses per cycle on its two ports.
+     - serious
+     - Step sums, cavity volumes, clamp flags and heads in per-node flip-flop files. The node SRAM
+       keeps only the end records, one write at the gather and one read at the scatter.
+     - ``model/compiler.py`` rule checks. ``+test=cavity`` and ``+test=valves``, bit-exact against
+       the model.
+   * - S3
+     - The crossing's payload was reset one cycle before the synchronized request was acted on, so
+       a ring reset during a register write could write cleared data into a core register.
+     - serious
+     - Payload registers without reset, held from the request until it is acknowledged or cleared,
+       for the write data and for the read data.
+     - ``+test=resets`` with a ring reset in each cycle of a write, ``+test=crossing``.
+   * - S4
+     - While local scatters hold history port B, packets from the exchange ring cannot all be
+       written before a full step ends.
+     - serious
+     - The receive FIFO drains in the free port B cycles of the next step's gathers, the step
+       parity selects the issuing step's write address, remote lines have tau >= 2, and the
+       compiler checks that every remote write precedes its first read.
+     - ``model/compiler.py`` rule checks and ring replay. ``+test=xlane``.
+   * - S5
+     - A read pending when core reset began never got a reply, and the ring master waited for
+       ever.
+     - serious
+     - Exactly one core-in-reset reply forevery access the reset cleared. For a write that reply
+       means it may or may not have taken effect.
+     - ``+test=resets``, ``+test=ring``.
