@@ -1,6 +1,6 @@
-=======================
+========================
 Sapote-HNS design review
-=======================
+========================
 
 Before design work the plan was reviewed by reviewers who had no part in it and had only the
 Statement of Work and the plan. They worked concrete cases through it in three classes (ordinary
