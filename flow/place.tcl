@@ -37,3 +37,6 @@ report_checks -path_delay min -group_path_count 3
 report_tns
 report_wns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# congestion foreseen by a global route that is not kept
+global_route -allow_congestion

@@ -7,8 +7,8 @@ foreach lef $sram_lefs {
 }
 read_def $::env(DEF)
 
-# cells and macros over the supply straps, signal wires left out
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width 1600 $::env(PICTURE)
+# cells and SRAMs, without the wires over them
+save_image -width 1600 \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE)
