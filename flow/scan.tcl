@@ -155,7 +155,7 @@ if {$scan_step eq "swap"} {
   # A chain must not end on the first stage of a synchronizer, whose output is
   # metastable, so such a flip-flop is moved ahead of its predecessor.
   proc first_stage {inst} {
-    return [regexp {(^|[.])stage1(_reg)?(\\?\[[0-9]+\\?\])?([$].*)?$} [$inst getName]]
+    return [regexp {(^|[./])stage1(_reg)?(\\?\[[0-9]+\\?\])?([$].*)?$} [$inst getName]]
   }
   set stitched {}
   foreach order $chains {

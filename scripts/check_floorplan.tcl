@@ -383,7 +383,7 @@ if {$stage ne "floorplan"} {
     result chain_${chain}_complete $ended "[llength $order] flip-flops from scan_in\[$chain\] to scan_out\[$chain\]"
     if {[llength $order]} {
       set last [[lindex $order end] getName]
-      result chain_${chain}_end [expr {![regexp {(^|[.])stage1(_reg)?(\\?\[[0-9]+\\?\])?([$].*)?$} $last]}] "ends on $last"
+      result chain_${chain}_end [expr {![regexp {(^|[./])stage1(_reg)?(\\?\[[0-9]+\\?\])?([$].*)?$} $last]}] "ends on $last"
     }
     if {$chain < $scan_core_chains} {
       lappend lengths [llength $order]
