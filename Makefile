@@ -1,0 +1,90 @@
+LANES ?= 5
+DESIGN_TOP := hns
+BUILD := build/$(DESIGN_TOP)
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYPICAL := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_LIBS_TYPICAL := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_MBIST := constraints/mbist.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+export LANES DESIGN_TOP BUILD DESIGN_FILES TECH_LEF CELL_LEF MACROS MACRO_LEFS
+export CELL_LIB_SLOW CELL_LIB_TYPICAL CELL_LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST
+export SDC_FUNC SDC_SHIFT SDC_MBIST
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route finish model signoff early eqcheck clean FORCE
+.DELETE_ON_ERROR:
+
+all: finish
+
+# synthesis, redone only when the content of an input changes
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.key: FORCE
+	@mkdir -p $(BUILD)/logs
+	@{ echo "LANES $(LANES)"; echo "$(SYNTHESIS_VERSION)"; \
+	   sha256sum design.json $(DESIGN_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS) \
+	     $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.v: $(BUILD)/synth.key
+	$(run_synthesis)
+
+# layout, one script and one saved database per stage
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+
+FLOW_SETTINGS := $(wildcard flow/settings.tcl)
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+	$(call run_layout,floorplan)
+
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl $(FLOW_SETTINGS)
+	$(call run_layout,place)
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl $(FLOW_SETTINGS)
+	$(call run_layout,cts)
+
+$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(FLOW_SETTINGS)
+	$(call run_layout,route)
+
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl $(FLOW_SETTINGS)
+	$(call run_layout,finish)
+
+# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+model: $(BUILD)/model/$(DESIGN_TOP).lef
+
+$(BUILD)/model/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/model.tcl $(FLOW_SETTINGS)
+	$(call run_layout,model)
+
+# checks
+eqcheck: $(BUILD)/synth.v
+	$(run_equivalence)
+
+EARLY_INPUT = $(firstword $(wildcard $(BUILD)/place.def) $(BUILD)/synth.v)
+
+early: $(BUILD)/synth.v
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(EARLY_INPUT)
+
+signoff: finish
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml
+
+clean:
+	rm -rf $(BUILD)
