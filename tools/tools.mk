@@ -1,0 +1,49 @@
+# synthesis
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTHESIS_SCRIPT := tools/synth.tcl
+SYNTHESIS_INPUTS := $(SYNTHESIS_SCRIPT) /opt/signoff/sdc.tcl
+
+define run_synthesis
+SYNTH_DIR=$(BUILD)/synth SYNTH_NETLIST=$(BUILD)/synth.v SYNTH_SDC=$(SDC_FUNC) \
+  gatesyn $(SYNTHESIS_SCRIPT) > $(BUILD)/logs/synth.log 2>&1 \
+  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+grep -E "FLOW-04[0-2]|PROOF-001|SCE moved" $(BUILD)/logs/synth.log
+cat $(BUILD)/synth/cell_counts.txt
+endef
+
+# layout
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+
+define run_layout
+laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/$(1).log flow/$(1).tcl
+endef
+
+# simulation
+SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
+
+# Equivalence of a netlist with the RTL. The checker refuses paths through links and
+# inputs in its own folder, so it runs in the resolved build folder with its inputs
+# one level down. Scan outputs leave both sides, since stitching changes them.
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIVALENCE_DIR = $(realpath $(BUILD))/eqcheck
+EQUIVALENCE_NETLIST ?= $(BUILD)/synth.v
+
+define run_equivalence
+rm -rf $(EQUIVALENCE_DIR)
+mkdir -p $(EQUIVALENCE_DIR)/in
+gatesyn ref --top $(DESIGN_TOP) -G LANES=$(LANES) --remove-port scan_out \
+  --lib $(CELL_LIB_SLOW) $(addprefix --lib ,$(MACRO_LIBS_SLOW)) \
+  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v \
+  $(abspath $(DESIGN_FILES)) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
+  || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+tclsh tools/drop_output.tcl $(EQUIVALENCE_NETLIST) scan_out $(EQUIVALENCE_DIR)/in/net.v
+cp $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(EQUIVALENCE_DIR)/in/
+cp -r $(realpath $(BUILD))/synth/hints $(EQUIVALENCE_DIR)/in/hints
+sed -e 's/@TOP@/$(DESIGN_TOP)/' \
+  -e "s|@LIBS@|$(foreach lib,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW),'in/$(notdir $(lib))',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQUIVALENCE_DIR)/job.yaml
+cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; tail -15 eqcheck.log; exit $$status
+endef
+
+# sign-off command, installed with the kit
+SIGNOFF := signoff
