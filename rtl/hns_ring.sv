@@ -57,15 +57,24 @@ module hns_ring #(
   logic [31:0] cross_wdata;
   logic [31:0] cross_rdata;
 
-  // ring pin registers
-  // they have no reset, so a word sent in the first cycle after ring_rst_n rises is still
-  // held here when the parser leaves its synchronized reset one cycle later
+  // ring pin registers and two more stages
+  // none of them has a reset, so a word sent in the first cycle after ring_rst_n rises
+  // reaches the parser only after the parser has left its synchronized reset, even when the
+  // synchronizer takes an extra cycle to resolve
+  logic        pin_valid;
+  logic [15:0] pin_data;
+  logic        delay_valid;
+  logic [15:0] delay_data;
   logic        in_valid;
   logic [15:0] in_data;
 
   always_ff @(posedge ring_clk) begin
-    in_valid <= ring_in_valid;
-    in_data <= ring_in_data;
+    pin_valid <= ring_in_valid;
+    pin_data <= ring_in_data;
+    delay_valid <= pin_valid;
+    delay_data <= pin_data;
+    in_valid <= delay_valid;
+    in_data <= delay_data;
   end
 
   // packet parse
@@ -146,12 +155,20 @@ module hns_ring #(
   logic         cross_reply;
   logic [1:0]   cross_status;
   logic         cross_start;
+  logic         pending_dropped;
+
+  // a request still waiting for the crossing when the core enters reset is answered from the
+  // packet registers, since the payload registers were never loaded for it
+  assign pending_dropped = (cross_state == CROSS_IDLE) && core_pending && !core_alive;
 
   always_comb begin
     local_reply = 1'b0;
     local_status = STATUS_OK;
     local_data = 32'd0;
-    if (packet_done) begin
+    if (pending_dropped) begin
+      local_reply = 1'b1;
+      local_status = STATUS_CORE_RESET;
+    end else if (packet_done) begin
       if (ring_register) begin
         local_reply = 1'b1;
         if (!packet_write) begin
@@ -187,10 +204,8 @@ module hns_ring #(
             cross_state <= CROSS_REQUEST;
             core_pending <= 1'b0;
             request <= 1'b1;
-          end else if (core_pending && !core_alive) begin
+          end else if (pending_dropped) begin
             core_pending <= 1'b0;
-            cross_reply <= 1'b1;
-            cross_status <= STATUS_CORE_RESET;
           end
         end
         CROSS_REQUEST: begin
