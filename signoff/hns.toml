@@ -65,9 +65,31 @@ from = ["test_mode", "scan_en"]
 reason = "test pins, held for the whole of a mode"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "static"
 from = ["mbist_mode"]
-reason = "static pin, synchronized into core_clk before the sequencer reads it"
+reason = "held for the whole of a mode, and synchronized into core_clk before the sequencer reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge", "u_mbist_ctrl.done"]
+reason = "register ring request and acknowledge, and the BIST done flag, each a single register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2", "u_ring_reset_sync.stage2"]
+reason = "each domain's synchronized reset tells the other side's crossing logic that its partner is in reset, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_write", "u_ring.cross_addr", "u_ring.cross_wdata"]
+to = ["u_ring.access_write", "u_ring.access_addr", "u_ring.access_wdata"]
+reason = "request payload, held stable from before the request rises until the acknowledge returns, and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_rdata"]
+to = ["u_ring.reply_data"]
+reason = "read data, held stable while the acknowledge is high, and taken by the ring side on the synchronized acknowledge"
 
 # six taps per rail from the chip grid, three on each of the north and south edges at
 # W/6, W/2 and 5W/6 of the planned 2980 by 1990 um outline, VSS beside VDD
