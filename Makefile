@@ -1,4 +1,4 @@
-LANES ?= 5
+LANES ?= 1
 DESIGN_TOP := hns
 BUILD := build/$(DESIGN_TOP)
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

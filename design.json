@@ -16,8 +16,26 @@
     "rtl/hns_fp_less.sv",
     "rtl/hns_rsqrt_seed.sv",
     "rtl/hns_recip_seed.sv",
+    "rtl/hns_axis_out.sv",
+    "rtl/hns_axis_skid.sv",
+    "rtl/hns_delay_addr.sv",
+    "rtl/hns_fifo.sv",
+    "rtl/hns_fpu.sv",
+    "rtl/hns_head_file.sv",
+    "rtl/hns_lane.sv",
+    "rtl/hns_load_in.sv",
+    "rtl/hns_mbist_ctrl.sv",
     "rtl/hns_mbist_lane.sv",
-    "rtl/hns_mbist_march.sv"
+    "rtl/hns_mbist_march.sv",
+    "rtl/hns_newton.sv",
+    "rtl/hns_node_file.sv",
+    "rtl/hns_regs.sv",
+    "rtl/hns_ring.sv",
+    "rtl/hns_sense_out.sv",
+    "rtl/hns_seq.sv",
+    "rtl/hns_valve_in.sv",
+    "rtl/hns_xring.sv",
+    "rtl/hns.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,5 +1,5 @@
 module hns #(
-  parameter int LANES = 5
+  parameter int LANES = 1
 ) (
   input  logic        core_clk,
   input  logic        ring_clk,
