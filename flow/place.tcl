@@ -39,4 +39,4 @@ report_wns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # congestion foreseen by a global route that is not kept
-global_route -allow_congestion
+global_route -allow_congestion -verbose
