@@ -27,6 +27,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# supply pins of the cells added since the grid
+global_connect
+
 write_stage place
 
 # reports
