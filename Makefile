@@ -26,37 +26,53 @@ export SDC_FUNC SDC_SHIFT SDC_MBIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route finish model signoff early eqcheck clean FORCE
+.PHONY: all synth synthesis floorplan pdn place cts route finish model signoff early eqcheck clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
 
-# synthesis, redone only when the content of an input changes
+# Synthesis is redone only when the content of an input changes. synth.key holds the
+# sums of the inputs asked for, synth.built those of the netlist in place.
 synth: $(BUILD)/synth.v
+
+define synthesis_key
+{ echo "LANES $(LANES)"; echo "$(SYNTHESIS_VERSION)"; \
+  sha256sum design.json $(DESIGN_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS) \
+    $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS); }
+endef
 
 $(BUILD)/synth.key: FORCE
 	@mkdir -p $(BUILD)/logs
-	@{ echo "LANES $(LANES)"; echo "$(SYNTHESIS_VERSION)"; \
-	   sha256sum design.json $(DESIGN_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS) \
-	     $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(synthesis_key) > $@.new
+	@if cmp -s $@.new $(BUILD)/synth.built && cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# one synthesis at a time in a build folder
 $(BUILD)/synth.v: $(BUILD)/synth.key
+	flock $(BUILD)/synth.lock $(MAKE) --no-print-directory synthesis
+
+synthesis:
+	rm -f $(BUILD)/synth.built
+	$(synthesis_key) > $(BUILD)/synth.started
 	$(run_synthesis)
+	mv $(BUILD)/synth.started $(BUILD)/synth.built
 
 # layout, one script and one saved database per stage
 floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.odb
 
-FLOW_SETTINGS := $(wildcard flow/settings.tcl)
+FLOW_SETTINGS := flow/settings.tcl
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_SETTINGS) $(SDC_FILES)
 	$(call run_layout,floorplan)
 
-$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl $(FLOW_SETTINGS)
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+	$(call run_layout,pdn)
+
+$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_SETTINGS)
 	$(call run_layout,place)
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl $(FLOW_SETTINGS)
