@@ -43,16 +43,20 @@ module hns_load_in #(
   );
 
   // command decode
+  // The word count is kept in two halves, and the upper half takes its borrow a cycle late.
+  // While a borrow is pending the lower half reads all ones, so the end of the command is
+  // never mistaken
   logic [3:0]  space;
   logic [3:0]  lane;
   logic [16:0] address;
-  logic [31:0] remaining;
+  logic [15:0] remaining_low;
+  logic [15:0] remaining_high;
+  logic        borrow;
   logic        header;
   logic        lane_known;
   logic        address_known;
   logic        target_known;
 
-  assign header = (remaining == 32'd0);
 
   always_comb begin
     lane_known = ({28'd0, lane} < LANES) || (space == 4'd7) || (space == 4'd8);
@@ -74,17 +78,29 @@ module hns_load_in #(
       space <= 4'd0;
       lane <= 4'd0;
       address <= 17'd0;
-      remaining <= 32'd0;
-    end else if (word_valid) begin
-      if (header) begin
-        space <= word_data[63:60];
-        lane <= word_data[59:56];
-        address <= {1'b0, word_data[47:32]};
-        remaining <= word_data[31:0];
-      end else begin
-        remaining <= remaining - 32'd1;
-        if (!address[16]) begin
-          address <= address + 17'd1;
+      remaining_low <= 16'd0;
+      remaining_high <= 16'd0;
+      borrow <= 1'b0;
+      header <= 1'b1;
+    end else begin
+      borrow <= word_valid && !header && (remaining_low == 16'd0);
+      if (borrow) begin
+        remaining_high <= remaining_high - 16'd1;
+      end
+      if (word_valid) begin
+        if (header) begin
+          space <= word_data[63:60];
+          lane <= word_data[59:56];
+          address <= {1'b0, word_data[47:32]};
+          remaining_low <= word_data[15:0];
+          remaining_high <= word_data[31:16];
+          header <= (word_data[31:0] == 32'd0);
+        end else begin
+          remaining_low <= remaining_low - 16'd1;
+          header <= (remaining_low == 16'd1) && (remaining_high == 16'd0);
+          if (!address[16]) begin
+            address <= address + 17'd1;
+          end
         end
       end
     end

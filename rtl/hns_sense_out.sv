@@ -71,7 +71,6 @@ module hns_sense_out #(
     if (!rst_n) begin
       send_busy <= 1'b0;
       send_word <= 5'd0;
-      overruns <= 32'd0;
     end else begin
       if (frame_done && !send_busy) begin
         send_busy <= 1'b1;
@@ -82,13 +81,16 @@ module hns_sense_out #(
           send_busy <= 1'b0;
         end
       end
-      if (overruns_clear) begin
-        overruns <= 32'd0;
-      end else if (frame_done && send_busy && (overruns != '1)) begin
-        overruns <= overruns + 32'd1;
-      end
     end
   end
+
+  hns_event_count u_overruns (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (overruns_clear),
+    .event_in (frame_done && send_busy),
+    .count    (overruns)
+  );
 
   always_ff @(posedge clk) begin
     if (frame_done && !send_busy) begin

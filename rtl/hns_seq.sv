@@ -108,17 +108,34 @@ module hns_seq #(
   assign stopped = (state == STOPPED);
 
   // step count, reset at each run start
+  // the upper half takes its carry a cycle late, which a step of 320 cycles leaves unseen
+  logic [23:0] step_low;
+  logic [23:0] step_high;
+  logic        step_carry;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_count <= 48'd0;
+      step_low <= 24'd0;
+      step_high <= 24'd0;
+      step_carry <= 1'b0;
       frame_step <= 48'd0;
     end else if (start) begin
-      step_count <= 48'd0;
-    end else if (step_end) begin
-      step_count <= step_count + 48'd1;
-      frame_step <= step_count;
+      step_low <= 24'd0;
+      step_high <= 24'd0;
+      step_carry <= 1'b0;
+    end else begin
+      step_carry <= step_end && (step_low == 24'hFFFFFF);
+      if (step_end) begin
+        step_low <= step_low + 24'd1;
+        frame_step <= step_count;
+      end
+      if (step_carry) begin
+        step_high <= step_high + 24'd1;
+      end
     end
   end
+
+  assign step_count = {step_high, step_low};
 
   // step strobe pin register
   always_ff @(posedge clk or negedge rst_n) begin

@@ -127,22 +127,26 @@ module hns_valve_in (
   // counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      underruns <= 32'd0;
-      frame_errors <= 32'd0;
       frame_error <= 1'b0;
     end else begin
       frame_error <= malformed;
-      if (underruns_clear) begin
-        underruns <= 32'd0;
-      end else if (frame_advance && !pending_valid && (underruns != '1)) begin
-        underruns <= underruns + 32'd1;
-      end
-      if (frame_errors_clear) begin
-        frame_errors <= 32'd0;
-      end else if (malformed && (frame_errors != '1)) begin
-        frame_errors <= frame_errors + 32'd1;
-      end
     end
   end
+
+  hns_event_count u_underruns (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (underruns_clear),
+    .event_in (frame_advance && !pending_valid),
+    .count    (underruns)
+  );
+
+  hns_event_count u_frame_errors (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (frame_errors_clear),
+    .event_in (malformed),
+    .count    (frame_errors)
+  );
 
 endmodule
