@@ -19,6 +19,7 @@
     "rtl/hns_axis_out.sv",
     "rtl/hns_axis_skid.sv",
     "rtl/hns_delay_addr.sv",
+    "rtl/hns_event_count.sv",
     "rtl/hns_fifo.sv",
     "rtl/hns_fpu.sv",
     "rtl/hns_head_file.sv",
