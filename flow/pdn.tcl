@@ -86,8 +86,32 @@ set tm1 [$tech findLayer TopMetal1]
 set top_via_layer [$tech findLayer TopVia1]
 set top_via_rule {}
 foreach rule [$tech getViaGenerateRules] {
-  if {[$rule getName] eq "viaTop1Array"} {
-    set top_via_rule $rule
+  for {set index 0} {$index < [$rule getViaLayerRuleCount]} {incr index} {
+    if {[[$rule getViaLayerRule $index] getLayer] eq $top_via_layer} {
+      set top_via_rule $rule
+    }
+  }
+}
+if {$top_via_rule eq ""} {
+  error "no via rule for TopVia1"
+}
+foreach {name value} {cut 0 m5_enclosure 0 tm1_enclosure 0} {
+  set $name $value
+}
+for {set index 0} {$index < [$top_via_rule getViaLayerRuleCount]} {incr index} {
+  set layer_rule [$top_via_rule getViaLayerRule $index]
+  set layer [$layer_rule getLayer]
+  if {$layer eq $top_via_layer} {
+    set cut [[$layer_rule getRect] dx]
+    set cut_pitch [lindex [$layer_rule getSpacing] 0]
+    set cut_space [expr {$cut_pitch - $cut}]
+  } elseif {[$layer_rule hasEnclosure]} {
+    set enclosure [tcl::mathfunc::max {*}[$layer_rule getEnclosure]]
+    if {$layer eq $m5} {
+      set m5_enclosure $enclosure
+    } else {
+      set tm1_enclosure $enclosure
+    }
   }
 }
 set bottom_row [lindex $rows 0]
@@ -105,10 +129,6 @@ if {[$bottom_row getOrient] eq "R0"} {
 set m5_pitch [expr {round($m5_rows * $row_height * $dbu)}]
 set m5_half [expr {round($m5_width * $dbu / 2)}]
 set m5_space [expr {round(0.3 * $dbu)}]
-set cut [expr {round(0.42 * $dbu)}]
-set cut_pitch [expr {2 * $cut}]
-set m5_enclosure [expr {round(0.1 * $dbu)}]
-set tm1_enclosure $cut
 set bin [expr {round(10 * $dbu)}]
 
 set obstacles [dict create]
@@ -183,7 +203,7 @@ proc near {table y0 y1} {
 
 set top_vias [dict create]
 proc top_via {rows columns} {
-  global block top_via_rule m5 tm1 top_via_layer cut m5_enclosure tm1_enclosure top_vias
+  global block top_via_rule m5 tm1 top_via_layer cut cut_space m5_enclosure tm1_enclosure top_vias
   set key ${rows}x$columns
   if {![dict exists $top_vias $key]} {
     set params [odb::dbViaParams]
@@ -192,8 +212,8 @@ proc top_via {rows columns} {
     $params setTopLayer $tm1
     $params setXCutSize $cut
     $params setYCutSize $cut
-    $params setXCutSpacing $cut
-    $params setYCutSpacing $cut
+    $params setXCutSpacing $cut_space
+    $params setYCutSpacing $cut_space
     $params setXBottomEnclosure $m5_enclosure
     $params setYBottomEnclosure $m5_enclosure
     $params setXTopEnclosure $tm1_enclosure
@@ -236,7 +256,7 @@ foreach net_name {VDD VSS} first [list $vdd_rail [expr {$vdd_rail + $m5_pitch / 
         foreach other $nearby_cuts {
           lassign $other owner x0 cy0 x1 cy1
           if {$x1 > $tx0 && $x0 < $tx1 && $cy1 > $y0 && $cy0 < $y1} {
-            set spans [subtract $spans [expr {$cy0 - $cut}] [expr {$cy1 + $cut}]]
+            set spans [subtract $spans [expr {$cy0 - $cut_space}] [expr {$cy1 + $cut_space}]]
           }
         }
         set columns [expr {($tx1 - $tx0 - 2 * $tm1_enclosure - $cut) / $cut_pitch + 1}]

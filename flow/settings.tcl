@@ -19,10 +19,11 @@ if {[info exists ::env(SDC_FUNC)]} {
   set sdc_file $root_dir/constraints/func.sdc
 }
 
-# kit views
+# kit views: cells and technology as the flow's platform has them, which sign-off reads too
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_masters {
   RM_IHPSG13_2P_512x32_c2_bm_bist
   RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -32,7 +33,11 @@ set sram_lefs {}
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
-  lappend sram_lefs $kit/sg13g2_sram/lef/$master.lef
+  if {[file exists $platform/lef/$master.lef]} {
+    lappend sram_lefs $platform/lef/$master.lef
+  } else {
+    lappend sram_lefs $kit/sg13g2_sram/lef/$master.lef
+  }
   lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
   lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
@@ -45,7 +50,7 @@ set target_utilization 0.62
 set core_margin 10.08
 set macro_halo 10.0
 set macro_halo_pins 20.0
-set band_min 200.0
+set band_min 100.0
 set channel_min 60.0
 set roles {
   u_hist_char hist north
@@ -68,7 +73,7 @@ set route_layer_max TopMetal1
 set pin_layer_hor Metal3
 set pin_layer_ver Metal2
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_file $platform/setRC.tcl
 
 # power grid
 set tap_fractions {0.1666667 0.5 0.8333333}

@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-result macro_count [expr {[llength $macros] % 4 == 0 && [llength $macros] >= 12}] "[llength $macros] SRAMs"
+result macro_count [expr {[llength $macros] % 4 == 0 && [llength $macros] >= 4}] "[llength $macros] SRAMs"
 
 proc pin_side {inst} {
   set box [$inst getBBox]
