@@ -47,122 +47,155 @@ module hns_xring #(
   output logic        idle
 );
 
-  localparam logic [2:0] SELF = 3'(LANE);
+  // a single lane has no ring: every remote scatter names a lane that does not exist
+  if (LANES == 1) begin : gen_single
 
-  // send queue, a destination outside the ring is dropped here
-  logic        send_push;
-  logic        send_full;
-  logic        send_pop;
-  logic        send_valid;
-  logic [73:0] send_head;
-  logic        misrouted;
+    assign ring_out_valid = 1'b0;
+    assign ring_out_dest = '0;
+    assign ring_out_src = '0;
+    assign ring_out_line = '0;
+    assign ring_out_parity = 1'b0;
+    assign ring_out_char = '0;
+    assign ring_out_flow = '0;
+    assign receive_line = '0;
+    assign receive_parity = 1'b0;
+    assign drain_valid = 1'b0;
+    assign drain_address = '0;
+    assign drain_char = '0;
+    assign drain_flow = '0;
 
-  assign misrouted = inject_valid && 32'(inject_dest) >= LANES;
-  assign send_push = inject_valid && !misrouted;
-
-  hns_fifo #(
-    .WIDTH (74),
-    .DEPTH (8)
-  ) u_send (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (send_push),
-    .push_data ({inject_dest, inject_line, inject_parity, inject_char, inject_flow}),
-    .full      (send_full),
-    .pop       (send_pop),
-    .valid     (send_valid),
-    .pop_data  (send_head)
-  );
-
-  // ring stop: packets in flight go first
-  logic arriving;
-  logic returned;
-  logic passing;
-
-  assign arriving = ring_in_valid && ring_in_dest == SELF;
-  assign returned = ring_in_valid && !arriving && ring_in_src == SELF;
-  assign passing = ring_in_valid && !arriving && !returned;
-  assign send_pop = !passing;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ring_out_valid <= 1'b0;
-    end else begin
-      ring_out_valid <= passing || send_valid;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        error_route <= 1'b0;
+        idle <= 1'b1;
+      end else begin
+        error_route <= inject_valid;
+        idle <= !inject_valid;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (passing) begin
-      ring_out_dest <= ring_in_dest;
-      ring_out_src <= ring_in_src;
-      ring_out_line <= ring_in_line;
-      ring_out_parity <= ring_in_parity;
-      ring_out_char <= ring_in_char;
-      ring_out_flow <= ring_in_flow;
-    end else begin
-      ring_out_dest <= send_head[73:71];
-      ring_out_src <= SELF;
-      ring_out_line <= send_head[70:65];
-      ring_out_parity <= send_head[64];
-      ring_out_char <= send_head[63:32];
-      ring_out_flow <= send_head[31:0];
+    assign error_overflow = 1'b0;
+
+  end else begin : gen_ring
+
+    localparam logic [2:0] SELF = 3'(LANE);
+
+    // send queue, a destination outside the ring is dropped here
+    logic        send_push;
+    logic        send_full;
+    logic        send_pop;
+    logic        send_valid;
+    logic [73:0] send_head;
+    logic        misrouted;
+
+    assign misrouted = inject_valid && 32'(inject_dest) >= LANES;
+    assign send_push = inject_valid && !misrouted;
+
+    hns_fifo #(
+      .WIDTH (74),
+      .DEPTH (8)
+    ) u_send (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (send_push),
+      .push_data ({inject_dest, inject_line, inject_parity, inject_char, inject_flow}),
+      .full      (send_full),
+      .pop       (send_pop),
+      .valid     (send_valid),
+      .pop_data  (send_head)
+    );
+
+    // ring stop: packets in flight go first
+    logic arriving;
+    logic returned;
+    logic passing;
+
+    assign arriving = ring_in_valid && ring_in_dest == SELF;
+    assign returned = ring_in_valid && !arriving && ring_in_src == SELF;
+    assign passing = ring_in_valid && !arriving && !returned;
+    assign send_pop = !passing;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_out_valid <= 1'b0;
+      end else begin
+        ring_out_valid <= passing || send_valid;
+      end
     end
-  end
 
-  // received packet, addressed one cycle after arrival
-  logic        received;
-  logic [31:0] received_char;
-  logic [31:0] received_flow;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      received <= 1'b0;
-    end else begin
-      received <= arriving;
+    always_ff @(posedge clk) begin
+      if (passing) begin
+        ring_out_dest <= ring_in_dest;
+        ring_out_src <= ring_in_src;
+        ring_out_line <= ring_in_line;
+        ring_out_parity <= ring_in_parity;
+        ring_out_char <= ring_in_char;
+        ring_out_flow <= ring_in_flow;
+      end else begin
+        ring_out_dest <= send_head[73:71];
+        ring_out_src <= SELF;
+        ring_out_line <= send_head[70:65];
+        ring_out_parity <= send_head[64];
+        ring_out_char <= send_head[63:32];
+        ring_out_flow <= send_head[31:0];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    receive_line <= ring_in_line;
-    receive_parity <= ring_in_parity;
-    received_char <= ring_in_char;
-    received_flow <= ring_in_flow;
-  end
+    // received packet, addressed one cycle after arrival
+    logic        received;
+    logic [31:0] received_char;
+    logic [31:0] received_flow;
 
-  logic        drain_full;
-  logic [72:0] drain_head;
-
-  hns_fifo #(
-    .WIDTH (73),
-    .DEPTH (8)
-  ) u_receive (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (received),
-    .push_data ({receive_address, received_char, received_flow}),
-    .full      (drain_full),
-    .pop       (drain_ready),
-    .valid     (drain_valid),
-    .pop_data  (drain_head)
-  );
-
-  assign drain_address = drain_head[72:64];
-  assign drain_char = drain_head[63:32];
-  assign drain_flow = drain_head[31:0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      error_route <= 1'b0;
-      error_overflow <= 1'b0;
-      idle <= 1'b1;
-    end else begin
-      error_route <= misrouted || returned;
-      error_overflow <= (send_push && send_full) || (received && drain_full);
-      idle <= !send_valid && !drain_valid && !received && !ring_out_valid && !inject_valid && !ring_in_valid;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        received <= 1'b0;
+      end else begin
+        received <= arriving;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      receive_line <= ring_in_line;
+      receive_parity <= ring_in_parity;
+      received_char <= ring_in_char;
+      received_flow <= ring_in_flow;
+    end
+
+    logic        drain_full;
+    logic [72:0] drain_head;
+
+    hns_fifo #(
+      .WIDTH (73),
+      .DEPTH (8)
+    ) u_receive (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (received),
+      .push_data ({receive_address, received_char, received_flow}),
+      .full      (drain_full),
+      .pop       (drain_ready),
+      .valid     (drain_valid),
+      .pop_data  (drain_head)
+    );
+
+    assign drain_address = drain_head[72:64];
+    assign drain_char = drain_head[63:32];
+    assign drain_flow = drain_head[31:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        error_route <= 1'b0;
+        error_overflow <= 1'b0;
+        idle <= 1'b1;
+      end else begin
+        error_route <= misrouted || returned;
+        error_overflow <= (send_push && send_full) || (received && drain_full);
+        idle <= !send_valid && !drain_valid && !received && !ring_out_valid && !inject_valid && !ring_in_valid;
+      end
+    end
+
   end
 
 endmodule
