@@ -91,11 +91,24 @@ from = ["u_ring.cross_rdata"]
 to = ["u_ring.reply_data"]
 reason = "read data, held stable while the acknowledge is high, and taken by the ring side on the synchronized acknowledge"
 
-# six taps per rail from the chip grid, three on each of the north and south edges at
-# W/6, W/2 and 5W/6 of the planned 2980 by 1990 um outline, VSS beside VDD
+# Six taps per rail from the chip grid, three on each of the north and south edges at
+# W/6, W/2 and 5W/6 of the 2551.68 by 1701.00 um outline, VSS beside VDD. Each tap feeds
+# the three TopMetal1 straps of its group, so it stands here as three points.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 496.7, 1985.0], ["TopMetal1", 1490.0, 1985.0], ["TopMetal1", 2483.3, 1985.0],
-               ["TopMetal1", 496.7, 5.0], ["TopMetal1", 1490.0, 5.0], ["TopMetal1", 2483.3, 5.0]]
-sources.VSS = [["TopMetal1", 516.7, 1985.0], ["TopMetal1", 1510.0, 1985.0], ["TopMetal1", 2503.3, 1985.0],
-               ["TopMetal1", 516.7, 5.0], ["TopMetal1", 1510.0, 5.0], ["TopMetal1", 2503.3, 5.0]]
+sources.VDD = [
+    ["TopMetal1", 348.28, 1691.00], ["TopMetal1", 409.88, 1691.00], ["TopMetal1", 471.48, 1691.00],
+    ["TopMetal1", 1198.84, 1691.00], ["TopMetal1", 1260.44, 1691.00], ["TopMetal1", 1322.04, 1691.00],
+    ["TopMetal1", 2049.40, 1691.00], ["TopMetal1", 2111.00, 1691.00], ["TopMetal1", 2172.60, 1691.00],
+    ["TopMetal1", 348.28, 10.00], ["TopMetal1", 409.88, 10.00], ["TopMetal1", 471.48, 10.00],
+    ["TopMetal1", 1198.84, 10.00], ["TopMetal1", 1260.44, 10.00], ["TopMetal1", 1322.04, 10.00],
+    ["TopMetal1", 2049.40, 10.00], ["TopMetal1", 2111.00, 10.00], ["TopMetal1", 2172.60, 10.00],
+]
+sources.VSS = [
+    ["TopMetal1", 379.08, 1691.00], ["TopMetal1", 440.68, 1691.00], ["TopMetal1", 502.28, 1691.00],
+    ["TopMetal1", 1229.64, 1691.00], ["TopMetal1", 1291.24, 1691.00], ["TopMetal1", 1352.84, 1691.00],
+    ["TopMetal1", 2080.20, 1691.00], ["TopMetal1", 2141.80, 1691.00], ["TopMetal1", 2203.40, 1691.00],
+    ["TopMetal1", 379.08, 10.00], ["TopMetal1", 440.68, 10.00], ["TopMetal1", 502.28, 10.00],
+    ["TopMetal1", 1229.64, 10.00], ["TopMetal1", 1291.24, 10.00], ["TopMetal1", 1352.84, 10.00],
+    ["TopMetal1", 2080.20, 10.00], ["TopMetal1", 2141.80, 10.00], ["TopMetal1", 2203.40, 10.00],
+]
