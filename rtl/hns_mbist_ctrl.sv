@@ -157,7 +157,14 @@ module hns_mbist_ctrl #(
   logic done_ring;
   logic done_settled;
 
-  assign fail_any = (fail != '0);
+  // registered, so the synchronizer sees one core flop and no logic
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_any <= 1'b0;
+    end else begin
+      fail_any <= (fail != '0);
+    end
+  end
 
   hns_sync #(
     .WIDTH (2)
