@@ -298,7 +298,9 @@ Word  Request                                         Response
 ====  ==============================================  ==============================================
 
 A packet whose word 0 names another node is forwarded unchanged. Each of its words leaves on
-ring_out two ring_clk cycles after it was sampled on ring_in. A request to this node is answered
+ring_out three ring_clk cycles after it was sampled on ring_in. The input passes two stages
+without reset before the packet parser, so that a word sent in the first cycle after ring_rst_n
+rises is still taken. A request to this node is answered
 with a response packet of three consecutive words, the first of which leaves within 16 ring_clk
 cycles after the request's last word was sampled.
 

@@ -186,9 +186,16 @@ Outside those ranges the refinement term underflows or overflows (see the table 
 must be at least 2^-85 and the slope D should stay within 2^-64 to 2^63, which a physical network
 meets by many orders of magnitude.
 
-Converged heads agree with a fully converged double-precision solution of the same network within
-1 mm, and with the schedule's own sweeps computed in double precision within 0.2 mm.
-``model/converge.py`` checks both.
+The eight sweeps of a step agree with the same sweeps computed in double precision within 0.2 mm,
+so the binary32 arithmetic and the seeds cost nothing that matters. Against a fully converged
+double-precision solution the picture is worse. A node update reads the heads of its port
+neighbours as they were one sweep earlier (the 25-cycle loop), so two nodes joined by a stiff valve
+converge only by about s / (A + s) per sweep, where s is the valve's slope and A the node's
+admittance. With one lane, networks whose valves lead only to boundary heads agree within 0.03 mm,
+while those with valves between nodes differ by up to 0.64 m (``basic``) and 1.24 m (``workload``)
+after eight sweeps. ``model/converge.py`` reports both comparisons and fails on the second. This
+is an open weakness of the node solve, not of the arithmetic; solving a valve-joined pair of nodes
+as one update would remove it.
 
 Zero, infinity and NaN
 ----------------------
@@ -873,16 +880,21 @@ the columns widen to about 870 um, with the outline derived the same way from th
 Final figures
 -------------
 
-This table is completed from the first synthesis at the chosen LANES and frozen with the outline.
+The figures below come from the placement of commit f0ed4e4 (run ``int-place``). They are fixed
+with the outline at RTL freeze, which has not been declared yet.
 
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
-LANES                         set by the first synthesis
-Cells after scan insertion    set by the first synthesis
-Outline (um)                  set by the first synthesis
-Lane column width (um)        set by the first synthesis
-Middle band height (um)       set by the first synthesis
+LANES                         1 (trial synthesis, see below)
+Cells after synthesis         116,266
+Instances after placement     127,830 (scan, scan_en tree and repair)
+Standard-cell area            1.92 mm2, 2.23 mm2 with scan flip-flops
+Outline (um)                  2,551.68 x 1,701.00 (4.34 mm2)
+Utilization at floorplan      61.9% (architecture's definition)
+Lane column width (um)        2,004.5, channel 1,533.4
+Hub column width (um)         527.0
+Middle band height (um)       146.6
 ============================  ==========================================
 
 Sizing
@@ -891,6 +903,16 @@ Sizing
 The first synthesis counts cells at LANES = 5. LANES is then set within 3 to 6 to the value whose
 count comes nearest 100,000 cells, and the floorplan and the peak workload follow it (design review
 R8). The peak workload keeps 25 or 26 nodes per lane at any lane count.
+
+A lane synthesizes to about 96,000 cells, of which the 13 multipliers and 12 adders of its FP32
+pipeline are about 54,000, so every count in the range is far above the plan (324,642 cells at three
+lanes, 532,913 at five). Three lanes would also exceed what the sign-off command can run on the
+block's machine, about 150,000 cells at 130 nm. The count therefore goes below the range, to
+LANES = 1 at 116,266 cells (``runs/trial_synthesis.rst``). With one lane the exchange ring has no
+other stop: its queues and hop registers are not built, and a SCATTER to any other lane sets the
+ring error bit. The peak workload is 26 nodes in the one lane, eight sweeps a step, all 320 slots
+filled. The 1.8 mm2 of cells and 2.3 mm2 of SRAMs of the Statement of Work's estimate become
+2.23 mm2 of cells (with scan) and 0.55 mm2 of SRAMs.
 
 
 Power grid
