@@ -72,9 +72,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 3.5,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=xlane",
+      "+test=valves",
+      "+test=cavity",
+      "+test=streams",
+      "+test=ring",
+      "+test=mbist",
+      "+test=errors",
+      "+test=resets +seed=1",
+      "+test=crossing +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
