@@ -18,6 +18,32 @@ define run_layout
 laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 endef
 
+define run_model
+MODEL_VIEW=$(1) laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/model_$(1).log flow/model.tcl
+endef
+
+# project checks on a saved layout; only the check lines and errors are shown
+define run_check
+laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/$(2).log scripts/$(1).tcl > /dev/null; \
+  status=$$?; grep -E "^check|^\[ERROR|^Error" $(BUILD)/logs/$(2).log; exit $$status
+endef
+
+# GDS: KLayout merges the cells' and SRAMs' own layouts into the routed DEF
+PYTHON_EXE ?= python3
+
+define run_stream
+$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $(BUILD)/final.gds > $(BUILD)/logs/stream.log 2>&1 \
+  || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
+tail -1 $(BUILD)/logs/stream.log
+endef
+
+# layout picture from OpenROAD's viewer, which needs no display offscreen
+define run_picture
+QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1).def PICTURE=$(BUILD)/$(1).png \
+  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/logs/picture_$(1).log 2>&1 \
+  || { tail -20 $(BUILD)/logs/picture_$(1).log; exit 1; }
+endef
+
 # simulation
 SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
 
