@@ -27,6 +27,7 @@ export SDC_FUNC SDC_SHIFT SDC_MBIST
 include tools/tools.mk
 
 .PHONY: all synth synthesis floorplan pdn place cts route finish model signoff early eqcheck clean FORCE
+.PHONY: picture check-floorplan clock-check
 .DELETE_ON_ERROR:
 
 all: finish
@@ -62,7 +63,7 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
-finish: $(BUILD)/final.odb
+finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
 FLOW_SETTINGS := flow/settings.tcl
 
@@ -84,13 +85,33 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(FLOW_SETTINGS)
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl $(FLOW_SETTINGS)
 	$(call run_layout,finish)
 
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+	$(run_stream)
+
 # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 model: $(BUILD)/model/$(DESIGN_TOP).lef
 
-$(BUILD)/model/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/model.tcl $(FLOW_SETTINGS)
-	$(call run_layout,model)
+# one session for each corner's timing view
+$(BUILD)/model/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/model.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+	$(call run_model,slow)
+	$(call run_model,typical)
+	$(call run_model,fast)
+	$(call run_model,abstract)
 
 # checks
+CHECK_STAGE ?= place
+
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) $(call run_check,check_floorplan,check_$(CHECK_STAGE))
+
+clock-check: $(BUILD)/route.odb
+	$(call run_check,clock_check,clock_check)
+
+PICTURE_STAGE ?= route
+
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	$(call run_picture,$(PICTURE_STAGE))
+
 eqcheck: $(BUILD)/synth.v
 	$(run_equivalence)
 
