@@ -1585,10 +1585,22 @@ module hns_tb;
     random_delay(2 * STEP_CYCLES);
     traffic_stop();
     #($urandom_range(7000) * 0.001);
+    for (int index = 0; index < 8; index++) begin
+      valve_words[index] = valve_word(0, index);
+      valve_lasts[index] = index == 7;
+    end
     core_reset_pulse(RESET_MIN);
-    now_access(0, REG_CTRL, 0, outcome, status, value, sent, latency);
-    if (outcome == ANSWERED && status == 0) expect_equal("CTRL just after a short core reset", value, 0);
-    judge_core_status(REG_CTRL, status, sent, sent + latency);
+    fork
+      begin
+        now_access(0, REG_CTRL, 0, outcome, status, value, sent, latency);
+        if (outcome == ANSWERED && status == 0) expect_equal("CTRL just after a short core reset", value, 0);
+        judge_core_status(REG_CTRL, status, sent, sent + latency);
+      end
+      if (valve_flag(0)) begin
+        valve_send(8, 0, 1, done);
+        if (!done) fail("the valve frame offered in the first cycle after core reset was not taken");
+      end
+    join
     core_wait(STEP_CYCLES + 4);
     expect_reset_values();
     load_case(0);
