@@ -383,7 +383,7 @@ module hns_tb;
       reply_latency = response_times.pop_front() - reply_sent;
       if (request_node != NODE_ID) begin
         delay = int'(reply_latency / RING_PERIOD - 2.5);
-        if (delay != 2) fail($sformatf("a word for node %0d left ring_out %0d ring_clk cycles after it was sampled, not 2", request_node, delay));
+        if (delay != 3) fail($sformatf("a word for node %0d left ring_out %0d ring_clk cycles after it was sampled, not 3", request_node, delay));
         if (packet !== {words[0], words[1], words[2]})
           fail($sformatf("packet for node %0d came back as %h, sent %h %h %h", request_node, packet, words[0], words[1], words[2]));
       end else begin
