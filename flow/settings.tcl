@@ -120,4 +120,5 @@ proc write_stage {name} {
   file mkdir $build_dir
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
+  write_verilog $build_dir/$name.v
 }
