@@ -1,10 +1,14 @@
 include = "signoff/hns.limits.toml"
 design = "design.json"
 
+# the build folder of the layout under judgement (-D build=build/NAME for a kept copy)
+[vars]
+build = "build/hns"
+
 [files]
-synth = "build/hns/synth.v"
-def = "build/hns/final.def"
-gds = "build/hns/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
