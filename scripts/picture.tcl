@@ -8,7 +8,11 @@ foreach lef $sram_lefs {
 read_def $::env(DEF)
 
 # cells and SRAMs, without the wires over them
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE)
