@@ -120,8 +120,11 @@ check or flow run that covers it. The flow runs marked as to come have not been 
        valve the iterates run -0.83, 0.70 and so on, and still stand at 0.32 after eight sweeps.
      - serious
      - A correction that would carry the head past a port's head difference is halved, once per
-       update.
-     - ``model/converge.py`` against a converged double-precision solution. ``+test=valves``.
+       update. This stops the oscillation, but valve-joined node pairs still converge only by
+       about s / (A + s) a sweep, since each node sees its neighbour's head of the sweep before.
+       Open: up to 1.24 m from the converged solution on the one-lane workload.
+     - ``model/converge.py`` against a converged double-precision solution (fails, listed as
+       open). ``+test=valves``.
    * - S2
      - With the step sums, cavity volumes, clamp flags and heads in the node SRAM, an update needs
        three accesses per cycle on its two ports.
@@ -144,11 +147,12 @@ check or flow run that covers it. The flow runs marked as to come have not been 
      - The receive FIFO drains in the free port B cycles of the next step's gathers, the step
        parity selects the issuing step's write address, remote lines have tau >= 2, and the
        compiler checks that every remote write precedes its first read.
-     - ``model/compiler.py`` rule checks and ring replay. ``+test=xlane``.
+     - ``model/compiler.py`` rule checks. The compiler does not replay the ring yet, and at one
+       lane there is no remote line, so the drain is not exercised by a run.
    * - S5
      - A read pending when core reset began never got a reply, and the ring master waited for
        ever.
      - serious
-     - Exactly one core-in-reset reply forevery access the reset cleared. For a write that reply
+     - Exactly one core-in-reset reply for every access the reset cleared. For a write that reply
        means it may or may not have taken effect.
      - ``+test=resets``, ``+test=ring``.

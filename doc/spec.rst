@@ -601,9 +601,12 @@ loaded. Slot distances are in slot time, across step boundaries.
      - The compiler reports the number of non-NOP slots of each lane.
      - The workload must give 320 in every lane, the throughput target.
 
-Besides these rules the compiler replays the exchange ring and the receive FIFOs of the schedule
-cycle by cycle, which it can because their timing does not depend on data, and rejects a schedule in
-which a FIFO would exceed its eight entries or a remote word would be written after its first read.
+Since the ring's timing does not depend on data, the compiler can replay the exchange ring and the
+receive FIFOs of a schedule cycle by cycle and reject one in which a FIFO would exceed its eight
+entries or a remote word would be written after its first read. That replay is not written yet. At
+one lane it has nothing to judge; at five or more lanes C5 alone does not bound the injection FIFO
+(see Exchange ring), so the replay, or a send rule of one remote SCATTER in any LANES slots, must
+come before a build with more lanes.
 
 
 Delay lines
