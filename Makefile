@@ -27,7 +27,7 @@ export SDC_FUNC SDC_SHIFT SDC_MBIST
 include tools/tools.mk
 
 .PHONY: all synth synthesis floorplan pdn place cts route finish model signoff early eqcheck clean FORCE
-.PHONY: picture check-floorplan clock-check
+.PHONY: picture check-floorplan clock-check ci
 .DELETE_ON_ERROR:
 
 all: finish
@@ -125,3 +125,17 @@ signoff: finish
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: model and unit checks, the bench and its mutants through the sign-off
+# command, the flow at full size as far as it goes, the early sign-off run on the placed design,
+# the floorplan check and equivalence of the last netlist with the RTL
+ci:
+	python3 model/test_fp32.py
+	python3 model/test_compiler.py
+	python3 tests/fp/run.py
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants
+	$(MAKE) place
+	$(MAKE) check-floorplan CHECK_STAGE=floorplan
+	$(MAKE) check-floorplan CHECK_STAGE=place
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def
+	$(MAKE) eqcheck EQUIVALENCE_NETLIST=$(BUILD)/place.v
