@@ -120,7 +120,11 @@ module hns_valve_in (
         valve_u[64*index +: 64] <= frame_buffer[pending_select][index];
       end
     end else if (load_valid) begin
-      valve_u[32*load_index +: 32] <= load_value;
+      for (int channel = 0; channel < 16; channel++) begin
+        if (load_index == 4'(channel)) begin
+          valve_u[32*channel +: 32] <= load_value;
+        end
+      end
     end
   end
 
