@@ -39,9 +39,9 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
 
-# The limits bind the tree itself, so the derates for on-chip variation are left out.
-# Some clock gates stay shut in the functional mode (the exchange ring's at one lane),
-# so scan_en is left free and every sink of the tree is timed.
+# The limits bind the tree itself, so the derates for on-chip variation are left out,
+# and scan_en is left free so that the sinks of a clock gate that the functional
+# mode holds shut are timed too.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_timing_derate
