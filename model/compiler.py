@@ -504,7 +504,7 @@ def check_program(program):
                                         "at slot %d, needs %d" % (node, slot - last_gather, last_gather,
                                                                   NODE_AFTER_GATHER), lane=lane, slot=slot)
             for (slot_a, _), (slot_b, _) in zip(updates, updates[1:] + [(updates[0][0] + SLOTS, None)]):
-                if slot_b - slot_a < LOOP:
+                if slot_b - slot_a < LOOP and not program.get("hazard_allowed"):
                     raise ScheduleError("C1", "NODE update of node %d only %d slots after its NODE update at "
                                         "slot %d" % (node, slot_b - slot_a, slot_a), lane=lane,
                                         slot=slot_b % SLOTS)

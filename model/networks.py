@@ -277,12 +277,70 @@ def underrun(lanes):
 
 
 def errors(lanes):
-    """A NaN on a spool channel, and one scatter sent to a lane that does not exist."""
+    """A NaN on a spool channel, one scatter sent to a lane that does not exist, and one node update
+    issued again inside the Newton loop."""
     case = basic(lanes)
     for step in range(3, 6):
         case["frames"][step][1][3] = fp32.NAN
     case["missing_lane"] = True
+    case["hazard"] = True
     return case
+
+
+def limits(lanes):
+    """Heads far beyond the physical range, where the doubling and the damping comparisons meet
+    exponents near their top, and sense points only at indices with bit 1 clear."""
+    builder = Builder(lanes, 6)
+    second = 1 if lanes > 1 else 0
+
+    # the basic network at one sweep gives heads and flows that change in every step
+    a = [builder.node(0, head=h) for h in (40.0, 38.0, 36.0, 34.0)]
+    b = [builder.node(second, head=h) for h in (32.0, 30.0, 28.0)]
+    pipes = [
+        builder.pipe(a[0], a[1], 3),
+        builder.pipe(a[1], a[2], 1),
+        builder.pipe(a[2], a[3], 4),
+        builder.pipe(a[3], b[0], 5),
+        builder.pipe(b[0], b[1], 2),
+        builder.pipe(b[1], b[2], 6),
+        builder.pipe(b[2], a[0], 7),
+    ]
+    builder.valve(a[0], boundary=0, channel=2)
+    builder.valve(a[2], a[3], channel=3)
+    builder.valve(b[1], boundary=1, channel=4)
+    builder.valve(b[2], boundary=1)
+
+    # a node at 2^98 drawn through its second port towards 2.5 * 2^96, so that port's head
+    # difference has exponent field 0xdf and the undamped step overshoots it twofold
+    tiny = 2.0 ** -60
+    high = builder.node(0, head=2.0 ** 98, cs=tiny)
+    partner = builder.node(0, head=2.0 ** 98, cs=tiny)
+    builder.pipe(high, partner, 3, y=tiny, r=0.0)
+    builder.valve(high, boundary=10, g=2.0 ** -90)
+    builder.valve(high, boundary=11, g=1.0)
+
+    # two nodes at 1.5 * 2^64 joined by a pipe of admittance 1, so Y * H has exponent field 0xbf
+    level = 1.5 * 2.0 ** 64
+    twin_a = builder.node(0, head=level, cs=2.0 ** -20)
+    twin_b = builder.node(0, head=level, cs=2.0 ** -20)
+    builder.pipe(twin_a, twin_b, 2, y=1.0, r=0.0)
+
+    heads = a + b + [high, partner, twin_a]
+    flows = [(pipe, "a") for pipe in pipes]
+    points = [point for point in range(32) if not point & 2]
+    for point, node in zip(points, heads):
+        builder.sense_head(point, node)
+    for point, (pipe, end) in zip(points[len(heads):], flows):
+        builder.sense_flow(point, pipe, end)
+
+    network = builder.network(initial_channels()[:10] + [2.0 ** 98, 2.5 * 2.0 ** 96] + [0.5] * 4)
+    network["sweeps"] = 1
+    steps = 8
+    frames = spool_frames(steps, 14)
+    for step, (_, values) in enumerate(frames):
+        values[10] = fp32.from_float(2.0 ** 98)
+        values[11] = fp32.from_float(2.5 * 2.0 ** 96 if step % 2 == 0 else 2.0 ** 98)
+    return dict(network=network, steps=steps, frames=frames)
 
 
 CASES = {
@@ -293,11 +351,13 @@ CASES = {
     "cavity": cavity,
     "underrun": underrun,
     "errors": errors,
+    "limits": limits,
 }
 
 
 def compile_case(case):
-    """Compile a case; the error case then sends one scatter to the first lane number that does not exist."""
+    """Compile a case; the error case then sends one scatter to the first lane number that does not exist
+    and issues one node update again inside the loop."""
     program = compiler.compile_network(case["network"])
     if case.get("missing_lane"):
         lanes = program["lanes"]
@@ -312,4 +372,25 @@ def compile_case(case):
                                             fields["sense"], fields["y"])
         program["missing_lane_allowed"] = True
         compiler.check_program(program)
+    if case.get("hazard"):
+        _inject_hazard(program)
     return program
+
+
+def _inject_hazard(program):
+    """Issue a copy of a node's first update in a free slot less than one loop after it."""
+    slots = program["lane"][0]["slots"]
+    for first, word in enumerate(slots):
+        fields = compiler.decode(word)
+        if fields["op"] != compiler.NODE or fields["last"]:
+            continue
+        later = [slot for slot in range(first + 1, compiler.SLOTS)
+                 if compiler.decode(slots[slot])["op"] == compiler.NODE
+                 and compiler.decode(slots[slot])["node"] == fields["node"]]
+        for slot in range(first + 8, first + compiler.LOOP - 4):
+            if slots[slot] == 0 and later and slot < later[0]:
+                slots[slot] = compiler.node_word(fields["node"], 0, compiler.sense_field(None), fields["ports"])
+                program["hazard_allowed"] = True
+                compiler.check_program(program)
+                return
+    raise RuntimeError("no free slot for the loop hazard")
