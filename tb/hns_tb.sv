@@ -11,6 +11,8 @@ module hns_tb;
   localparam int RING_TIMEOUT = 400;
   localparam real RING_PERIOD = 40.0;
   localparam real RESET_MIN = 16 * RING_PERIOD;
+  // March C- makes ten accesses to every word, so no test of a 512-word macro ends sooner
+  localparam int MARCH_MIN = 10 * 512;
   localparam logic [3:0] NODE_ID = 4'd1;
   localparam logic [31:0] ID_VALUE = 32'h484E5301;
 
@@ -567,7 +569,8 @@ module hns_tb;
     if (x_checks && sense_tvalid === 1 && $isunknown({sense_tdata, sense_tlast}))
       fail("sense_tdata or sense_tlast unknown while valid");
     if (in_reset && (valve_tready !== 0 || load_tready !== 0 || sense_tvalid !== 0 || step_strobe !== 0))
-      fail("a stream port or the strobe is active during core reset");
+      fail($sformatf("a stream port or the strobe is active during core reset (tready valve %b load %b, sense_tvalid %b, strobe %b)",
+                     valve_tready, load_tready, sense_tvalid, step_strobe));
     if (core_rst_n && core_reset_ended >= 0 && core_cycle > core_release_cycle + 16 && valve_tready !== 1)
       fail("valve_tready low with the core out of reset");
     if (run_open && strobes > 0 && core_cycle - last_strobe_cycle < STEP_CYCLES && load_tready === 1)
@@ -588,6 +591,9 @@ module hns_tb;
     end
     strobe_previous = step_strobe === 1;
   end
+
+  longint mbist_done_cycle = 0;
+  always @(posedge mbist_done) mbist_done_cycle = core_cycle;
 
   longint mbist_high_cycles = 0;
   always @(negedge core_clk) begin
@@ -1323,6 +1329,7 @@ module hns_tb;
     bit load_done;
     int stop_step;
     longint start;
+    longint entry;
     longint stopped_strobes;
 
     read_case(case_name);
@@ -1343,6 +1350,7 @@ module hns_tb;
     #($urandom_range(7000) * 0.001);
     mbist_mode = 1;
     start = core_cycle;
+    entry = core_cycle;
     while (last_frame_step < stop_step && core_cycle - start < 2 * STEP_CYCLES + 200) core_wait(1);
     core_wait(STEP_CYCLES);
     stopped_strobes = strobes;
@@ -1368,6 +1376,8 @@ module hns_tb;
     start = core_cycle;
     while (mbist_done !== 1 && core_cycle - start < 400000) core_wait(16);
     if (mbist_done !== 1) fail("mbist_done did not rise");
+    if (mbist_done_cycle - entry < MARCH_MIN)
+      fail($sformatf("mbist_done rose %0d cycles after mbist_mode, sooner than a March C- test can end", mbist_done_cycle - entry));
     ring_wait(4);
     expect_equal("mbist_fail", mbist_fail, 0);
     reg_read(REG_STATUS, value);
@@ -1403,6 +1413,8 @@ module hns_tb;
     if (mbist_done !== 0) fail("mbist_done did not fall at the second entry");
     while (mbist_done !== 1 && core_cycle - start < 400000) core_wait(16);
     if (mbist_done !== 1) fail("mbist_done did not rise after the second entry");
+    if (mbist_done_cycle - start < MARCH_MIN)
+      fail($sformatf("mbist_done rose %0d cycles after the second entry, sooner than a March C- test can end", mbist_done_cycle - start));
     if (load_done) fail("the load went on through memory BIST");
     #($urandom_range(7000) * 0.001);
     mbist_mode = 0;
@@ -1420,6 +1432,7 @@ module hns_tb;
     logic [31:0] wanted;
     bit nonfinite;
     bit ring_error;
+    bit hazard;
     run_case(case_name, 0);
     if (!have_errors) begin
       fail("the errors case has no errors.hex");
@@ -1427,11 +1440,13 @@ module hns_tb;
     end
     nonfinite = 0;
     ring_error = 0;
+    hazard = 0;
     for (int lane = 0; lane < lanes; lane++) begin
       nonfinite |= lane_errors_expected(lane)[0];
       ring_error |= lane_errors_expected(lane)[2];
+      hazard |= lane_errors_expected(lane)[4];
     end
-    if (!nonfinite || !ring_error) fail("the errors case sets no nonfinite bit or no ring error bit");
+    if (!nonfinite || !ring_error || !hazard) fail("the errors case sets no nonfinite, ring error or loop hazard bit");
 
     // write 0 keeps, write 1 clears
     for (int lane = 0; lane < lanes; lane++) begin
@@ -1622,6 +1637,40 @@ module hns_tb;
     load_case(0);
     recover(steps);
     $display("%0d background ring reads answered", traffic_count);
+    test_scan_mode();
+  endtask
+
+  // Test mode with scan_en low, entered and left under both resets. The reset pins then act on
+  // every flip-flop directly.
+  task automatic test_scan_mode();
+    #(2.1);
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    #(RESET_MIN);
+    test_mode = 1;
+    #(RESET_MIN);
+    if (valve_tready !== 0 || load_tready !== 0) fail("a stream port is ready in test_mode with core_rst_n low");
+    ring_rst_n = 1;
+    #(37.9);
+    core_rst_n = 1;
+    ring_wait(8);
+    reg_expect(REG_ID, ID_VALUE, "ID in test_mode");
+    reg_expect(REG_STATUS, 0, "STATUS in test_mode");
+    if (valve_tready !== 1) fail("valve_tready low in test_mode with core_rst_n high");
+
+    core_wait(400);
+    #(2.1);
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    #(RESET_MIN);
+    test_mode = 0;
+    #(RESET_MIN);
+    ring_rst_n = 1;
+    #(37.9);
+    core_rst_n = 1;
+    ring_wait(8);
+    reg_expect(REG_ID, ID_VALUE, "ID after test_mode");
+    expect_reset_values();
   endtask
 
   task automatic frame_error();
@@ -1823,7 +1872,7 @@ module hns_tb;
     case (test_name)
       "workload": test_workload();
       "basic": run_case(case_name, 1);
-      "xlane", "valves", "cavity": run_case(case_name, 0);
+      "xlane", "valves", "cavity", "limits": run_case(case_name, 0);
       "streams": test_streams();
       "ring": test_ring();
       "mbist": test_mbist();
