@@ -79,6 +79,7 @@
       "+test=xlane",
       "+test=valves",
       "+test=cavity",
+      "+test=limits",
       "+test=streams",
       "+test=ring",
       "+test=mbist",
