@@ -130,6 +130,7 @@ set m5_pitch [expr {round($m5_rows * $row_height * $dbu)}]
 set m5_half [expr {round($m5_width * $dbu / 2)}]
 set m5_space [expr {round(0.3 * $dbu)}]
 set bin [expr {round(10 * $dbu)}]
+set grid [expr {max(1, round([$tech getManufacturingGrid]))}]
 
 set obstacles [dict create]
 set cuts [dict create]
@@ -259,14 +260,17 @@ foreach net_name {VDD VSS} first [list $vdd_rail [expr {$vdd_rail + $m5_pitch / 
             set spans [subtract $spans [expr {$cy0 - $cut_space}] [expr {$cy1 + $cut_space}]]
           }
         }
-        set columns [expr {($tx1 - $tx0 - 2 * $tm1_enclosure - $cut) / $cut_pitch + 1}]
+        set columns [expr {($tx1 - $tx0 - 2 * $tm1_enclosure - $cut - 2 * $grid) / $cut_pitch + 1}]
         foreach span $spans {
           lassign $span py0 py1
-          set rows [expr {($py1 - $py0 - 2 * $m5_enclosure - $cut) / $cut_pitch + 1}]
+          set rows [expr {($py1 - $py0 - 2 * $m5_enclosure - $cut - 2 * $grid) / $cut_pitch + 1}]
           if {$rows < 1 || $columns < 1} {
             continue
           }
-          lappend placed [list [top_via $rows $columns] [expr {($tx0 + $tx1) / 2}] [expr {($py0 + $py1) / 2}]]
+          # array centres on the manufacturing grid, so that every cut edge is on it too
+          set x [expr {($tx0 + $tx1) / 2 / $grid * $grid}]
+          set y [expr {($py0 + $py1) / 2 / $grid * $grid}]
+          lappend placed [list [top_via $rows $columns] $x $y]
         }
       }
       if {[llength $placed] == 0} {

@@ -19,6 +19,9 @@ source $flow_dir/scan.tcl
 # scan outputs find their paths.
 read_sdc $sdc_file
 
+# a buffer at every switching port, so that the pin sees one known load and driver
+buffer_ports -inputs -outputs
+
 # placement with the chains and the scan_en tree in place
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
