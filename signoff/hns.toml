@@ -116,3 +116,9 @@ sources.VSS = [
     ["TopMetal1", 1229.64, 10.00], ["TopMetal1", 1291.24, 10.00], ["TopMetal1", 1352.84, 10.00],
     ["TopMetal1", 2080.20, 10.00], ["TopMetal1", 2141.80, 10.00], ["TopMetal1", 2203.40, 10.00],
 ]
+
+# the load stream's headers carry their own word counts
+[[allow]]
+what = "unread_input"
+names = ["load_tlast"]
+reason = "a load command gives its word count in its header, so the load port ignores tlast, as the interface specification states"
