@@ -289,7 +289,7 @@ def errors(lanes):
 
 def limits(lanes):
     """Heads far beyond the physical range, where the doubling and the damping comparisons meet
-    exponents near their top, and sense points only at indices with bit 1 clear."""
+    exponents near their top, a vapor head of zero, and sense points only at indices with bit 1 clear."""
     builder = Builder(lanes, 6)
     second = 1 if lanes > 1 else 0
 
@@ -325,7 +325,14 @@ def limits(lanes):
     twin_b = builder.node(0, head=level, cs=2.0 ** -20)
     builder.pipe(twin_a, twin_b, 2, y=1.0, r=0.0)
 
-    heads = a + b + [high, partner, twin_a]
+    # with the vapor head at exactly zero, a node drawn towards -40 m is clamped there
+    drained = builder.node(0, head=5.0, cs=STORAGE)
+    fed = builder.node(0, head=20.0, cs=STORAGE)
+    builder.pipe(drained, fed, 2, y=ADMITTANCE, r=FRICTION)
+    builder.valve(drained, boundary=12, g=4.0 * ORIFICE)
+    builder.valve(fed, boundary=0, g=4.0 * ORIFICE)
+
+    heads = a + b + [high, partner, twin_a, drained]
     flows = [(pipe, "a") for pipe in pipes]
     points = [point for point in range(32) if not point & 2]
     for point, node in zip(points, heads):
@@ -333,13 +340,15 @@ def limits(lanes):
     for point, (pipe, end) in zip(points[len(heads):], flows):
         builder.sense_flow(point, pipe, end)
 
-    network = builder.network(initial_channels()[:10] + [2.0 ** 98, 2.5 * 2.0 ** 96] + [0.5] * 4)
+    network = builder.network(initial_channels()[:10] + [2.0 ** 98, 2.5 * 2.0 ** 96, -40.0] + [0.5] * 3)
     network["sweeps"] = 1
+    network["hvap"] = 0.0
     steps = 8
     frames = spool_frames(steps, 14)
     for step, (_, values) in enumerate(frames):
         values[10] = fp32.from_float(2.0 ** 98)
         values[11] = fp32.from_float(2.5 * 2.0 ** 96 if step % 2 == 0 else 2.0 ** 98)
+        values[12] = fp32.from_float(-40.0)
     return dict(network=network, steps=steps, frames=frames)
 
 
