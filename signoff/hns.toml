@@ -75,8 +75,8 @@ reason = "held for the whole of a mode, and synchronized into core_clk before th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request", "u_ring.acknowledge", "u_mbist_ctrl.done"]
-reason = "register ring request and acknowledge, and the BIST done flag, each a single register into a two-flop synchronizer"
+from = ["u_ring.request", "u_ring.acknowledge", "u_mbist_ctrl.done", "u_mbist_ctrl.fail_any"]
+reason = "register ring request and acknowledge, and the BIST done and fail flags, each a single register into a two-flop synchronizer; fail settles before done rises"
 
 [[crossing]]
 scheme = "synchroniser"
