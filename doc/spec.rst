@@ -812,7 +812,8 @@ side of a change, and the Liberty has no arc that would let timing check it, so 
 assertion of the rule. BIST_EN is driven from a flop in the core domain.
 
 Scan shift. test_mode is changed only while both resets are asserted. In test_mode MEN and BIST_MEN
-are forced low and the BIST_EN flop holds its value, so shift never accesses an SRAM. After
+are forced low and the BIST_EN flop holds its value, so shift never accesses an SRAM. The BIST
+engines do not start while test_mode is high, so a BIST requested then never completes. After
 test_mode falls, both resets are held for their minimum length and the model is loaded again.
 
 Memory BIST entry. mbist_mode rises and is synchronized into core_clk. The controller clears
