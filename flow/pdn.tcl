@@ -114,6 +114,17 @@ for {set index 0} {$index < [$top_via_rule getViaLayerRuleCount]} {incr index} {
     }
   }
 }
+
+# The via rule asks for no Metal5 enclosure, but the cut layer's own rule does.
+foreach rule [$top_via_layer getTechLayerCutEnclosureRules] {
+  set enclosure [expr {max([$rule getFirstOverhang], [$rule getSecondOverhang])}]
+  if {[$rule isBelow]} {
+    set m5_enclosure [expr {max($m5_enclosure, $enclosure)}]
+  } elseif {[$rule isAbove]} {
+    set tm1_enclosure [expr {max($tm1_enclosure, $enclosure)}]
+  }
+}
+
 set bottom_row [lindex $rows 0]
 foreach row $rows {
   if {[lindex [$row getOrigin] 1] < [lindex [$bottom_row getOrigin] 1]} {
@@ -244,7 +255,7 @@ foreach net_name {VDD VSS} first [list $vdd_rail [expr {$vdd_rail + $m5_pitch / 
         set free [subtract $free [expr {$x0 - $m5_space}] [expr {$x1 + $m5_space}]]
       }
     }
-    set nearby_cuts [near $cuts $y0 $y1]
+    set nearby_cuts [near $cuts [expr {$y0 - $cut_space}] [expr {$y1 + $cut_space}]]
     foreach segment $free {
       lassign $segment sx0 sx1
       set placed {}
@@ -256,7 +267,7 @@ foreach net_name {VDD VSS} first [list $vdd_rail [expr {$vdd_rail + $m5_pitch / 
         set spans [list [list $y0 $y1]]
         foreach other $nearby_cuts {
           lassign $other owner x0 cy0 x1 cy1
-          if {$x1 > $tx0 && $x0 < $tx1 && $cy1 > $y0 && $cy0 < $y1} {
+          if {$x1 > $tx0 && $x0 < $tx1 && $cy1 > $y0 - $cut_space && $cy0 < $y1 + $cut_space} {
             set spans [subtract $spans [expr {$cy0 - $cut_space}] [expr {$cy1 + $cut_space}]]
           }
         }
@@ -278,6 +289,22 @@ foreach net_name {VDD VSS} first [list $vdd_rail [expr {$vdd_rail + $m5_pitch / 
       }
       odb::dbSBox_create $swire $m5 $sx0 $y0 $sx1 $y1 STRIPE
       incr m5_segments
+
+      # A macro stack of the same net that stops just short of the strap is
+      # joined to it, because the gap would break the Metal5 spacing rule.
+      foreach obstacle [near $obstacles [expr {$y0 - $m5_space}] [expr {$y1 + $m5_space}]] {
+        lassign $obstacle owner x0 oy0 x1 oy1
+        set x0 [expr {max($x0, $sx0)}]
+        set x1 [expr {min($x1, $sx1)}]
+        if {$owner ne $net_name || $x1 <= $x0} {
+          continue
+        }
+        if {$oy0 >= $y1 && $oy0 < $y1 + $m5_space} {
+          odb::dbSBox_create $swire $m5 $x0 [expr {$y1 - $m5_space}] $x1 [expr {$oy0 + $m5_space}] STRIPE
+        } elseif {$oy1 <= $y0 && $oy1 > $y0 - $m5_space} {
+          odb::dbSBox_create $swire $m5 $x0 [expr {$oy1 - $m5_space}] $x1 [expr {$y0 + $m5_space}] STRIPE
+        }
+      }
       foreach via $placed {
         lassign $via definition x y
         odb::dbSBox_create $swire $definition $x $y STRIPE
