@@ -122,3 +122,11 @@ sources.VSS = [
 what = "unread_input"
 names = ["load_tlast"]
 reason = "a load command gives its word count in its header, so the load port ignores tlast, as the interface specification states"
+
+# The register comparison pairs registers by name. It finds no partner for the
+# per-entry clock-gated head and node files and pairs the Newton stage's node-index
+# pipeline with the wrong bits; the equivalence check proves the placed netlist
+# equal to the RTL with registers unpaired (make eqcheck).
+[[retimed]]
+registers = ["gen_lane[0].u_lane.u_newton.*", "gen_lane[0].u_lane.u_head_file.*", "gen_lane[0].u_lane.u_node_file.*"]
+reason = "registers that the name-based comparison cannot pair (per-entry clock-gated files and a flattened index pipeline); make eqcheck proves the netlist equal to the RTL"
