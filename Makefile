@@ -107,6 +107,14 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 clock-check: $(BUILD)/route.odb
 	$(call run_check,clock_check,clock_check)
 
+# supply pins are taken from the same views as the layout, the platform's ahead of the kit's
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+EM_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) $(KIT)/sg13g2_sram/lef/$(macro).lef))
+
+.PHONY: em-check
+em-check:
+	python3 scripts/em_check.py build/signoff/$(DESIGN_TOP)/ir $(BUILD)/final.def $(PLATFORM_LEF)/sg13g2_tech.lef $(EM_LEFS)
+
 PICTURE_STAGE ?= route
 
 picture: $(BUILD)/$(PICTURE_STAGE).odb
