@@ -26,7 +26,7 @@ export SDC_FUNC SDC_SHIFT SDC_MBIST
 
 include tools/tools.mk
 
-.PHONY: all synth synthesis floorplan pdn place cts route finish model signoff early eqcheck clean FORCE
+.PHONY: all synth synthesis floorplan pdn place cts route finish model signoff early equivalence clean FORCE
 .PHONY: picture check-floorplan clock-check ci
 .DELETE_ON_ERROR:
 
@@ -120,7 +120,7 @@ PICTURE_STAGE ?= route
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	$(call run_picture,$(PICTURE_STAGE))
 
-eqcheck: $(BUILD)/synth.v
+equivalence: $(BUILD)/synth.v
 	$(run_equivalence)
 
 EARLY_INPUT = $(firstword $(wildcard $(BUILD)/place.def) $(BUILD)/synth.v)
@@ -146,4 +146,4 @@ ci:
 	$(MAKE) check-floorplan CHECK_STAGE=floorplan
 	$(MAKE) check-floorplan CHECK_STAGE=place
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def
-	$(MAKE) eqcheck EQUIVALENCE_NETLIST=$(BUILD)/place.v
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/place.v

@@ -15,7 +15,7 @@ configuration or the RTL, and left mutants open:
   had no entry after the fail flag was registered in core_clk; it now stands with the other
   two-flop synchronizers.
 - rtl: ``2133 of 21278 registers' next states differ from the RTL``, all in the head file, the node
-  file and the Newton stage's index pipeline, which the comparison pairs by name. ``make eqcheck``
+  file and the Newton stage's index pipeline, which the comparison pairs by name. ``make equivalence``
   proves the placed netlist equal to the RTL, so these modules stand under ``[[retimed]]``. No
   sign-off run has confirmed this yet.
 - mutants: 25 of 30 caught (83%, 85% needed), 18 of 20 in control logic.

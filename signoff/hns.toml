@@ -126,10 +126,10 @@ reason = "a load command gives its word count in its header, so the load port ig
 # The register comparison pairs registers by name. It finds no partner for the
 # per-entry clock-gated head and node files and pairs the Newton stage's node-index
 # pipeline with the wrong bits; the equivalence check proves the placed netlist
-# equal to the RTL with registers unpaired (make eqcheck).
+# equal to the RTL with registers unpaired (make equivalence).
 [[retimed]]
 registers = ["gen_lane[0].u_lane.u_newton.*", "gen_lane[0].u_lane.u_head_file.*", "gen_lane[0].u_lane.u_node_file.*"]
-reason = "registers that the name-based comparison cannot pair (per-entry clock-gated files and a flattened index pipeline); make eqcheck proves the netlist equal to the RTL"
+reason = "registers that the name-based comparison cannot pair (per-entry clock-gated files and a flattened index pipeline); make equivalence proves the netlist equal to the RTL"
 
 # a block of over 10,000 cells is judged by the main rules, as at a release; the
 # extra rules took over 16 GB and half an hour on this die and were stopped

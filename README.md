@@ -50,7 +50,7 @@ Closed:
 - Constraints for the func, shift and mbist modes (`constraints/`); the early sign-off run passes.
 - Synthesis, floorplan, power grid, scan (15 balanced core chains and one ring chain), placement,
   clock tree, routing with no router violation, fill and GDS, all at full size from `make`.
-- Equivalence of the placed netlist with the RTL (`make eqcheck`), gate-level simulation of every
+- Equivalence of the placed netlist with the RTL (`make equivalence`), gate-level simulation of every
   bench run on the synthesized and final netlists (sign-off `gatesim`).
 
 Open:
