@@ -8,3 +8,4 @@ cts-1,e429a25,clock tree,1,132827,0.15,0,0.21 (fast 0.04),,,2914496,setup and ho
 route-1,e429a25,detailed route,1,134752,0.25,0,0.24 (fast 0.07),355 to 403 edges over adjusted capacity (raw tracks free),16495 (all on VDD/VSS),2930399,flow timing nominal RC; sign-off slack +0.029 setup slow func and mbist and +0.037 hold fast
 int2,3ea17ba,detailed route + whole sign-off (stopped in drc),1,133300,,,,0 overflow on signal routing,1225 (supply vias over the SRAMs),2930399,sign-off stopped by the machine's memory in the DRC extra rules
 pdnfix,9e55349,detailed route + sign-off layout and timing groups,1,133300,0.102,0,0.031,raw tracks free,0,2368600 cells,sign-off slack/clocks/electrical/ir/routing pass; power 140.3 mW; IR 0.28%
+pdnfix-decks,9e55349,sign-off drc and lvs,1,133300,,,,,0,,main rules and LVS pass

@@ -49,4 +49,11 @@ the Metal1 rails reach 1.10 of 35% of the DC limit at 1.25 times the workload cu
 VSS tap (x about 1,290 to 1,510 um), and 1.73 on a cell pin segment beside them. Metal5 reaches 0.43,
 TopMetal1 0.11 and every via at most 0.19. The rails near the taps need more via stacks to Metal5.
 
-Not run on either layout: drc to completion, faults, goals and record.
+Run ``signoff-pdnfix-decks`` (layout ``pdnfix``, ``--only drc,lvs``, main rules only) passed both::
+
+  PASS  lvs          12 of 12 items passed, 955 s
+  PASS  drc          3 of 3 items passed, 1049 s
+        note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+        note: density was not checked
+
+Not run on either layout: faults, goals and record; on ``pdnfix``, the function groups.

@@ -31,7 +31,7 @@ still open are listed below and in `signoff/pending`.
 | Static IR drop at the workload | at most 1.6% | 0.28% (3.4 mV) at 140.3 mW | `signoff-pdnfix`, 9e55349 |
 | Electromigration (own check) | 35% of DC limits at 1.25 x peak | fails: Metal1 rails 1.10, cell-pin segments 1.73, near the south VSS tap; Metal5 0.43, vias 0.19 | `signoff-int2` currents, e9c669d |
 | Router DRC | 0 | 0 | `pdnfix`, 9e55349 |
-| DRC and LVS (kit decks) | clean | LVS passes (12 of 12); DRC not completed | `signoff-int2`, 3ea17ba |
+| DRC (main rules) and LVS (kit decks) | clean | both pass (3 of 3, 12 of 12) | `signoff-pdnfix-decks`, 9e55349 |
 | Cells (limits) | 300,000 at synthesis | 116,266 after synthesis, about 134,700 routed without fill | `trial-synth-l1`, `route-1` |
 | Outline | 3:2, 62% starting utilization | 2,551.68 x 1,701.00 um, 61.9% | `int-place`, f0ed4e4 |
 | Coverage | 90% of lines and branches | passes | `signoff-int2`, 3ea17ba |
@@ -54,8 +54,10 @@ Closed:
   bench run on the synthesized and final netlists (sign-off `gatesim`).
 
 Open:
-- A whole sign-off run on the final layout. The one on run `int2` was stopped by the machine's
-  memory during the DRC deck's extra rules; the decks now run the main rules only, as at a release.
+- A whole sign-off run on one layout. The one on run `int2` was stopped by the machine's memory
+  during the DRC deck's extra rules; the decks now run the main rules only, as at a release. On the
+  final layout `pdnfix` every layout, timing and deck group has passed in two partial runs, but
+  the function groups, goals, faults and record have not run on it.
 - Mutants: 25 of 30 caught against 26 needed; the five survivors are not visible at the ports under
   the specification's rules (`signoff/pending`).
 - The sign-off register comparison (`rtl`) could not pair the head file, node file and Newton index
