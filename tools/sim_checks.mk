@@ -1,0 +1,1 @@
+# four-state reset check and gate-level BIST fault test
