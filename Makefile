@@ -25,6 +25,8 @@ export CELL_LIB_SLOW CELL_LIB_TYPICAL CELL_LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_T
 export SDC_FUNC SDC_SHIFT SDC_MBIST
 
 include tools/tools.mk
+include tools/scan_check.mk
+include tools/sim_checks.mk
 
 .PHONY: all synth synthesis floorplan pdn place cts route finish model signoff early equivalence clean FORCE
 .PHONY: picture check-floorplan clock-check ci
