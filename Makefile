@@ -29,7 +29,7 @@ include tools/scan_check.mk
 include tools/sim_checks.mk
 
 .PHONY: all synth synthesis floorplan pdn place cts route finish model signoff early equivalence clean FORCE
-.PHONY: picture check-floorplan clock-check ci
+.PHONY: picture check-floorplan clock-check ci converge-check
 .DELETE_ON_ERROR:
 
 all: finish
@@ -68,27 +68,57 @@ route: $(BUILD)/route.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
 FLOW_SETTINGS := flow/settings.tcl
+KIT_VIEWS := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+# A stage is redone when the content of its scripts, settings or constraints changes, or
+# when the stage before it was redone. STAGE.key holds the sums asked for, STAGE.built
+# those of the database in place; dates of checked-out files do not count.
+define stage_key
+$$(BUILD)/$(1).key: FORCE
+	@mkdir -p $$(BUILD)/logs
+	@{ echo "$$(LAYOUT_VERSION)"; sha256sum $(2) $$(KIT_VIEWS); } > $$@.new
+	@if cmp -s $$@.new $$(BUILD)/$(1).built && cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/scan.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
+$(eval $(call stage_key,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
+$(eval $(call stage_key,place,flow/place.tcl flow/scan.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
+$(eval $(call stage_key,cts,flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
+$(eval $(call stage_key,route,flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
+$(eval $(call stage_key,final,flow/finish.tcl $(FLOW_SETTINGS)))
+$(eval $(call stage_key,gds,flow/stream_gds.py))
+
+define stage_done
+cp $(BUILD)/$(1).key $(BUILD)/$(1).built
+endef
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.key $(BUILD)/synth.v
 	$(call run_layout,floorplan)
+	$(call stage_done,floorplan)
 
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+$(BUILD)/pdn.odb: $(BUILD)/pdn.key $(BUILD)/floorplan.odb
 	$(call run_layout,pdn)
+	$(call stage_done,pdn)
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_SETTINGS)
+$(BUILD)/place.odb: $(BUILD)/place.key $(BUILD)/pdn.odb
 	$(call run_layout,place)
+	$(call stage_done,place)
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl $(FLOW_SETTINGS)
+$(BUILD)/cts.odb: $(BUILD)/cts.key $(BUILD)/place.odb
 	$(call run_layout,cts)
+	$(call stage_done,cts)
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(FLOW_SETTINGS)
+$(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/cts.odb
 	$(call run_layout,route)
+	$(call stage_done,route)
 
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl $(FLOW_SETTINGS)
+$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/route.odb
 	$(call run_layout,finish)
+	$(call stage_done,final)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+$(BUILD)/final.gds: $(BUILD)/gds.key $(BUILD)/final.odb
 	$(run_stream)
+	$(call stage_done,gds)
 
 # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 model: $(BUILD)/model/$(DESIGN_TOP).lef
@@ -130,22 +160,36 @@ EARLY_INPUT = $(firstword $(wildcard $(BUILD)/place.def) $(BUILD)/synth.v)
 early: $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(EARLY_INPUT)
 
+# the whole sign-off run, then the project's own checks of the same layout
+OWN_CHECKS := check-floorplan clock-check em-check scan-check x-check bist-fault converge-check
+
 signoff: finish
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out build/signoff/$(DESIGN_TOP); \
+	  status=$$?; failed=""; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  echo "own checks failed:$${failed:- none}"; test $$status -eq 0 -a -z "$$failed"
+
+converge-check:
+	python3 model/converge.py
 
 clean:
 	rm -rf $(BUILD)
 
-# continuous integration: model and unit checks, the bench and its mutants through the sign-off
-# command, the flow at full size as far as it goes, the early sign-off run on the placed design,
-# the floorplan check and equivalence of the last netlist with the RTL
+# continuous integration: model and unit checks, the bench, mutants and coverage through the
+# sign-off command, the flow at full size through detailed routing, the floorplan check, the early
+# sign-off run on the placed design, router markers and slack against the pending list, the scan,
+# reset and BIST simulations of the routed netlist with their failing inputs, and equivalence of
+# the routed netlist with the RTL
 ci:
 	python3 model/test_fp32.py
 	python3 model/test_compiler.py
 	python3 tests/fp/run.py
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants
-	$(MAKE) place
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
+	$(MAKE) route
 	$(MAKE) check-floorplan CHECK_STAGE=floorplan
 	$(MAKE) check-floorplan CHECK_STAGE=place
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/place.v
+	python3 scripts/flow_check.py $(BUILD)/route.summary signoff/pending
+	$(MAKE) scan-check scan-check-broken SCAN_NETLIST=$(BUILD)/route.v
+	$(MAKE) x-check x-check-bad bist-fault bist-fault-bad NETLIST=$(BUILD)/route.v
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/route.v

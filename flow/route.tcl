@@ -81,8 +81,18 @@ puts "route: $markers router markers, $signal_markers of them on signal nets"
 
 write_stage route
 
-# reports
+# summary for the continuous integration check, slack in ns on the extracted routes
 extract_parasitics -for_timing -ext_model_file $rules
+set summary [open $build_dir/route.summary w]
+puts $summary "router_markers $markers"
+puts $summary "signal_markers $signal_markers"
+foreach scene {slow fast} {
+  puts $summary [format "setup_slack_%s %.4f" $scene [sta::worst_slack -max -scene $scene]]
+  puts $summary [format "hold_slack_%s %.4f" $scene [sta::worst_slack -min -scene $scene]]
+}
+close $summary
+
+# reports
 report_design_area
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -format slack_only
