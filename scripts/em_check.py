@@ -422,12 +422,18 @@ class Worst:
             self.table[layer] = (ratio, describe())
 
 
-def check_net(net, segments, shapes, arrays, cut_layers, limits, units, worst, notes, bounds):
+def check_net(net, segments, shapes, arrays, cut_layers, limits, units, worst, notes, bounds, over, unbalanced):
     def dbu(value):
         return round(value * units)
 
     def um(value):
         return f"{value / units:.3f}"
+
+    # current through each node, to tell a reported current that its end nodes do not pass on
+    passing = collections.defaultdict(float)
+    for layer0, x0, y0, layer1, x1, y1, current, number in segments:
+        passing[(layer0, x0, y0)] += current
+        passing[(layer1, x1, y1)] += current
 
     wires = 0
     via_segments = collections.defaultdict(list)
@@ -439,7 +445,13 @@ def check_net(net, segments, shapes, arrays, cut_layers, limits, units, worst, n
             density = CURRENT_FACTOR * current * 1000 / (width / units)
             ratio = density / (LIMIT_FRACTION * limits[layer0])
             row = f"{layer0} pins" if source.startswith("pin ") else layer0
-            worst.offer(row, ratio, lambda: f"{net} ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}), {current * 1000:.4f} mA on {width / units:g} um ({source})")
+            onward = min(passing[(layer0, x0, y0)], passing[(layer1, x1, y1)]) - current
+            if ratio > 1.0:
+                over[row] += 1
+                if onward < current / 2:
+                    unbalanced[row] += 1
+            worst.offer(row, ratio, lambda: f"{net} ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}), {current * 1000:.4f} mA on {width / units:g} um ({source}), "
+                        f"{onward * 1000:.4f} mA through the other segments at its emptier end")
             wires += 1
             continue
         pair = (layer0, layer1) if (layer0, layer1) in cut_layers else (layer1, layer0)
@@ -546,9 +558,11 @@ def main():
         worst = Worst()
         notes = []
         bounds = {}
+        over = collections.Counter()
+        unbalanced = collections.Counter()
         for net in NETS:
             segments = read_currents(os.path.join(arguments.ir, f"{net}.current.csv"), arguments.scale, routing)
-            check_net(net, segments, shapes, arrays, cut_layers, limits, units, worst, notes, bounds)
+            check_net(net, segments, shapes, arrays, cut_layers, limits, units, worst, notes, bounds, over, unbalanced)
     except CheckError as error:
         print(f"em_check: FAIL: {error}")
         return 1
@@ -576,6 +590,12 @@ def main():
         bound = f"{bounds[layer]:7.3f}" if layer in bounds else " " * 7
         print(f"{row:<16} {LIMIT_FRACTION * limits[layer]:>7.3f} {ratio:>7.3f} {bound}  {text}, limit in {unit}")
         failed |= ratio > 1.0
+    # Kirchhoff's current law holds at every node of the solved grid, so a wire segment whose
+    # current its end nodes do not pass on is reported, not judged differently.
+    for row in rows:
+        if over[row]:
+            print(f"{row}: {over[row]} segments over the limit, {unbalanced[row]} of them with less than half "
+                  f"their current passing on at one end")
     overall = max(ratio for ratio, _ in worst.table.values())
     print(f"worst ratio {overall:.3f}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
