@@ -76,9 +76,11 @@ check or flow run that covers it. The flow runs marked as to come have not been 
        random data and access the SRAMs.
      - serious
      - mbist_mode synchronized, the solver stopped at a step boundary, BIST_EN from a flop with MEN
-       and BIST_MEN low on both sides of every change, MEN forced low and BIST_EN held in
-       test_mode.
-     - ``+test=mbist`` with the wrappers' guard assertion. The scan shift simulation.
+       and BIST_MEN low on both sides of every change, MEN and BIST_MEN forced low in test_mode.
+       The BIST_EN flop is in a scan chain, so it shifts like every other flop, with no SRAM
+       enabled.
+     - ``+test=mbist`` with the wrappers' guard assertion. The scan shift simulation
+       (``make scan-check``) holds MEN and BIST_MEN of every SRAM port low at every edge of shift.
    * - R8
      - One node update per cycle needs about 9 multipliers and 4 adders, about 36,600 cells per
        lane in a kit without a full-adder cell, so about 190,000 cells at five lanes against the

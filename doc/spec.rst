@@ -812,7 +812,9 @@ side of a change, and the Liberty has no arc that would let timing check it, so 
 assertion of the rule. BIST_EN is driven from a flop in the core domain.
 
 Scan shift. test_mode is changed only while both resets are asserted. In test_mode MEN and BIST_MEN
-are forced low and the BIST_EN flop holds its value, so shift never accesses an SRAM. The BIST
+are forced low, so shift never accesses an SRAM. The BIST_EN flop is a scan flip-flop like every
+other and takes the chain's values during shift, which no SRAM sees while both enables are low. It
+is reset before test_mode falls. The BIST
 engines do not start while test_mode is high, so a BIST requested then never completes. After
 test_mode falls, both resets are held for their minimum length and the model is loaded again.
 
@@ -881,11 +883,38 @@ Statement of Work's ratio of 1.8 mm2 for 100,000.
 At three lanes the SRAM stack still sets the minimum height, the band shrinks with the logic, and
 the columns widen to about 870 um, with the outline derived the same way from the cell area.
 
+RTL freeze and outline
+----------------------
+
+RTL freeze is declared at commit 1cae6fc, the last change to ``rtl/``. Later RTL changes need a
+reason from a sign-off report, a review row or a failing test, and each one names it. The outline is
+fixed with the frozen netlist as follows.
+
+============================================  ======================
+Quantity                                      Value
+============================================  ======================
+Standard-cell area after synthesis            1,923,973 um2
+Area added by the scan flip-flops             302,845 um2
+Cell area at the floorplan (A)                2,226,818 um2
+Cell area at 62% utilization (A / 0.62)       3,591,642 um2
+SRAM footprints with their halos              651,175 um2
+Core area needed                              4,242,817 um2
+Core on the row and site grid                 2,531.52 x 1,678.32 um, 4,248,701 um2
+Core margin on every side                     10.08 um
+Die (outline, 3:2)                            2,551.68 x 1,701.00 um
+Die area                                      4,340,408 um2 (4.34 mm2)
+Utilization at the floorplan                  61.90%
+============================================  ======================
+
+The die is the 3:2 rectangle whose core, inside an edge margin of 10.08 um, holds the needed area
+once rounded to whole rows and sites. The figures come from the floorplan stage of run
+``rc1``, which rebuilt the frozen RTL from synthesis (``build/hns/logs/floorplan.log``).
+
 Final figures
 -------------
 
-The figures below come from the placement of commit f0ed4e4 (run ``int-place``). They are fixed
-with the outline at RTL freeze, which has not been declared yet.
+The figures below come from the placement of commit f0ed4e4 (run ``int-place``), on the same RTL
+as the freeze.
 
 ============================  ==========================================
 Figure                        Value
