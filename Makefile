@@ -29,7 +29,7 @@ include tools/scan_check.mk
 include tools/sim_checks.mk
 
 .PHONY: all synth synthesis floorplan pdn place cts route finish model signoff early equivalence clean FORCE
-.PHONY: picture check-floorplan clock-check ci converge-check
+.PHONY: picture check-floorplan clock-check ci converge-check typical-timing
 .DELETE_ON_ERROR:
 
 all: finish
@@ -139,6 +139,12 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 clock-check: $(BUILD)/route.odb
 	$(call run_check,clock_check,clock_check)
 
+# setup and hold of every mode at the typical corner, which sign-off does not time
+typical-timing: $(BUILD)/final.odb
+	for mode in func shift mbist; do \
+	  ( export TIMING_MODE=$$mode; $(call run_check,typical_timing,typical_$$mode) ) || exit 1; \
+	done
+
 # supply pins are taken from the same views as the layout, the platform's ahead of the kit's
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 EM_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) $(KIT)/sg13g2_sram/lef/$(macro).lef))
@@ -161,7 +167,7 @@ early: $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(EARLY_INPUT)
 
 # the whole sign-off run, then the project's own checks of the same layout
-OWN_CHECKS := check-floorplan clock-check em-check scan-check x-check bist-fault converge-check
+OWN_CHECKS := check-floorplan clock-check typical-timing em-check scan-check x-check bist-fault converge-check
 
 signoff: finish
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out build/signoff/$(DESIGN_TOP); \
