@@ -132,6 +132,9 @@ module hns_tb;
   longint core_cycle = 0;
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
+  real core_rise_time = 0.0;
+  always @(posedge core_clk) core_rise_time = $realtime;
+
   // failures
   int failures = 0;
 
@@ -293,6 +296,9 @@ module hns_tb;
   always @(negedge ring_clk) begin
     if (x_checks && $isunknown({ring_out_valid, mbist_done, mbist_fail}))
       fail("ring_out_valid, mbist_done or mbist_fail is unknown");
+    // every memory BIST of this bench passes
+    if (x_checks && mbist_fail === 1)
+      fail(mbist_done === 1 ? "mbist_fail high after a passing memory BIST" : "mbist_fail high before mbist_done");
     if (!ring_rst_n) begin
       if (x_checks && ring_reset_began < $realtime - 3 * RING_PERIOD && ring_out_valid === 1)
         fail("ring_out_valid during ring reset");
@@ -1718,12 +1724,16 @@ module hns_tb;
     end
   endtask
 
+  // earliest core reset, after the edge that samples a read's first word, that let the read through
+  real read_boundary = -1.0;
+
   task automatic sweep_core_read(input int offsets, input real base);
     logic [31:0] value;
     logic [1:0] status;
     int outcome;
     real sent;
     real latency;
+    read_boundary = -1.0;
     for (int offset = -4; offset < offsets; offset++) begin
       frame_error();
       fork
@@ -1734,6 +1744,7 @@ module hns_tb;
           else begin
             judge_core_status(REG_FRAME_ERRORS, status, sent, sent + latency);
             if (status == 0) expect_equal($sformatf("FRAME_ERRORS read with core reset at offset %0d", offset), value, 1);
+            if (status == 0 && read_boundary < 0) read_boundary = base + offset * core_period;
           end
         end
         begin
@@ -1746,6 +1757,16 @@ module hns_tb;
     end
   endtask
 
+  // Returns on a ring_clk falling edge at one fixed phase to core_clk. 40 ns is 5.12 core periods,
+  // so the phase repeats every 25 ring cycles. Without it each step of a sweep starts at another
+  // phase, and a core cycle that is one core period wide can fall between two steps.
+  task automatic ring_align();
+    for (int edge_count = 0; edge_count < 32; edge_count++) begin
+      @(negedge ring_clk);
+      if ($realtime - core_rise_time < 0.3) break;
+    end
+  endtask
+
   task automatic sweep_ring_read(input int offsets, input real base);
     logic [31:0] value;
     logic [1:0] status;
@@ -1755,6 +1776,7 @@ module hns_tb;
     frame_error();
     reg_write(REG_UNDERRUNS, 0);
     for (int offset = -4; offset < offsets; offset++) begin
+      ring_align();
       fork
         begin
           ring_wait(1);
@@ -1773,6 +1795,57 @@ module hns_tb;
     end
   endtask
 
+  // A ring reset cuts a read of FRAME_ERRORS in each core cycle, and the next read, of UNDERRUNS, is
+  // cut by a core reset just after it enters the crossing. An acknowledge left standing by the first
+  // read would get the second answered with status 0 and the first read's word, which the core never
+  // replaced. The core reset comes three core cycles before the boundary found by the core read
+  // sweep, after the crossing request rises and before the core can answer. Both resets stay off the
+  // ring clock edges, where a zero-delay release would race the edge.
+  task automatic sweep_ring_core(input int offsets, input real base);
+    logic [31:0] value;
+    logic [1:0] status;
+    int outcome;
+    real sent;
+    real latency;
+    real lead;
+    if (read_boundary < 0) begin
+      fail("the core read sweep found no read that a core reset let through");
+      return;
+    end
+    lead = read_boundary - 3 * core_period + 0.137;
+    for (int offset = -4; offset < offsets; offset++) begin
+      frame_error();
+      ring_align();
+      fork
+        begin
+          ring_wait(1);
+          ring_access(NODE_ID, 0, REG_FRAME_ERRORS, 0, 0, outcome, status, value, sent, latency);
+          if (outcome == ANSWERED) expect_equal($sformatf("FRAME_ERRORS read with ring reset at offset %0d", offset), {status, value}, {2'd0, 32'd1});
+        end
+        begin
+          @(negedge ring_clk);
+          #(1.5 * RING_PERIOD + base + offset * core_period);
+          ring_reset_pulse(RESET_MIN);
+        end
+      join
+      fork
+        begin
+          now_access(0, REG_UNDERRUNS, 0, outcome, status, value, sent, latency);
+          if (outcome == ANSWERED) begin
+            judge_core_status(REG_UNDERRUNS, status, sent, sent + latency);
+            if (status == 0) expect_equal($sformatf("UNDERRUNS read cut by core reset after ring reset at offset %0d", offset), value, 0);
+          end
+        end
+        begin
+          @(posedge ring_clk);
+          #(lead);
+          core_reset_pulse(RESET_MIN);
+        end
+      join
+      ring_wait(8);
+    end
+  endtask
+
   // A ring reset cuts a CTRL write of 1 to a running solver. Cleared data would stop it.
   task automatic sweep_ring_write(input int offsets, input real base);
     logic [31:0] value;
@@ -1782,6 +1855,7 @@ module hns_tb;
     real latency;
     longint earlier;
     for (int offset = -4; offset < offsets; offset++) begin
+      ring_align();
       earlier = strobes;
       fork
         begin
@@ -1824,6 +1898,7 @@ module hns_tb;
     sweep_core_write(offsets, $urandom_range(999) * 0.001);
     sweep_core_read(offsets, $urandom_range(999) * 0.001);
     sweep_ring_read(offsets, $urandom_range(999) * 0.001);
+    sweep_ring_core(offsets, 0.1 + $urandom_range(200) * 0.001);
 
     reg_write(REG_ERROR, 32'h3);
     read_case(case_name);
