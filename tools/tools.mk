@@ -22,6 +22,11 @@ define run_model
 MODEL_VIEW=$(1) laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/model_$(1).log flow/model.tcl
 endef
 
+# a project script on a saved layout, with its log
+define run_script
+laypnr -exit -no_init -no_splash -threads 4 -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
+endef
+
 # project checks on a saved layout; only the check lines and errors are shown
 define run_check
 laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/$(2).log scripts/$(1).tcl > /dev/null; \
