@@ -149,9 +149,26 @@ typical-timing: $(BUILD)/final.odb
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 EM_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) $(KIT)/sg13g2_sram/lef/$(macro).lef))
 
-.PHONY: em-check
-em-check:
-	python3 scripts/em_check.py build/signoff/$(DESIGN_TOP)/ir $(BUILD)/final.def $(PLATFORM_LEF)/sg13g2_tech.lef $(EM_LEFS)
+# Electromigration. The sign-off run's grid solver ties all rectangles of a cell's supply pin
+# to one node, which shorts the rail across each cell, so its Metal1 currents are not those of
+# the layout. em-check solves the grid again with each cell meeting its rail at one point, with
+# the sign-off run's instance powers and the layout's taps; em-check-signoff judges the sign-off
+# run's own current files.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
+GRID_DIR = $(BUILD)/grid
+EM_RAIL_LEFS := $(GRID_DIR)/sg13g2_stdcell_rails.lef $(wordlist 2,$(words $(EM_LEFS)),$(EM_LEFS))
+
+.PHONY: em-check em-check-signoff
+em-check: $(BUILD)/final.def
+	mkdir -p $(GRID_DIR)
+	python3 scripts/rail_pins_lef.py $(PLATFORM_LEF)/sg13g2_stdcell.lef $(GRID_DIR)/sg13g2_stdcell_rails.lef
+	GRID_DIR=$(GRID_DIR) GRID_POWER=$(SIGNOFF_DIR)/power/instances.tsv GRID_DEF=$(BUILD)/final.def \
+	  GRID_CELL_LEF=$(GRID_DIR)/sg13g2_stdcell_rails.lef $(call run_script,scripts/grid_currents.tcl,$(BUILD)/logs/grid_currents.log)
+	grep -E "^grid:|Worstcase IR drop|Percentage drop" $(BUILD)/logs/grid_currents.log
+	python3 scripts/em_check.py $(GRID_DIR) $(BUILD)/final.def $(PLATFORM_LEF)/sg13g2_tech.lef $(EM_RAIL_LEFS)
+
+em-check-signoff: $(BUILD)/final.def
+	python3 scripts/em_check.py $(SIGNOFF_DIR)/ir $(BUILD)/final.def $(PLATFORM_LEF)/sg13g2_tech.lef $(EM_LEFS)
 
 PICTURE_STAGE ?= route
 
@@ -167,7 +184,7 @@ early: $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(EARLY_INPUT)
 
 # the whole sign-off run, then the project's own checks of the same layout
-OWN_CHECKS := check-floorplan clock-check typical-timing em-check scan-check x-check bist-fault converge-check
+OWN_CHECKS := check-floorplan clock-check typical-timing em-check em-check-signoff scan-check x-check bist-fault converge-check
 
 signoff: finish
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out build/signoff/$(DESIGN_TOP); \
