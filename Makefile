@@ -193,7 +193,7 @@ signoff: finish
 	  echo "own checks failed:$${failed:- none}"; test $$status -eq 0 -a -z "$$failed"
 
 converge-check:
-	python3 model/converge.py
+	python3 model/converge.py --lanes $(LANES)
 
 clean:
 	rm -rf $(BUILD)
