@@ -9,3 +9,8 @@ route-1,e429a25,detailed route,1,134752,0.25,0,0.24 (fast 0.07),355 to 403 edges
 int2,3ea17ba,detailed route + whole sign-off (stopped in drc),1,133300,,,,0 overflow on signal routing,1225 (supply vias over the SRAMs),2930399,sign-off stopped by the machine's memory in the DRC extra rules
 pdnfix,9e55349,detailed route + sign-off layout and timing groups,1,133300,0.102,0,0.031,raw tracks free,0,2368600 cells,sign-off slack/clocks/electrical/ir/routing pass; power 140.3 mW; IR 0.28%
 pdnfix-decks,9e55349,sign-off drc and lvs,1,133300,,,,,0,,main rules and LVS pass
+emx,9e55349,placement (grid experiment),1,127972,,,,,,,"TopMetal1 straps 5 um at 20.3 um a rail; worst Metal1 EM 1.13 against 0.95 for the present grid on its placement, in the sign-off solver's pin model; grid kept"
+rc1,2d2871d,detailed route + GDS,1,133300,0.1013,0,0.0707,400 tracks on 345 edges over adjusted capacity (raw tracks free),0,2368550 cells,"frozen RTL rebuilt from synthesis; databases equal to pdnfix; flow slack with nominal RC"
+signoff-rc1,2d2871d,whole sign-off,1,133300,0.1023,0,0.0306,,0,4340408 die,"SIGNOFF FAIL: record missing (no runs/signoff.csv yet), mutants 25 of 30 open; 28 checks passed, DRC main rules and LVS clean, IR 0.28% at 140.3 mW"
+grid-rc1,4fb958f,EM stand-in on rc1,1,133300,,,,,,,"grid solved with rail-only supply pins: EM worst 0.447 (Metal5), Metal1 0.399; IR 0.38% VDD; the sign-off run's currents give Metal1 1.10 and pin segments 1.72"
+signoff-rc2,2e1f64c,whole sign-off with --record,1,133300,0.1023,0,0.0306,,0,4340408 die,"SIGNOFF PASS: 29 passed; mutants 26 of 30; runs/signoff.csv written; own checks: em passes only in its stand-in, convergence fails"
