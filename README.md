@@ -12,63 +12,83 @@ lane count went below its planned range of 3 to 6 (`runs/trial_synthesis.rst`).
 
 ![routed layout](runs/route.png)
 
-Routed layout, run `pdnfix` (commit 9e55349): the lane's four SRAMs in two strips, the lane's logic
-in the channel between them and the hub column at the east edge.
+Routed layout of run `rc1` (commit 2d2871d, the same layout as run `pdnfix`): the lane's four SRAMs
+in two strips, the lane's logic in the channel between them and the hub column at the east edge.
 
-**The block is not signed off.** No whole sign-off run has completed on one layout yet; the items
-still open are listed below and in `signoff/pending`.
+**The block is not signed off.** The sign-off command gives SIGNOFF PASS on the whole run
+`signoff-rc2` (commit 2e1f64c, layout `rc1`, `runs/signoff_rc.rst`), but one of the project's own
+checks fails (the convergence of valve-joined node pairs), and electromigration passes only in a
+stand-in analysis, because the sign-off run's grid solver shorts the cell rails in its pin model.
+Both stand in `signoff/pending`.
 
 ## Targets and results
 
+Figures from the whole sign-off run `signoff-rc2` (commit 2e1f64c, layout `rc1`, SIGNOFF PASS)
+unless the last column names another run. Own checks ran on the same layout at commits 2d2871d to
+f280dd4, which changed no RTL, constraint or layout script.
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Updates per lane and step | at least 320 | 320 | bench `workload`, sign-off `bench` |
-| Step length | at most 320 cycles | 320 | bench `workload` |
-| Setup, every mode, slow corner with OCV | 0 ns | +0.102 ns (func and mbist at slow); shift +0.483 ns | `signoff-pdnfix`, 9e55349 |
-| Hold, every mode, slow and fast | 0 ns | +0.031 ns (fast, every mode) | `signoff-pdnfix`, 9e55349 |
-| Clock insertion delay (own check) | at most 3.0 ns | 1.905 ns slow, 1.213 typical, 0.797 fast | `route-1`, e429a25 |
-| Clock skew (own check) | at most 0.6 ns | 0.385 ns slow, 0.242 typical, 0.155 fast | `route-1`, e429a25 |
-| Static IR drop at the workload | at most 1.6% | 0.28% (3.4 mV) at 140.3 mW | `signoff-pdnfix`, 9e55349 |
-| Electromigration (own check) | 35% of DC limits at 1.25 x peak | fails: Metal1 rails 1.10, cell-pin segments 1.73, near the south VSS tap; Metal5 0.43, vias 0.19 | `signoff-int2` currents, e9c669d |
-| Router DRC | 0 | 0 | `pdnfix`, 9e55349 |
-| DRC (main rules) and LVS (kit decks) | clean | both pass (3 of 3, 12 of 12) | `signoff-pdnfix-decks`, 9e55349 |
-| Cells (limits) | 300,000 at synthesis | 116,266 after synthesis, about 134,700 routed without fill | `trial-synth-l1`, `route-1` |
-| Outline | 3:2, 62% starting utilization | 2,551.68 x 1,701.00 um, 61.9% | `int-place`, f0ed4e4 |
-| Coverage | 90% of lines and branches | passes | `signoff-int2`, 3ea17ba |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | `signoff-int2`, 3ea17ba |
+| Updates per lane and step | at least 320 | 320 | `signoff-rc2` goals |
+| Step length | at most 320 cycles | 320 | `signoff-rc2` goals |
+| Setup, every mode, slow corner with OCV | 0 ns | +0.102 ns (func and mbist), shift +0.483 ns | `signoff-rc2` slack |
+| Hold, every mode, slow and fast | 0 ns | +0.031 ns (fast, every mode) | `signoff-rc2` slack |
+| Setup and hold at the typical corner (own check) | 0 ns | setup +1.356 ns, hold +0.140 ns, every mode | `make typical-timing`, rc1 |
+| Clock insertion delay (own check) | at most 3.0 ns | 1.888 ns slow, 1.197 typical, 0.791 fast | `make clock-check`, rc1 |
+| Clock skew (own check) | at most 0.6 ns | 0.359 ns slow, 0.212 typical, 0.137 fast | `make clock-check`, rc1 |
+| Clock trunks (own check) | double width and spacing | 1,470.9 um of trunk, all double width | `make clock-check`, rc1 |
+| Static IR drop at the workload | at most 1.6% | 0.28% (3.4 mV) at 140.3 mW; 0.38% in the EM stand-in's analysis | `signoff-rc2` ir, `make em-check` |
+| Electromigration (own check) | 35% of DC limits at 1.25 x peak | stand-in passes at 0.447 (Metal5; Metal1 0.399, vias 0.138); on the sign-off run's own currents Metal1 1.10 and pin segments 1.72, an artefact of its solver's pin model | `make em-check` and `em-check-signoff`, rc1 and `signoff-rc1` |
+| Node solve convergence (own check) | converged solution | **fails**: valve-joined pairs up to 1.24 m off after 8 sweeps | `make converge-check` |
+| Router DRC | 0 | 0 | `rc1` route |
+| DRC (kit main rules) and LVS | clean | 0 violations, LVS 12 of 12 | `signoff-rc2` drc, lvs |
+| Scan shift through every chain (own check) | every chain | 16 chains (15 of 1,379 to 1,380, ring chain 172), 0 mismatches | `make scan-check`, rc1 |
+| No unknown control output after reset (own check) | none | 0 of about 3,700 samples a run, RTL and routed netlist | `make x-check`, rc1 |
+| Gate-level BIST with stuck SRAM bits (own check) | fail flagged | fault-free passes, a stuck bit in each of the four SRAMs fails | `make bist-fault`, rc1 |
+| Equivalence, routed netlist and RTL | equivalent | equivalent | `make equivalence`, rc1 |
+| Cells | 200,000 at synthesis (limits) | 115,528 after synthesis, 133,300 placed | `signoff-rc2` size |
+| Outline | 3:2, 62% starting utilization | 2,551.68 x 1,701.00 um (4.34 mm2), 61.90% | `rc1` floorplan |
+| Coverage | 90% of lines and branches | 96.66% lines, 96.86% branches | `signoff-rc2` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff-rc2` mutants |
 
-Runs are described in `runs/` (table `runs/runs.csv`); sign-off runs are `signoff run
-signoff/hns.toml -D build=build/NAME`.
+Runs are described in `runs/` (table `runs/runs.csv`, latest record `runs/signoff_rc.rst`).
 
 ## Status
+
+RTL freeze is declared at commit 1cae6fc; the outline and its derivation are in `doc/spec.rst`
+(Floorplan, RTL freeze and outline).
 
 Closed:
 - Specification, interface and review table (`doc/`), reference model with schedule compiler and
   case generator (`model/`), test cases (`tests/cases/`), the FP32 units' vector tests (`tests/fp/`).
-- RTL of every unit (`rtl/`) and a self-checking bench of twelve runs (`tb/`), bit-exact against the
-  model; coverage passes.
+- RTL of every unit (`rtl/`) and a self-checking bench of twelve runs (`tb/hns_tb.sv`), bit-exact
+  against the model, with coverage and mutants at their bars.
 - Constraints for the func, shift and mbist modes (`constraints/`); the early sign-off run passes.
-- Synthesis, floorplan, power grid, scan (15 balanced core chains and one ring chain), placement,
-  clock tree, routing with no router violation, fill and GDS, all at full size from `make`.
-- Equivalence of the placed netlist with the RTL (`make equivalence`), gate-level simulation of every
-  bench run on the synthesized and final netlists (sign-off `gatesim`).
+- Synthesis, floorplan, power grid with six taps per rail, scan (15 balanced core chains and one
+  ring chain), placement, clock tree, routing with no router violation, fill, GDS and hand-off views,
+  all from `make` at full size.
+- Every check of the sign-off command on the routed layout in one whole run (SIGNOFF PASS, with its
+  main figures in `runs/signoff.csv`), and the own checks of scan shift, four-state reset,
+  gate-level BIST with faults, clock tree, typical-corner timing, floorplan and equivalence of the
+  routed netlist.
 
 Open:
-- A whole sign-off run on one layout. The one on run `int2` was stopped by the machine's memory
-  during the DRC deck's extra rules; the decks now run the main rules only, as at a release. On the
-  final layout `pdnfix` every layout, timing and deck group has passed in two partial runs, but
-  the function groups, goals, faults and record have not run on it.
-- Mutants: 25 of 30 caught against 26 needed; the five survivors are not visible at the ports under
-  the specification's rules (`signoff/pending`).
-- The sign-off register comparison (`rtl`) could not pair the head file, node file and Newton index
-  pipeline registers by name; they are listed under `[[retimed]]` with the equivalence proof, which
-  is not yet confirmed by a sign-off run.
-- The node solve does not converge valve-joined node pairs in eight sweeps (up to 1.24 m against a
-  converged double-precision solution on the one-lane workload; `model/converge.py`, listed in
-  `signoff/pending`).
-- Not written yet: the scan shift simulation through every chain, the four-state check that no
-  control output is unknown after reset, and the exchange ring replay in the schedule compiler.
-  RTL freeze is not declared.
+- Electromigration (`signoff/pending`: em, a tool item). On the sign-off run's own current files
+  the Metal1 rails reach 1.10 and pin segments 1.72 of the limit. The solver joins every rectangle
+  of a cell's supply pin to one node through 1 mOhm, which shorts the rail across each cell and
+  draws lateral current through the short rail pieces between cells (`runs/em.rst`). The stand-in
+  (`make em-check`) solves the same grid with each cell meeting its rail at one point and passes at
+  0.447, Metal1 0.399.
+- Convergence of valve-joined node pairs (`signoff/pending`: converge). Each node update sees its
+  neighbours' heads of the sweep before, so a pair joined by a stiff valve converges only by
+  s / (A + s) per sweep. Solving such a pair as one update needs the partner's residual and a 2 x 2
+  determinant inside the Newton loop, which would take the loop from 25 cycles to about the
+  specification's bound of 30 and leave slots empty at the peak workload (an estimate). That is an
+  architecture change that needs its own design review.
+- The exchange ring replay in the schedule compiler is not written; at one lane there is no remote
+  line to replay.
+- A bench weakness: three of the older reset sweeps can place a reset on the same instant as a
+  ring_clk edge for 2 of their 1,000 random offsets; the seeds in use avoid them (`runs/mutants.rst`).
 
 ## Use
 
@@ -78,11 +98,12 @@ and Python 3 with NumPy.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model and FP unit checks, the bench and mutants through the sign-off command, synthesis and placement, the floorplan check, the early sign-off run and equivalence |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, with a saved database under `build/hns/` |
+| `make ci` | the test command: model and FP unit checks, the bench, mutants and coverage through the sign-off command, synthesis to detailed routing, the floorplan check, the early sign-off run, router markers and slack against `signoff/pending`, the scan, reset and BIST simulations of the routed netlist with their failing inputs, and equivalence of the routed netlist |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, with a saved database under `build/hns/`, rerun when the content of its inputs changes |
 | `make model` | hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make check-floorplan`, `clock-check`, `picture` | the project's own checks and the layout picture |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the whole sign-off run, then every own check on the same layout |
+| `make check-floorplan`, `clock-check`, `typical-timing`, `em-check`, `scan-check`, `x-check`, `bist-fault`, `converge-check` | the project's own checks |
+| `make picture` | the layout picture |
 | `python3 model/gen_cases.py --lanes 1` | regenerates `tests/cases/lanes1/` |
 
 `build/` is a link to a folder outside the checkout, or a plain folder in CI.
