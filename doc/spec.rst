@@ -961,9 +961,10 @@ TopMetal2 belongs to the chip grid and is not used.
 Current
 -------
 
-Peak power is estimated at 300 mW at the typical corner, until the workload's activity gives the
-measured figure. At 1.25 times peak on 1.2 V that is 1.25 x 300 / 1.2 = 312.5 mA, about 310 mA per
-rail, and 52 mA per tap.
+The grid was sized for an estimated peak of 300 mW at the typical corner. At 1.25 times peak on
+1.2 V that is 1.25 x 300 / 1.2 = 312.5 mA, about 310 mA per rail, and 52 mA per tap. The sign-off
+run's workload gives 140.3 mW at one lane (run ``signoff-rc2``), so 146 mA per rail and 24 mA per
+tap at 1.25 times, under half the sizing current.
 
 Electromigration
 ----------------
