@@ -59,7 +59,7 @@ RTL freeze is declared at commit 1cae6fc; the outline and its derivation are in 
 (Floorplan, RTL freeze and outline).
 
 Closed:
-- Specification, interface and review table (`doc/`), reference model with schedule compiler and
+- Specification, interface, integration notes and review table (`doc/`), reference model with schedule compiler and
   case generator (`model/`), test cases (`tests/cases/`), the FP32 units' vector tests (`tests/fp/`).
 - RTL of every unit (`rtl/`) and a self-checking bench of twelve runs (`tb/hns_tb.sv`), bit-exact
   against the model, with coverage and mutants at their bars.
