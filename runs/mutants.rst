@@ -38,6 +38,20 @@ The four survivors change nothing that the specification lets a port see:
   found a faulty SRAM, and the bench may not plant a fault inside the design. The gate-level BIST
   test with stuck SRAM bits (``runs/sim_checks.rst``) shows mbist_fail rising with a fault.
 
-A weakness of the bench stays open: the three older reset sweeps (core write, core read, ring write)
-can place a zero-delay reset on the same instant as a ring_clk edge for 2 of their 1,000 random
-offsets. The seeds in use avoid both, and the new sweep does not have them.
+The three older reset sweeps (core write, core read, ring write) drew their offset from 1,000 values
+within a nanosecond, and for 2 of them a zero-delay reset edge fell on the instant of a ring_clk
+edge, which left the outcome to the simulator's event order. A gap monitor run on that bench found
+further ties. The release of core_rst_n in the test_mode part of the resets run fell on a ring_clk
+falling edge with every seed, and the crossing run with seed 13 put a core reset edge on a core_clk
+edge.
+
+Every sweep now starts from ``ring_align`` and places each reset at a random phase in the high half
+of the core cycle that follows its offset, so its distance to core_clk edges is fixed. A reset pulse
+whose start or release would come within 250 ps of a ring_clk edge is moved later by at most 0.5 ns,
+which keeps it in its core cycle. The resets run and the start-up place their edges by the same
+rule. The bench fails on any reset edge nearer than 250 ps to a clock edge, and on a sweep offset
+that does not land one core cycle after the one before. The crossing and resets runs pass with seeds
+1, 2, 3, 5, 7, 11 and 13, each with its nearest reset edge 250 ps from a clock edge, and mutant 8 is
+caught with seeds 3, 7 and 11 as with seed 2. Mutants stay at 26 of 30 and 18 of 20 (run
+``build/tbr/mutants``), coverage at 96.66% of lines and 96.86% of branches, and the twelve runs take
+4.5 s.

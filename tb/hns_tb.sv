@@ -11,6 +11,8 @@ module hns_tb;
   localparam int RING_TIMEOUT = 400;
   localparam real RING_PERIOD = 40.0;
   localparam real RESET_MIN = 16 * RING_PERIOD;
+  localparam longint EDGE_CLEAR_PS = 250;
+  localparam int SWEEP_FIRST = -4;
   // March C- makes ten accesses to every word, so no test of a 512-word macro ends sooner
   localparam int MARCH_MIN = 10 * 512;
   localparam logic [3:0] NODE_ID = 4'd1;
@@ -135,6 +137,50 @@ module hns_tb;
   real core_rise_time = 0.0;
   always @(posedge core_clk) core_rise_time = $realtime;
 
+  // Clock edges in whole picoseconds, the time precision. Each clock comes from one delay per
+  // half period, so its edges repeat exactly from the last one.
+  function automatic longint picoseconds(real time_ns);
+    return longint'(time_ns * 1000.0);
+  endfunction
+
+  longint core_edge_ps = 0;
+  longint core_half_ps = 1;
+  longint ring_edge_ps = 0;
+  longint ring_half_ps = 1;
+
+  // A reset edge on the instant of a clock edge leaves the outcome to the event order, so every
+  // reset edge is placed EDGE_CLEAR_PS or more from both clocks. It is checked from both sides,
+  // since either side of a tie may run first.
+  longint reset_edge_ps = -1;
+  int reset_edges = 0;
+  longint nearest_ps = -1;
+
+  function automatic void edge_gap(longint gap, string what);
+    if (nearest_ps < 0 || gap < nearest_ps) nearest_ps = gap;
+    if (gap < EDGE_CLEAR_PS) fail($sformatf("%s %0d ps apart", what, gap));
+  endfunction
+
+  always @(core_clk) begin
+    core_half_ps = picoseconds($realtime) - core_edge_ps;
+    core_edge_ps = picoseconds($realtime);
+    if (reset_edge_ps > 0) edge_gap(core_edge_ps - reset_edge_ps, "a reset edge and the core_clk edge after it");
+  end
+
+  always @(ring_clk) begin
+    ring_half_ps = picoseconds($realtime) - ring_edge_ps;
+    ring_edge_ps = picoseconds($realtime);
+    if (reset_edge_ps > 0) edge_gap(ring_edge_ps - reset_edge_ps, "a reset edge and the ring_clk edge after it");
+  end
+
+  always @(core_rst_n or ring_rst_n) begin
+    reset_edge_ps = picoseconds($realtime);
+    if (reset_edge_ps > 0) begin
+      reset_edges++;
+      edge_gap(reset_edge_ps - core_edge_ps, "a core_clk edge and the reset edge after it");
+      edge_gap(reset_edge_ps - ring_edge_ps, "a ring_clk edge and the reset edge after it");
+    end
+  end
+
   // failures
   int failures = 0;
 
@@ -149,6 +195,7 @@ module hns_tb;
   endfunction
 
   task automatic finish_run();
+    $display("%0d reset edges, the nearest %0d ps from a clock edge", reset_edges, nearest_ps);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", failures, test_name);
     $finish;
@@ -1472,13 +1519,50 @@ module hns_tb;
   endtask
 
   // resets
+  function automatic longint edge_shift(longint instant, longint last_edge, longint half);
+    longint phase;
+    phase = (instant - last_edge) % half;
+    if (phase < EDGE_CLEAR_PS) return EDGE_CLEAR_PS - phase;
+    if (phase > half - EDGE_CLEAR_PS) return half - phase + EDGE_CLEAR_PS;
+    return 0;
+  endfunction
+
+  // Waits for the first instant at which a reset edge, and a second one length later, both stand
+  // clear of every edge of both clocks.
+  task automatic clear_of_clocks(input real length);
+    longint start;
+    longint span;
+    longint instant;
+    longint shift;
+    bit moved;
+    start = picoseconds($realtime);
+    span = picoseconds(length);
+    instant = start;
+    moved = 1;
+    for (int pass = 0; pass < 16 && moved; pass++) begin
+      moved = 0;
+      for (int later = 0; later < 2; later++) begin
+        shift = edge_shift(instant + later * span, core_edge_ps, core_half_ps);
+        if (shift == 0) shift = edge_shift(instant + later * span, ring_edge_ps, ring_half_ps);
+        if (shift > 0) begin
+          instant += shift;
+          moved = 1;
+        end
+      end
+    end
+    if (moved) fail("no instant clear of both clocks for a reset edge");
+    if (instant > start) #((instant - start) / 1000.0);
+  endtask
+
   task automatic core_reset_pulse(input real length);
+    clear_of_clocks(length);
     core_rst_n = 0;
     #(length);
     core_rst_n = 1;
   endtask
 
   task automatic ring_reset_pulse(input real length);
+    clear_of_clocks(length);
     ring_rst_n = 0;
     #(length);
     ring_rst_n = 1;
@@ -1540,6 +1624,7 @@ module hns_tb;
     traffic_on = 1;
     wait_strobes(2);
     random_delay(STEP_CYCLES);
+    clear_of_clocks(0.0);
     core_rst_n = 0;
     ring_wait(12);
     traffic_stop();
@@ -1556,6 +1641,7 @@ module hns_tb;
     ring_wait(40);
     traffic_stop();
     #($urandom_range(7000) * 0.001);
+    clear_of_clocks(0.0);
     core_rst_n = 1;
     load_done = 0;
     fork
@@ -1580,9 +1666,7 @@ module hns_tb;
     wait_strobes(2);
     random_delay(STEP_CYCLES);
     earlier = strobes;
-    ring_rst_n = 0;
-    #(2000.0 + $urandom_range(7000) * 0.001);
-    ring_rst_n = 1;
+    ring_reset_pulse(2000.0 + $urandom_range(7000) * 0.001);
     now_access(0, REG_STATUS, 0, outcome, status, value, sent, latency);
     expect_equal("STATUS just after ring reset", {status, value[0]}, {2'd0, 1'b1});
     if (strobes < earlier + 1) fail("step strobes stopped in a ring reset");
@@ -1650,14 +1734,17 @@ module hns_tb;
   // every flip-flop directly.
   task automatic test_scan_mode();
     #(2.1);
+    clear_of_clocks(0.0);
     core_rst_n = 0;
     ring_rst_n = 0;
     #(RESET_MIN);
     test_mode = 1;
     #(RESET_MIN);
     if (valve_tready !== 0 || load_tready !== 0) fail("a stream port is ready in test_mode with core_rst_n low");
+    clear_of_clocks(0.0);
     ring_rst_n = 1;
     #(37.9);
+    clear_of_clocks(0.0);
     core_rst_n = 1;
     ring_wait(8);
     reg_expect(REG_ID, ID_VALUE, "ID in test_mode");
@@ -1666,13 +1753,16 @@ module hns_tb;
 
     core_wait(400);
     #(2.1);
+    clear_of_clocks(0.0);
     core_rst_n = 0;
     ring_rst_n = 0;
     #(RESET_MIN);
     test_mode = 0;
     #(RESET_MIN);
+    clear_of_clocks(0.0);
     ring_rst_n = 1;
     #(37.9);
+    clear_of_clocks(0.0);
     core_rst_n = 1;
     ring_wait(8);
     reg_expect(REG_ID, ID_VALUE, "ID after test_mode");
@@ -1698,65 +1788,6 @@ module hns_tb;
     reg_write(REG_FRAME_ERRORS, 0);
   endtask
 
-  // Core reset started in each core cycle of one register transfer, and the ring reset likewise.
-  task automatic sweep_core_write(input int offsets, input real base);
-    logic [31:0] value;
-    logic [1:0] status;
-    int outcome;
-    real sent;
-    real latency;
-    for (int offset = -4; offset < offsets; offset++) begin
-      strobe_forbidden = 0;
-      fork
-        begin
-          ring_wait(1);
-          ring_access(NODE_ID, 1, REG_CTRL, 32'h1, 0, outcome, status, value, sent, latency);
-          if (outcome != ANSWERED) fail($sformatf("no answer to a CTRL write with core reset at offset %0d", offset));
-          else judge_core_status(REG_CTRL, status, sent, sent + latency);
-        end
-        begin
-          @(negedge ring_clk);
-          #(1.5 * RING_PERIOD + base + offset * core_period);
-          core_reset_pulse(RESET_MIN);
-        end
-      join
-      after_core_reset(offset, "write");
-    end
-  endtask
-
-  // earliest core reset, after the edge that samples a read's first word, that let the read through
-  real read_boundary = -1.0;
-
-  task automatic sweep_core_read(input int offsets, input real base);
-    logic [31:0] value;
-    logic [1:0] status;
-    int outcome;
-    real sent;
-    real latency;
-    read_boundary = -1.0;
-    for (int offset = -4; offset < offsets; offset++) begin
-      frame_error();
-      fork
-        begin
-          ring_wait(1);
-          ring_access(NODE_ID, 0, REG_FRAME_ERRORS, 0, 0, outcome, status, value, sent, latency);
-          if (outcome != ANSWERED) fail($sformatf("no answer to a read with core reset at offset %0d", offset));
-          else begin
-            judge_core_status(REG_FRAME_ERRORS, status, sent, sent + latency);
-            if (status == 0) expect_equal($sformatf("FRAME_ERRORS read with core reset at offset %0d", offset), value, 1);
-            if (status == 0 && read_boundary < 0) read_boundary = base + offset * core_period;
-          end
-        end
-        begin
-          @(negedge ring_clk);
-          #(1.5 * RING_PERIOD + base + offset * core_period);
-          core_reset_pulse(RESET_MIN);
-        end
-      join
-      after_core_reset(offset, "read");
-    end
-  endtask
-
   // Returns on a ring_clk falling edge at one fixed phase to core_clk. 40 ns is 5.12 core periods,
   // so the phase repeats every 25 ring cycles. Without it each step of a sweep starts at another
   // phase, and a core cycle that is one core period wide can fall between two steps.
@@ -1767,15 +1798,102 @@ module hns_tb;
     end
   endtask
 
-  task automatic sweep_ring_read(input int offsets, input real base);
+  // A point in the high half of a core cycle, far enough inside it that the shift of a reset edge
+  // off a ring_clk edge never takes the reset into another core cycle.
+  function automatic real sweep_phase();
+    return core_period / 2 * (0.3 + $urandom_range(400) * 0.001);
+  endfunction
+
+  // One reset of a sweep, started on a ring_clk falling edge one ring cycle before the request's
+  // first word is driven. It lands at phase into the core cycle that follows offset core periods
+  // after the edge that samples that word, and lead returns its time after that edge. Every sweep
+  // starts from ring_align, so each offset must land one core cycle after the one before.
+  longint sweep_cycle = 0;
+
+  task automatic sweep_reset(input bit ring, input int offset, input real phase, output real lead);
+    real start;
+    longint start_cycle;
+    @(negedge ring_clk);
+    start = $realtime;
+    start_cycle = core_cycle;
+    #(1.5 * RING_PERIOD + offset * core_period);
+    @(posedge core_clk);
+    #(phase);
+    clear_of_clocks(RESET_MIN);
+    lead = $realtime - start - 1.5 * RING_PERIOD;
+    if (offset > SWEEP_FIRST && core_cycle - start_cycle != sweep_cycle + 1)
+      fail($sformatf("the reset at offset %0d of a sweep came %0d core cycles after the one before", offset,
+                     core_cycle - start_cycle - sweep_cycle));
+    sweep_cycle = core_cycle - start_cycle;
+    if (ring) ring_reset_pulse(RESET_MIN);
+    else core_reset_pulse(RESET_MIN);
+  endtask
+
+  // Core reset started in each core cycle of one register transfer, and the ring reset likewise.
+  task automatic sweep_core_write(input int offsets, input real phase);
     logic [31:0] value;
     logic [1:0] status;
     int outcome;
     real sent;
     real latency;
+    real lead;
+    for (int offset = SWEEP_FIRST; offset < offsets; offset++) begin
+      strobe_forbidden = 0;
+      ring_align();
+      fork
+        begin
+          ring_wait(1);
+          ring_access(NODE_ID, 1, REG_CTRL, 32'h1, 0, outcome, status, value, sent, latency);
+          if (outcome != ANSWERED) fail($sformatf("no answer to a CTRL write with core reset at offset %0d", offset));
+          else judge_core_status(REG_CTRL, status, sent, sent + latency);
+        end
+        sweep_reset(0, offset, phase, lead);
+      join
+      after_core_reset(offset, "write");
+    end
+  endtask
+
+  // earliest core reset, after the edge that samples a read's first word, that let the read through
+  real read_boundary = -1.0;
+
+  task automatic sweep_core_read(input int offsets, input real phase);
+    logic [31:0] value;
+    logic [1:0] status;
+    int outcome;
+    real sent;
+    real latency;
+    real lead;
+    read_boundary = -1.0;
+    for (int offset = SWEEP_FIRST; offset < offsets; offset++) begin
+      frame_error();
+      ring_align();
+      fork
+        begin
+          ring_wait(1);
+          ring_access(NODE_ID, 0, REG_FRAME_ERRORS, 0, 0, outcome, status, value, sent, latency);
+          if (outcome != ANSWERED) fail($sformatf("no answer to a read with core reset at offset %0d", offset));
+          else begin
+            judge_core_status(REG_FRAME_ERRORS, status, sent, sent + latency);
+            if (status == 0) expect_equal($sformatf("FRAME_ERRORS read with core reset at offset %0d", offset), value, 1);
+          end
+        end
+        sweep_reset(0, offset, phase, lead);
+      join
+      if (outcome == ANSWERED && status == 0 && read_boundary < 0) read_boundary = lead;
+      after_core_reset(offset, "read");
+    end
+  endtask
+
+  task automatic sweep_ring_read(input int offsets, input real phase);
+    logic [31:0] value;
+    logic [1:0] status;
+    int outcome;
+    real sent;
+    real latency;
+    real lead;
     frame_error();
     reg_write(REG_UNDERRUNS, 0);
-    for (int offset = -4; offset < offsets; offset++) begin
+    for (int offset = SWEEP_FIRST; offset < offsets; offset++) begin
       ring_align();
       fork
         begin
@@ -1783,11 +1901,7 @@ module hns_tb;
           ring_access(NODE_ID, 0, REG_FRAME_ERRORS, 0, 0, outcome, status, value, sent, latency);
           if (outcome == ANSWERED) expect_equal($sformatf("FRAME_ERRORS read with ring reset at offset %0d", offset), {status, value}, {2'd0, 32'd1});
         end
-        begin
-          @(negedge ring_clk);
-          #(1.5 * RING_PERIOD + base + offset * core_period);
-          ring_reset_pulse(RESET_MIN);
-        end
+        sweep_reset(1, offset, phase, lead);
       join
       now_access(0, REG_UNDERRUNS, 0, outcome, status, value, sent, latency);
       expect_equal($sformatf("UNDERRUNS just after ring reset at offset %0d", offset), {status, value}, {2'd0, 32'd0});
@@ -1799,21 +1913,21 @@ module hns_tb;
   // cut by a core reset just after it enters the crossing. An acknowledge left standing by the first
   // read would get the second answered with status 0 and the first read's word, which the core never
   // replaced. The core reset comes three core cycles before the boundary found by the core read
-  // sweep, after the crossing request rises and before the core can answer. Both resets stay off the
-  // ring clock edges, where a zero-delay release would race the edge.
-  task automatic sweep_ring_core(input int offsets, input real base);
+  // sweep, after the crossing request rises and before the core can answer.
+  task automatic sweep_ring_core(input int offsets, input real phase);
     logic [31:0] value;
     logic [1:0] status;
     int outcome;
     real sent;
     real latency;
     real lead;
+    real core_lead;
     if (read_boundary < 0) begin
       fail("the core read sweep found no read that a core reset let through");
       return;
     end
-    lead = read_boundary - 3 * core_period + 0.137;
-    for (int offset = -4; offset < offsets; offset++) begin
+    core_lead = read_boundary - 3 * core_period;
+    for (int offset = SWEEP_FIRST; offset < offsets; offset++) begin
       frame_error();
       ring_align();
       fork
@@ -1822,11 +1936,7 @@ module hns_tb;
           ring_access(NODE_ID, 0, REG_FRAME_ERRORS, 0, 0, outcome, status, value, sent, latency);
           if (outcome == ANSWERED) expect_equal($sformatf("FRAME_ERRORS read with ring reset at offset %0d", offset), {status, value}, {2'd0, 32'd1});
         end
-        begin
-          @(negedge ring_clk);
-          #(1.5 * RING_PERIOD + base + offset * core_period);
-          ring_reset_pulse(RESET_MIN);
-        end
+        sweep_reset(1, offset, phase, lead);
       join
       fork
         begin
@@ -1838,7 +1948,7 @@ module hns_tb;
         end
         begin
           @(posedge ring_clk);
-          #(lead);
+          #(core_lead);
           core_reset_pulse(RESET_MIN);
         end
       join
@@ -1847,14 +1957,15 @@ module hns_tb;
   endtask
 
   // A ring reset cuts a CTRL write of 1 to a running solver. Cleared data would stop it.
-  task automatic sweep_ring_write(input int offsets, input real base);
+  task automatic sweep_ring_write(input int offsets, input real phase);
     logic [31:0] value;
     logic [1:0] status;
     int outcome;
     real sent;
     real latency;
+    real lead;
     longint earlier;
-    for (int offset = -4; offset < offsets; offset++) begin
+    for (int offset = SWEEP_FIRST; offset < offsets; offset++) begin
       ring_align();
       earlier = strobes;
       fork
@@ -1863,11 +1974,7 @@ module hns_tb;
           ring_access(NODE_ID, 1, REG_CTRL, 32'h1, 0, outcome, status, value, sent, latency);
           if (outcome == ANSWERED) expect_equal($sformatf("status of a CTRL write with ring reset at offset %0d", offset), status, 0);
         end
-        begin
-          @(negedge ring_clk);
-          #(1.5 * RING_PERIOD + base + offset * core_period);
-          ring_reset_pulse(RESET_MIN);
-        end
+        sweep_reset(1, offset, phase, lead);
       join
       now_access(0, REG_CTRL, 0, outcome, status, value, sent, latency);
       expect_equal($sformatf("CTRL just after ring reset at offset %0d of a write", offset), {status, value}, {2'd0, 32'd1});
@@ -1893,19 +2000,19 @@ module hns_tb;
       ring_wait($urandom_range(3));
     end
     offsets = int'((longest + 2 * RING_PERIOD) / core_period) + 1;
-    $display("register transfers take up to %0.1f ns; reset swept over %0d core cycles", longest, offsets + 4);
+    $display("register transfers take up to %0.1f ns; reset swept over %0d core cycles", longest, offsets - SWEEP_FIRST);
 
-    sweep_core_write(offsets, $urandom_range(999) * 0.001);
-    sweep_core_read(offsets, $urandom_range(999) * 0.001);
-    sweep_ring_read(offsets, $urandom_range(999) * 0.001);
-    sweep_ring_core(offsets, 0.1 + $urandom_range(200) * 0.001);
+    sweep_core_write(offsets, sweep_phase());
+    sweep_core_read(offsets, sweep_phase());
+    sweep_ring_read(offsets, sweep_phase());
+    sweep_ring_core(offsets, sweep_phase());
 
     reg_write(REG_ERROR, 32'h3);
     read_case(case_name);
     if (case_loaded != case_name) return;
     load_case(0);
     start_run(STEP_MAX - 1, 1);
-    sweep_ring_write(offsets, $urandom_range(999) * 0.001);
+    sweep_ring_write(offsets, sweep_phase());
     stop_run(int'(strobes) + 1, 20);
     check_run(int'(strobes), 0, 0);
   endtask
@@ -1914,8 +2021,10 @@ module hns_tb;
   task automatic startup();
     logic [31:0] value;
     #(RESET_MIN + 60.3);
+    clear_of_clocks(0.0);
     ring_rst_n = 1;
     #(37.9);
+    clear_of_clocks(0.0);
     core_rst_n = 1;
     ring_wait(8);
     reg_expect(REG_ID, ID_VALUE, "ID");
