@@ -87,8 +87,6 @@ Open:
   architecture change that needs its own design review.
 - The exchange ring replay in the schedule compiler is not written; at one lane there is no remote
   line to replay.
-- A bench weakness: three of the older reset sweeps can place a reset on the same instant as a
-  ring_clk edge for 2 of their 1,000 random offsets; the seeds in use avoid them (`runs/mutants.rst`).
 
 ## Use
 
