@@ -14,3 +14,4 @@ rc1,2d2871d,detailed route + GDS,1,133300,0.1013,0,0.0707,400 tracks on 345 edge
 signoff-rc1,2d2871d,whole sign-off,1,133300,0.1023,0,0.0306,,0,4340408 die,"SIGNOFF FAIL: record missing (no runs/signoff.csv yet), mutants 25 of 30 open; 28 checks passed, DRC main rules and LVS clean, IR 0.28% at 140.3 mW"
 grid-rc1,4fb958f,EM stand-in on rc1,1,133300,,,,,,,"grid solved with rail-only supply pins: EM worst 0.447 (Metal5), Metal1 0.399; IR 0.38% VDD; the sign-off run's currents give Metal1 1.10 and pin segments 1.72"
 signoff-rc2,2e1f64c,whole sign-off with --record,1,133300,0.1023,0,0.0306,,0,4340408 die,"SIGNOFF PASS: 29 passed; mutants 26 of 30; runs/signoff.csv written; own checks: em passes only in its stand-in, convergence fails"
+signoff-final,437cad9,make signoff from a clean clone,1,133300,0.1023,0,0.0306,,0,4340408 die,"SIGNOFF PASS: 30 passed, record 21 of 21; own checks fail: em-check-signoff (tool item) and converge-check; databases equal to rc1"

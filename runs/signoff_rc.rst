@@ -64,3 +64,28 @@ nothing to plant. The project's own checks ran on layout ``rc1`` beside these ru
 typical-corner timing, floorplan, scan shift, four-state reset, gate-level BIST with stuck bits and
 equivalence pass; electromigration passes in its stand-in and fails on the sign-off run's currents
 (``runs/em.rst``); the convergence check fails as before.
+
+Run ``signoff-final``
+---------------------
+
+``make signoff`` in a clean clone of commit 437cad9 (the bench with every reset edge kept 250 ps
+from the clock edges), with an empty HOME: synthesis, layout, the whole sign-off run and then every
+own check, 24 minutes in all and 13.6 GB at most. The routed netlist and DEF are equal to those of
+``rc1``. The record check compared the run with ``runs/signoff.csv``::
+
+  PASS  mutants      2 of 2 items passed, 561 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS hns: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks that followed::
+
+  check: 0 failed                       (check-floorplan, clock-check, typical-timing x 3)
+  worst ratio 0.447: PASS               (em-check, the stand-in)
+  worst ratio 1.723: FAIL               (em-check-signoff, the sign-off run's currents)
+  scan, reset and BIST simulations      every run passed or failed as expected
+  FAIL workload lanes 1: largest head difference 1.238e+00 m   (converge-check)
+  own checks failed: em-check-signoff converge-check
+
+Both failures stand in ``signoff/pending``: the first as a tool item, the second as the open
+weakness of the node solve.

@@ -15,8 +15,9 @@ lane count went below its planned range of 3 to 6 (`runs/trial_synthesis.rst`).
 Routed layout of run `rc1` (commit 2d2871d, the same layout as run `pdnfix`): the lane's four SRAMs
 in two strips, the lane's logic in the channel between them and the hub column at the east edge.
 
-**The block is not signed off.** The sign-off command gives SIGNOFF PASS on the whole run
-`signoff-rc2` (commit 2e1f64c, layout `rc1`, `runs/signoff_rc.rst`), but one of the project's own
+**The block is not signed off.** `make signoff` from a clean checkout of commit 437cad9 (run
+`signoff-final`) gives SIGNOFF PASS, with every recorded figure within 2% of `runs/signoff.csv`
+(`runs/signoff_rc.rst`), but one of the project's own
 checks fails (the convergence of valve-joined node pairs), and electromigration passes only in a
 stand-in analysis, because the sign-off run's grid solver shorts the cell rails in its pin model.
 Both stand in `signoff/pending`.
@@ -24,8 +25,8 @@ Both stand in `signoff/pending`.
 ## Targets and results
 
 Figures from the whole sign-off run `signoff-rc2` (commit 2e1f64c, layout `rc1`, SIGNOFF PASS)
-unless the last column names another run. Own checks ran on the same layout at commits 2d2871d to
-f280dd4, which changed no RTL, constraint or layout script.
+unless the last column names another run. `signoff-final` (`make signoff` at commit 437cad9)
+rebuilt the same databases, passed again with the same figures and ran every own check after it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
