@@ -17,10 +17,9 @@ in two strips, the lane's logic in the channel between them and the hub column a
 
 **The block is not signed off.** `make signoff` from a clean checkout of commit 437cad9 (run
 `signoff-final`) gives SIGNOFF PASS, with every recorded figure within 2% of `runs/signoff.csv`
-(`runs/signoff_rc.rst`), but one of the project's own
-checks fails (the convergence of valve-joined node pairs), and electromigration passes only in a
-stand-in analysis, because the sign-off run's grid solver shorts the cell rails in its pin model.
-Both stand in `signoff/pending`.
+(`runs/signoff_rc.rst`). One of the project's own checks fails, the convergence of valve-joined
+node pairs, and electromigration passes only in a stand-in analysis, because the sign-off run's
+grid solver shorts the cell rails in its pin model. Both stand in `signoff/pending`.
 
 ## Targets and results
 
