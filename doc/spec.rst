@@ -601,12 +601,37 @@ loaded. Slot distances are in slot time, across step boundaries.
      - The compiler reports the number of non-NOP slots of each lane.
      - The workload must give 320 in every lane, the throughput target.
 
-Since the ring's timing does not depend on data, the compiler can replay the exchange ring and the
-receive FIFOs of a schedule cycle by cycle and reject one in which a FIFO would exceed its eight
-entries or a remote word would be written after its first read. That replay is not written yet. At
-one lane it has nothing to judge; at five or more lanes C5 alone does not bound the injection FIFO
-(see Exchange ring), so the replay, or a send rule of one remote SCATTER in any LANES slots, must
-come before a build with more lanes.
+Since the ring's timing does not depend on data, the compiler replays the exchange ring and the
+receive FIFOs of every schedule cycle by cycle. The replay starts from an empty ring at the start of
+a run and repeats the step's slot words until the ring's state at a step boundary repeats. The update
+issued at slot time t is in stage k in cycle t + k. The schedule is rejected with the rule error
+``ring`` when:
+
+* a push finds its injection FIFO or receive FIFO holding eight entries,
+* a remote word reaches its line file two or more step boundaries after its issue, where the parity
+  no longer names its step, or
+* a remote word is written through port B no earlier than the flow read (stage 3) of the GATHER that
+  first reads it, tau steps after its issue.
+
+A replay whose state has not repeated after 64 steps also rejects the schedule. At one lane there is
+no ring, and the replay reports that it has nothing to judge. At five and six lanes C5 alone does not
+bound the injection FIFO (see Exchange ring), so the replay is what keeps a schedule within it.
+
+These details of the ring's timing, which the sections below leave open, are taken from its RTL:
+
+* The injection FIFO has no bypass. A packet pushed in stage 10 enters the ring in stage 11 at the
+  earliest and reaches the next stop one cycle later.
+* A FIFO that holds eight entries refuses a push even in a cycle in which it is popped, and the push
+  counts as an overflow.
+* A removed packet enters the receive FIFO with its write address in the cycle after its arrival,
+  and leaves it one cycle later at the earliest. It cannot leave in a cycle in which a local SCATTER
+  is in stage 10, and it is written through port B in the cycle after it leaves.
+* The line file changes to the next step's phases and parity when slot 0 of that step reaches
+  decode (stage 2).
+
+A remote word for the next stop is therefore written 15 cycles after its issue at the earliest. The
+workload's schedules at three and five lanes hold at most one packet in an injection FIFO and two
+words in a receive FIFO, and write every remote word within 55 cycles of its issue.
 
 
 Delay lines

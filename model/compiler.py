@@ -391,7 +391,8 @@ def _cyclic_gap(later, earlier):
 
 
 def check_program(program):
-    """Check C1 to C7 on the slot words and line files; raise ScheduleError at the first break."""
+    """Check C1 to C7 on the slot words and line files, then replay the exchange ring; raise ScheduleError
+    at the first break."""
     lanes = program["lanes"]
     writers = {}
     sense_writers = {}
@@ -564,7 +565,160 @@ def check_program(program):
                                     slot=write_slot)
     for data in program["lane"]:
         del data["_gathered"]
+    replay_ring(program)
     return True
+
+
+# exchange ring replay
+
+RING_FIFO_DEPTH = 8
+PUSH_STAGE = 10
+FLOW_READ_STAGE = 3
+LINE_STEP_STAGE = 2
+REPLAY_STEPS = 64
+
+
+def ring_order(lanes):
+    """Lanes in the order the ring visits them: even lanes ascending, then odd lanes descending."""
+    return list(range(0, lanes, 2)) + [lane for lane in range(lanes - 1, 0, -1) if lane % 2]
+
+
+def _when(cycle):
+    return "slot time %d (step %d)" % (cycle, cycle // SLOTS)
+
+
+def _relative(packet, step):
+    return None if packet is None else (packet[0], packet[1], packet[2] - step)
+
+
+def replay_ring(program):
+    """Replay the exchange ring cycle by cycle from the start of a run until its state at a step boundary
+    repeats. Raise ScheduleError (rule "ring") when a FIFO would overflow or a remote word would land late."""
+    lanes = program["lanes"]
+    if lanes == 1:
+        return {"judged": False, "text": "exchange ring: one lane, nothing to replay"}
+
+    # remote sends, port B holds and reads of every lane
+    sends = [{} for _ in range(lanes)]
+    holds = [set() for _ in range(lanes)]
+    reads = [{} for _ in range(lanes)]
+    for lane, data in enumerate(program["lane"]):
+        for slot, word in enumerate(data["slots"]):
+            fields = decode(word)
+            if fields["op"] == GATHER:
+                reads[lane][fields["line"]] = slot
+            elif fields["op"] == SCATTER:
+                if fields["lane"] == lane:
+                    holds[lane].add(slot)
+                elif fields["lane"] < lanes:
+                    sends[lane][slot] = (fields["lane"], fields["line_to"])
+    words_per_step = sum(len(entry) for entry in sends)
+
+    order = ring_order(lanes)
+    upstream = [None] * lanes
+    for position, lane in enumerate(order):
+        upstream[order[(position + 1) % lanes]] = lane
+
+    # a packet is (source lane, issue slot, issue step, destination lane, destination line)
+    link = [None] * lanes
+    received = [None] * lanes
+    injection = [[] for _ in range(lanes)]
+    receive = [[] for _ in range(lanes)]
+    injection_peak = [0] * lanes
+    receive_peak = [0] * lanes
+    latency = 0
+    margin = None
+    seen = {}
+    settled = None
+    cycle = 0
+    while True:
+        step, slot = divmod(cycle, SLOTS)
+
+        # ring state at a step boundary, issue steps taken relative to it
+        if slot == 0 and step >= 1 and settled is None:
+            state = (tuple(tuple(_relative(packet, step) for packet in queue) for queue in injection + receive),
+                     tuple(_relative(packet, step) for packet in link + received))
+            if state in seen:
+                repeat = seen[state]
+                settled = step
+            elif step >= REPLAY_STEPS:
+                raise ScheduleError("ring", "the replay found no repeating state in %d steps" % REPLAY_STEPS)
+            seen[state] = step
+
+        # stop once every word sent before the repeat is written
+        if settled is not None:
+            queued = [packet for queue in injection + receive for packet in queue]
+            queued += [packet for packet in link + received if packet]
+            if all(packet[2] >= settled for packet in queued):
+                break
+
+        issue_step, issue_slot = divmod(cycle - PUSH_STAGE, SLOTS)
+        pushing = cycle >= PUSH_STAGE
+        outgoing = [None] * lanes
+        for lane in range(lanes):
+
+            # ring stop
+            incoming = link[upstream[lane]]
+            arriving = incoming if incoming and incoming[3] == lane else None
+            queue = injection[lane]
+            count = len(queue)
+            if incoming and not arriving:
+                outgoing[lane] = incoming
+            elif count:
+                outgoing[lane] = queue.pop(0)
+
+            # a full FIFO refuses a push even in a cycle in which it is popped
+            if pushing and issue_slot in sends[lane]:
+                destination, line = sends[lane][issue_slot]
+                if count == RING_FIFO_DEPTH:
+                    raise ScheduleError("ring", "injection FIFO already holds %d packets when the remote SCATTER "
+                                        "to lane %d line %d is pushed at %s"
+                                        % (count, destination, line, _when(cycle)), lane=lane, slot=issue_slot)
+                queue.append((lane, issue_slot, issue_step, destination, line))
+            injection_peak[lane] = max(injection_peak[lane], len(queue))
+
+            # receive FIFO, drained into port B in the next cycle
+            queue = receive[lane]
+            count = len(queue)
+            if count and not (pushing and issue_slot in holds[lane]):
+                source, source_slot, source_step, _, line = queue.pop(0)
+                write = cycle + 1
+                latency = max(latency, write - (source_step * SLOTS + source_slot))
+                record = program["lane"][lane]["lines"][line]
+                if record is not None and line in reads[lane]:
+                    first_read = (source_step + record[1]) * SLOTS + reads[lane][line] + FLOW_READ_STAGE
+                    if write >= first_read:
+                        raise ScheduleError("ring", "line %d, sent from lane %d slot %d of step %d, is written at %s, "
+                                            "not before its GATHER in step %d reads it"
+                                            % (line, source, source_slot, source_step, _when(write),
+                                               first_read // SLOTS), lane=lane, slot=reads[lane][line])
+                    margin = first_read - write if margin is None else min(margin, first_read - write)
+            packet = received[lane]
+            if packet:
+                source, source_slot, source_step, _, line = packet
+                if (cycle - LINE_STEP_STAGE) // SLOTS > source_step + 1:
+                    raise ScheduleError("ring", "line %d, sent from lane %d slot %d of step %d, reaches the line file "
+                                        "at %s, two step boundaries later, where its parity no longer names its step"
+                                        % (line, source, source_slot, source_step, _when(cycle)), lane=lane)
+                if count == RING_FIFO_DEPTH:
+                    raise ScheduleError("ring", "receive FIFO already holds %d words when line %d, sent from lane %d "
+                                        "slot %d, is received at %s"
+                                        % (count, line, source, source_slot, _when(cycle)), lane=lane)
+                queue.append(packet)
+            receive_peak[lane] = max(receive_peak[lane], len(queue))
+            received[lane] = arriving
+        link = outgoing
+        cycle += 1
+
+    text = ("exchange ring: %d lanes, %d remote words a step, injection FIFO at most %d and receive FIFO at most "
+            "%d of %d entries" % (lanes, words_per_step, max(injection_peak), max(receive_peak), RING_FIFO_DEPTH))
+    if words_per_step:
+        text += ", every remote word written within %d cycles of its issue" % latency
+    if margin is not None:
+        text += " and at least %d cycles before its first read" % margin
+    text += ", repeating every %d step%s from step %d" % (settled - repeat, "s"[:settled - repeat > 1], repeat)
+    return {"judged": True, "text": text, "injection": injection_peak, "receive": receive_peak,
+            "latency": latency, "margin": margin}
 
 
 # reports

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Schedule compiler checks: the peak workload fills every slot, and broken schedules are rejected by rule."""
+"""Schedule compiler checks: the peak workload fills every slot, the test cases pass the exchange ring replay,
+and broken schedules are rejected by rule."""
 
 import copy
 import os
@@ -7,8 +8,11 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import compiler  # noqa: E402
+import gen_cases  # noqa: E402
 import networks  # noqa: E402
 from compiler import GATHER, NODE, SCATTER, NetworkError, ScheduleError  # noqa: E402
+
+CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 
 def slots_of(program, lane, op, node=None):
@@ -122,6 +126,116 @@ def mutations():
     yield "C5", "remote line with tau 1", remote_tau, None
 
 
+# exchange ring
+
+def loaded_program(lanes, name):
+    with open(os.path.join(CASE_ROOT, "lanes%d" % lanes, name, "load.hex")) as handle:
+        words = [int(line, 16) for line in handle.read().split()]
+    if words[0] != len(words) - 1:
+        raise AssertionError("lanes%d/%s/load.hex holds %d words, its count says %d"
+                             % (lanes, name, len(words) - 1, words[0]))
+    return gen_cases.program_from_load(words[1:], lanes, 8)
+
+
+def scatters(program, lane):
+    found = []
+    for slot, word in enumerate(program["lane"][lane]["slots"]):
+        fields = compiler.decode(word)
+        if fields["op"] == SCATTER:
+            found.append((slot, word, fields["lane"] != lane))
+    return found
+
+
+def place(program, lane, placement):
+    slots = program["lane"][lane]["slots"]
+    for slot, _, _ in scatters(program, lane):
+        slots[slot] = 0
+    for slot, word in placement:
+        if slots[slot] != 0:
+            raise AssertionError("slot %d is not free" % slot)
+        slots[slot] = word
+
+
+def crowded_network():
+    """Lane 0 holds a local ring of twelve nodes and three nodes that take six pipes from each other lane."""
+    nodes = [dict(lane=0, cs=1e-6, head=30.0 + 0.1 * index) for index in range(15)]
+    nodes += [dict(lane=lane, cs=1e-6, head=40.0 + index) for lane in (1, 2) for index in range(3)]
+    pipes = [dict(a=index, b=(index + 1) % 12, y=7.5e-8, r=2e9, tau=3) for index in range(12)]
+    for lane in (1, 2):
+        for index in range(6):
+            pipes.append(dict(a=15 + 3 * (lane - 1) + index % 3, b=12 + index % 3, y=7.5e-8, r=2e9,
+                              tau=2 + index % 3))
+    return {"lanes": 3, "sweeps": 8, "hvap": 0.25, "delta": 0.01, "nodes": nodes, "pipes": pipes}
+
+
+def receive_overflow():
+    """Lane 0 scatters its 24 local ends in a row while lanes 1 and 2 send it twelve words, every rule
+    C1 to C7 kept."""
+    program = compiler.compile_network(crowded_network())
+    own = scatters(program, 0)
+    start = own[0][0]
+    local = [word for _, word, remote in own if not remote]
+    remote = [word for _, word, remote in own if remote]
+    remote_slots = [start + 20 + 4 * index for index in range(len(remote))]
+    local_slots = [slot for slot in range(start, compiler.SLOTS) if slot not in remote_slots][:len(local)]
+    place(program, 0, list(zip(local_slots, local)) + list(zip(remote_slots, remote)))
+
+    # a word from lane 1 enters the receive FIFO 13 cycles after its issue and one from lane 2 14 cycles,
+    # so the two lanes fill it every other cycle from the first held cycle on
+    for lane in (1, 2):
+        first = start + compiler.PUSH_STAGE - 13 + lane - 1
+        words = [word for _, word, _ in scatters(program, lane)]
+        place(program, lane, [(first + 4 * index, word) for index, word in enumerate(words)])
+    return program
+
+
+def ring_program(lanes, sends, holds=()):
+    """Scatter words alone: sends are (lane, slot, destination lane), holds are local scatters (lane, slot)."""
+    program = {"lanes": lanes, "lane": [{"slots": [0] * compiler.SLOTS, "lines": [None] * compiler.MAX_LINES}
+                                        for _ in range(lanes)]}
+    for lane, slot, destination in sends:
+        program["lane"][lane]["slots"][slot] = compiler.scatter_word(0, 0, destination, slot % 64, 0, 0)
+    for lane, slot in holds:
+        program["lane"][lane]["slots"][slot] = compiler.scatter_word(0, 0, lane, 0, 0, 0)
+    return program
+
+
+def late_write():
+    """A remote line of tau 1 gathered at slot 0, its SCATTER moved into the last slot of the step."""
+    program = compiler.compile_network(tiny_network())
+    sender = [slot for slot, word, remote in scatters(program, 0)
+              if remote and compiler.decode(word)["line_to"] == 0][0]
+    move(program, 0, sender, 319)
+    program["lane"][1]["lines"][0] = (program["lane"][1]["lines"][0][0], 1, 0)
+    return program
+
+
+def ring_rejections():
+    """Bad schedules with the phrase that the replay's rejection must contain; C1 to C7 run first where the
+    schedule keeps them."""
+    yield "receive FIFO", "receive FIFO overflow with C1 to C7 kept", receive_overflow(), True
+
+    # 24 held cycles in lane 0, and lanes 1 and 2 sending it 8 or 9 words in that time
+    holds = [(0, 100 + index) for index in range(24)]
+    eight = [(1, 100 + 4 * index, 0) for index in range(5)] + [(2, 101 + 4 * index, 0) for index in range(3)]
+    yield None, "receive FIFO filled to exactly 8 entries", ring_program(3, eight, holds), False
+    nine = eight + [(2, 113, 0)]
+    yield "receive FIFO", "receive FIFO offered a ninth word", ring_program(3, nine, holds), False
+
+    # lane 2 injects only between the packets of lane 0 that pass it
+    burst = [(0, 100 + index, 1) for index in range(12)] + [(2, 100 + index, 1) for index in range(12)]
+    yield "injection FIFO", "lanes 0 and 2 sending to lane 1 in every slot", ring_program(3, burst), False
+
+    # five lanes sending one packet in four slots through the whole step, as C5 allows
+    phases = (0, 0, 0, 1, 3)
+    destinations = (4, 3, 0, 4, 0)
+    sends = [(lane, slot, destinations[lane]) for lane in range(5)
+             for slot in range(phases[lane], compiler.REMOTE_LAST_SLOT + 1, compiler.REMOTE_SPACING)]
+    yield "injection FIFO", "five lanes at the full rate of C5", ring_program(5, sends), False
+
+    yield "not before its GATHER", "remote word of a tau 1 line sent in slot 319", late_write(), False
+
+
 def main():
     failures = 0
 
@@ -133,6 +247,40 @@ def main():
         if total != compiler.SLOTS * lanes:
             print("FAIL workload leaves %d slots empty" % (compiler.SLOTS * lanes - total))
             failures += 1
+
+    # exchange ring replay of every test case, as compiled and as loaded
+    for lanes in (1, 3, 5):
+        for name in sorted(networks.CASES):
+            try:
+                compiled = compiler.replay_ring(networks.compile_case(networks.CASES[name](lanes)))
+                loaded = compiler.replay_ring(loaded_program(lanes, name))
+            except ScheduleError as error:
+                print("FAIL %s at %d lanes rejected: %s" % (name, lanes, error))
+                failures += 1
+                continue
+            if loaded["text"] != compiled["text"] or loaded["judged"] != (lanes > 1):
+                print("FAIL %s at %d lanes: %s, loaded case gives %s"
+                      % (name, lanes, compiled["text"], loaded["text"]))
+                failures += 1
+                continue
+            print("ok %s at %d lanes: %s" % (name, lanes, loaded["text"]))
+
+    # ring schedules that overflow a FIFO or write late
+    for phrase, title, program, checked in ring_rejections():
+        try:
+            result = compiler.check_program(program) if checked else compiler.replay_ring(program)
+        except ScheduleError as error:
+            good = phrase is not None and error.rule == "ring" and phrase in str(error)
+            failures += not good
+            print("%s rejected: %s" % ("ok" if good else "FAIL (%s)" % title, error))
+            continue
+        if phrase is None:
+            good = max(result["receive"]) == compiler.RING_FIFO_DEPTH
+            failures += not good
+            print("%s accepted: %s, %s" % ("ok" if good else "FAIL", title, result["text"]))
+            continue
+        print("FAIL ring accepted: %s" % title)
+        failures += 1
 
     # broken schedules
     for rule, title, base, mutate in mutations():
