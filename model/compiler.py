@@ -770,7 +770,7 @@ def main():
 
     parser = argparse.ArgumentParser(
         description="Compile a network into per-lane schedules (320 slot words), node constants and line "
-        "files, check rules C1 to C7 of the schedule and print the slot fill of every lane (C8). "
+        "files, check rules C1 to C7 of the schedule, replay the exchange ring and print the slot fill of every lane (C8). "
         "With no network given, the peak workload is compiled.")
     parser.add_argument("--lanes", type=int, default=5, help="lane count, 1 to 6 (default 5)")
     parser.add_argument("--case", default="workload", choices=sorted(networks.CASES),
@@ -793,6 +793,7 @@ def main():
     report, _ = fill_report(program)
     print(report)
     print("rules C1 to C7: pass")
+    print(replay_ring(program)["text"])
     if args.listing is not None:
         print(listing(program, args.listing))
 
