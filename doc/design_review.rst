@@ -149,8 +149,10 @@ check or flow run that covers it. The flow runs marked as to come have not been 
      - The receive FIFO drains in the free port B cycles of the next step's gathers, the step
        parity selects the issuing step's write address, remote lines have tau >= 2, and the
        compiler checks that every remote write precedes its first read.
-     - ``model/compiler.py`` rule checks. The compiler does not replay the ring yet, and at one
-       lane there is no remote line, so the drain is not exercised by a run.
+     - ``model/compiler.py`` rule checks and its cycle-by-cycle ring replay, run on every case at
+       three and five lanes and on hand-made overflows and a late write in
+       ``model/test_compiler.py``. At one lane there is no remote line, so the drain is not
+       exercised by a bench run.
    * - S5
      - A read pending when core reset began never got a reply, and the ring master waited for
        ever.

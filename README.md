@@ -85,8 +85,10 @@ Open:
   determinant inside the Newton loop, which would take the loop from 25 cycles to about the
   specification's bound of 30 and leave slots empty at the peak workload (an estimate). That is an
   architecture change that needs its own design review.
-- The exchange ring replay in the schedule compiler is not written; at one lane there is no remote
-  line to replay.
+- The schedule compiler replays the exchange ring and rejects a schedule whose injection or receive
+  FIFO would overflow, but its scheduler does not spread local scatters to avoid that: at three or
+  more lanes a network that keeps rules C1 to C7 can be rejected by the replay (a receive FIFO of 8
+  entries against up to 32 words). At one lane there is no ring.
 
 ## Use
 
