@@ -102,7 +102,7 @@ and Python 3 with NumPy.
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, with a saved database under `build/hns/`, rerun when the content of its inputs changes |
 | `make model` | hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | the whole sign-off run, then every own check on the same layout |
-| `make check-floorplan`, `clock-check`, `typical-timing`, `em-check`, `scan-check`, `x-check`, `bist-fault`, `converge-check` | the project's own checks |
+| `make check-floorplan`, `clock-check`, `typical-timing`, `em-check`, `em-check-signoff`, `scan-check`, `x-check`, `bist-fault`, `converge-check` | the project's own checks |
 | `make picture` | the layout picture |
 | `python3 model/gen_cases.py --lanes 1` | regenerates `tests/cases/lanes1/` |
 
