@@ -76,3 +76,9 @@ min = 320
 [[goal]]
 figure = "bench_step_cycles"
 max = 320
+
+# outline fixed at RTL freeze: 2,551.68 x 1,701.00 um, 3:2 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4340000
+max = 4341000
