@@ -18,8 +18,8 @@ define run_layout
 laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 endef
 
-define run_model
-MODEL_VIEW=$(1) laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/model_$(1).log flow/model.tcl
+define run_views
+VIEW=$(1) laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/views_$(1).log flow/views.tcl
 endef
 
 # a project script on a saved layout, with its log
