@@ -2,6 +2,7 @@
 """Schedule compiler: network description to per-lane slot words, constants and line files."""
 
 import argparse
+import heapq
 import json
 import os
 import sys
@@ -201,7 +202,7 @@ def _ops_for_lane(network, lane, lane_nodes, local, ends, sweeps):
     for node in order:
         for round_index, (pipe_index, side) in enumerate(ends[node]):
             other = pipes[pipe_index]["b" if side == "a" else "a"]
-            ops.append({"kind": SCATTER, "node": node, "index": round_index,
+            ops.append({"kind": SCATTER, "node": node, "index": round_index, "destination": nodes[other]["lane"],
                         "remote": nodes[other]["lane"] != lane, "target": start + position})
             position += 1
     return ops, order
@@ -262,6 +263,166 @@ def schedule_lane(ops, sweeps, slots=SLOTS):
     return placed, pending
 
 
+# scatter placement
+
+CROWDED = 2
+
+
+def _scatter_windows(placements, ends, pipes, line_of):
+    """Give every SCATTER its first slot (C3) and its last (C4 for a local line, C5 for a remote one)."""
+    for placed in placements:
+        last_update = {}
+        reads = {}
+        for slot, op in enumerate(placed):
+            if op is None:
+                continue
+            if op["kind"] == NODE:
+                last_update[op["node"]] = slot
+            elif op["kind"] == GATHER:
+                reads[line_of[ends[op["node"]][op["index"]]]] = slot
+        for op in placed:
+            if op is None or op["kind"] != SCATTER:
+                continue
+            op["ready"] = last_update[op["node"]] + LOOP
+            if op["remote"]:
+                op["deadline"] = REMOTE_LAST_SLOT
+                continue
+            pipe_index, side = ends[op["node"]][op["index"]]
+            partner = line_of[(pipe_index, "b" if side == "a" else "a")]
+            op["deadline"] = min(SLOTS - 1, pipes[pipe_index]["tau"] * SLOTS + reads[partner] - READ_AFTER_WRITE)
+
+
+def _completes(pending, free, last_remote):
+    """Earliest deadline first over the free slots: True when every pending SCATTER meets its window."""
+    waiting = sorted(pending, key=lambda op: op["ready"])
+    remote = []
+    own = []
+    index = 0
+    for slot in free:
+        while index < len(waiting) and waiting[index]["ready"] <= slot:
+            op = waiting[index]
+            heapq.heappush(remote if op["remote"] else own, (op["deadline"], op["target"], index))
+            index += 1
+        open_remote = remote and slot <= REMOTE_LAST_SLOT and (last_remote is None
+                                                               or slot - last_remote >= REMOTE_SPACING)
+        if open_remote and (not own or remote[0] <= own[0]):
+            deadline = heapq.heappop(remote)[0]
+            last_remote = slot
+        elif own:
+            deadline = heapq.heappop(own)[0]
+        else:
+            continue
+        if deadline < slot:
+            return False
+    return index == len(waiting) and not remote and not own
+
+
+class _RingForecast:
+    """The exchange ring and its FIFOs cycle by cycle, for placing scatters. Packets carry only their
+    destination lane, and a FIFO grows past its depth instead of refusing."""
+
+    def __init__(self, lanes):
+        order = ring_order(lanes)
+        self.upstream = [None] * lanes
+        for position, lane in enumerate(order):
+            self.upstream[order[(position + 1) % lanes]] = lane
+        self.link = [None] * lanes
+        self.received = [None] * lanes
+        self.injection = [[] for _ in range(lanes)]
+        self.receive = [[] for _ in range(lanes)]
+
+    def load(self, lane):
+        """Words bound for a lane: in its receive FIFO, about to enter it, or still on their way."""
+        count = len(self.receive[lane]) + (self.received[lane] is not None)
+        count += sum(packet == lane for packet in self.link)
+        count += sum(packet == lane for queue in self.injection for packet in queue)
+        return count
+
+    def cycle(self, pushes, holds):
+        outgoing = [None] * len(self.link)
+        for lane, incoming in enumerate(self.upstream):
+            incoming = self.link[incoming]
+            arriving = incoming if incoming == lane else None
+            queue = self.injection[lane]
+            if incoming is not None and arriving is None:
+                outgoing[lane] = incoming
+            elif queue:
+                outgoing[lane] = queue.pop(0)
+            if lane in pushes:
+                queue.append(pushes[lane])
+            queue = self.receive[lane]
+            if queue and lane not in holds:
+                queue.pop(0)
+            if self.received[lane] is not None:
+                queue.append(self.received[lane])
+            self.received[lane] = arriving
+        self.link = outgoing
+
+
+def place_scatters(placements):
+    """Place the SCATTERs of every lane again, slot by slot and all lanes together, in the slots that GATHER
+    and NODE updates leave free. Without remote words this gives the list schedule's own placement."""
+    lanes = len(placements)
+    lanes_state = []
+    for placed in placements:
+        free = [slot for slot, op in enumerate(placed) if op is None or op["kind"] == SCATTER]
+        pending = sorted((op for op in placed if op is not None and op["kind"] == SCATTER),
+                         key=lambda op: op["target"])
+        if not _completes(pending, free, None):
+            lanes_state.append(None)
+            continue
+        kept = [None if op is not None and op["kind"] == SCATTER else op for op in placed]
+        lanes_state.append({"free": free, "pending": pending, "placed": kept, "last_remote": None})
+
+    ring = _RingForecast(lanes)
+    for slot in range(SLOTS):
+        pushes = {}
+        holds = set()
+        for lane, state in enumerate(lanes_state):
+            if state is None or not state["pending"] or state["placed"][slot] is not None:
+                continue
+            op = _choose_scatter(state, slot, lane, ring)
+            if op is None:
+                continue
+            state["pending"].remove(op)
+            state["placed"][slot] = op
+            if op["remote"]:
+                state["last_remote"] = slot
+                pushes[lane] = op["destination"]
+            else:
+                holds.add(lane)
+        ring.cycle(pushes, holds)
+    return [placed if state is None else state["placed"] for placed, state in zip(placements, lanes_state)]
+
+
+def _choose_scatter(state, slot, lane, ring):
+    ready = [op for op in state["pending"] if op["ready"] <= slot]
+    if not ready:
+        return None
+    last_remote = state["last_remote"]
+    remote_open = slot <= REMOTE_LAST_SLOT and (last_remote is None or slot - last_remote >= REMOTE_SPACING)
+    remote = sorted((op for op in ready if op["remote"] and remote_open),
+                    key=lambda op: (ring.load(op["destination"]), op["target"]))
+    own = [op for op in ready if not op["remote"]]
+
+    # A remote word goes out while the injection FIFO is empty and its destination is not crowded, and a
+    # local word is written while no word is bound for this lane, so the receive FIFO drains. Otherwise
+    # the lane waits, as long as every SCATTER still fits its window.
+    choices = []
+    if remote and not ring.injection[lane] and ring.load(remote[0]["destination"]) < CROWDED:
+        choices.append(remote[0])
+    if own and not ring.load(lane):
+        choices.append(own[0])
+    choices.append(None)
+    choices += remote + sorted(own, key=lambda op: (op["deadline"], op["target"]))
+    free = [later for later in state["free"] if later > slot]
+    for op in choices:
+        rest = [other for other in state["pending"] if other is not op]
+        if _completes(rest, free, slot if op is not None and op["remote"] else last_remote):
+            return op
+    raise AssertionError("no SCATTER keeps its window at slot %d" % slot)
+
+
 def compile_network(network, sweeps=None, phases=None):
     """Compile a network description into the program every lane loads."""
     sweeps = network.get("sweeps", 8) if sweeps is None else sweeps
@@ -288,6 +449,7 @@ def compile_network(network, sweeps=None, phases=None):
                "delta": _float(network["delta"]), "lane": []}
     program["valve_init"] = [_float(value) for value in network.get("valve_init", [0.0] * CHANNELS)]
 
+    placements = []
     for lane in range(lanes):
         members = lane_nodes[lane]
 
@@ -339,13 +501,27 @@ def compile_network(network, sweeps=None, phases=None):
                 hist_flow[address] = partner_flow
             node_sram[line] = word
 
-        # slot words
+        # slot order
         ops, order = _ops_for_lane(network, lane, lane_nodes, local, ends, sweeps)
         placed, left = schedule_lane(ops, sweeps)
         if left:
             raise ScheduleError("C8", "%d updates do not fit in %d slots (first left: %s of node %d)"
                                 % (len(left), SLOTS, OP_NAMES[left[0]["kind"]], local[left[0]["node"]]),
                                 lane=lane)
+        placements.append(placed)
+
+        program["lane"].append({
+            "slots": None, "nodes": len(members), "members": list(members), "order": [local[n] for n in order],
+            "constants": constants, "lines": lines, "heads": heads, "volumes": volumes, "clamps": clamps,
+            "hist_char": hist_char, "hist_flow": hist_flow, "node_sram": node_sram,
+            "ends": len(lane_ends[lane]),
+        })
+
+    _scatter_windows(placements, ends, pipes, line_of)
+    placements = place_scatters(placements)
+
+    # slot words
+    for lane, placed in enumerate(placements):
         slots = [0] * SLOTS
         for slot, op in enumerate(placed):
             if op is None:
@@ -372,13 +548,7 @@ def compile_network(network, sweeps=None, phases=None):
                 slots[slot] = scatter_word(n, line_of[(pipe_index, side)], nodes[partner]["lane"],
                                            line_of[(pipe_index, partner_side)], sense_field(point),
                                            _float(pipe["y"]))
-
-        program["lane"].append({
-            "slots": slots, "nodes": len(members), "members": list(members), "order": [local[n] for n in order],
-            "constants": constants, "lines": lines, "heads": heads, "volumes": volumes, "clamps": clamps,
-            "hist_char": hist_char, "hist_flow": hist_flow, "node_sram": node_sram,
-            "ends": len(lane_ends[lane]),
-        })
+        program["lane"][lane]["slots"] = slots
     program["local"] = local
     check_program(program)
     return program

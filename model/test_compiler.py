@@ -156,6 +156,11 @@ def place(program, lane, placement):
         slots[slot] = word
 
 
+def ready(program, lane, word):
+    """First slot at which a SCATTER word keeps C3."""
+    return slots_of(program, lane, NODE, compiler.decode(word)["node"])[-1] + compiler.LOOP
+
+
 def crowded_network():
     """Lane 0 holds a local ring of twelve nodes and three nodes that take six pipes from each other lane."""
     nodes = [dict(lane=0, cs=1e-6, head=30.0 + 0.1 * index) for index in range(15)]
@@ -172,13 +177,16 @@ def receive_overflow():
     """Lane 0 scatters its 24 local ends in a row while lanes 1 and 2 send it twelve words, every rule
     C1 to C7 kept."""
     program = compiler.compile_network(crowded_network())
-    own = scatters(program, 0)
-    start = own[0][0]
+    own = sorted(scatters(program, 0), key=lambda entry: ready(program, 0, entry[1]))
+    start = ready(program, 0, own[0][1])
     local = [word for _, word, remote in own if not remote]
     remote = [word for _, word, remote in own if remote]
     remote_slots = [start + 20 + 4 * index for index in range(len(remote))]
     local_slots = [slot for slot in range(start, compiler.SLOTS) if slot not in remote_slots][:len(local)]
-    place(program, 0, list(zip(local_slots, local)) + list(zip(remote_slots, remote)))
+    placement = list(zip(local_slots, local)) + list(zip(remote_slots, remote))
+    if any(slot < ready(program, 0, word) for slot, word in placement):
+        raise AssertionError("a SCATTER of lane 0 is placed before its node's last NODE update is done")
+    place(program, 0, placement)
 
     # a word from lane 1 enters the receive FIFO 13 cycles after its issue and one from lane 2 14 cycles,
     # so the two lanes fill it every other cycle from the first held cycle on
