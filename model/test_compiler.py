@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Schedule compiler checks: the peak workload fills every slot, the test cases pass the exchange ring replay,
-and broken schedules are rejected by rule."""
+"""Schedule compiler checks: the peak workload fills every slot, the test cases pass the exchange ring replay
+at one to six lanes, and broken schedules are rejected by rule."""
 
 import copy
 import os
@@ -128,13 +128,18 @@ def mutations():
 
 # exchange ring
 
-def loaded_program(lanes, name):
-    with open(os.path.join(CASE_ROOT, "lanes%d" % lanes, name, "load.hex")) as handle:
+def loaded_program(lanes, name, program):
+    """The program as the load port writes it: from the case's load.hex, or from its load stream at a lane
+    count that has no case folder."""
+    path = os.path.join(CASE_ROOT, "lanes%d" % lanes, name, "load.hex")
+    if not os.path.isdir(os.path.dirname(path)):
+        return gen_cases.program_from_load(gen_cases.load_stream(program), lanes, 8), "load stream"
+    with open(path) as handle:
         words = [int(line, 16) for line in handle.read().split()]
     if words[0] != len(words) - 1:
         raise AssertionError("lanes%d/%s/load.hex holds %d words, its count says %d"
                              % (lanes, name, len(words) - 1, words[0]))
-    return gen_cases.program_from_load(words[1:], lanes, 8)
+    return gen_cases.program_from_load(words[1:], lanes, 8), "load.hex"
 
 
 def scatters(program, lane):
@@ -197,6 +202,48 @@ def receive_overflow():
     return program
 
 
+def fan_in_network(lanes):
+    """Lane 0 holds a ring of eight nodes and a hub that takes six pipes from each other lane."""
+    nodes = [dict(lane=0, cs=1e-6, head=30.0 + 0.1 * index) for index in range(9)]
+    pipes = [dict(a=index, b=(index + 1) % 8, y=7.5e-8, r=2e9, tau=3) for index in range(8)]
+    for lane in range(1, lanes):
+        first = len(nodes)
+        nodes += [dict(lane=lane, cs=1e-6, head=40.0 + index) for index in range(3)]
+        for index in range(6):
+            pipes.append(dict(a=first + index % 3, b=8, y=7.5e-8, r=2e9, tau=2 + index % 3))
+    return {"lanes": lanes, "sweeps": 1, "hvap": 0.25, "delta": 0.01, "nodes": nodes, "pipes": pipes}
+
+
+def list_placement(program):
+    """Every lane's SCATTERs in sweep order, each in the first free slot that keeps C3 and C5, as the list
+    schedule places them when the ring is not in view."""
+    for lane, data in enumerate(program["lane"]):
+        words = [word for _, word, _ in scatters(program, lane)]
+        words.sort(key=lambda word: (data["order"].index(compiler.decode(word)["node"]),
+                                     compiler.decode(word)["line"]))
+        readiness = [ready(program, lane, word) for word in words]
+        place(program, lane, [])
+        slots = data["slots"]
+        last_remote = None
+        for slot in range(compiler.SLOTS):
+            if slots[slot] != 0:
+                continue
+            for index, word in enumerate(words):
+                remote = compiler.decode(word)["lane"] != lane
+                if slot < readiness[index]:
+                    continue
+                if remote and (slot > compiler.REMOTE_LAST_SLOT or last_remote is not None
+                               and slot - last_remote < compiler.REMOTE_SPACING):
+                    continue
+                slots[slot] = word
+                last_remote = slot if remote else last_remote
+                del words[index], readiness[index]
+                break
+        if words:
+            raise AssertionError("lane %d: %d SCATTERs left over" % (lane, len(words)))
+    return program
+
+
 def ring_program(lanes, sends, holds=()):
     """Scatter words alone: sends are (lane, slot, destination lane), holds are local scatters (lane, slot)."""
     program = {"lanes": lanes, "lane": [{"slots": [0] * compiler.SLOTS, "lines": [None] * compiler.MAX_LINES}
@@ -243,35 +290,53 @@ def ring_rejections():
 
     yield "not before its GATHER", "remote word of a tau 1 line sent in slot 319", late_write(), False
 
+    # lane 0 writes its ring's local words in a row while the other lanes send to its hub
+    for lanes in range(3, 7):
+        program = list_placement(compiler.compile_network(fan_in_network(lanes)))
+        yield "receive FIFO", "fan-in network at %d lanes, scatters in sweep order" % lanes, program, True
+
 
 def main():
     failures = 0
 
     # fill of the peak workload
-    for lanes in (3, 5):
+    for lanes in range(1, 7):
         program = compiler.compile_network(networks.workload(lanes)["network"])
         report, total = compiler.fill_report(program)
         print("workload at %d lanes:\n%s" % (lanes, report))
-        if total != compiler.SLOTS * lanes:
-            print("FAIL workload leaves %d slots empty" % (compiler.SLOTS * lanes - total))
+        if total != compiler.SLOTS * lanes or program["sweeps"] != 8:
+            print("FAIL workload leaves %d slots empty at %d sweeps"
+                  % (compiler.SLOTS * lanes - total, program["sweeps"]))
             failures += 1
 
     # exchange ring replay of every test case, as compiled and as loaded
-    for lanes in (1, 3, 5):
+    for lanes in range(1, 7):
         for name in sorted(networks.CASES):
             try:
-                compiled = compiler.replay_ring(networks.compile_case(networks.CASES[name](lanes)))
-                loaded = compiler.replay_ring(loaded_program(lanes, name))
+                program = networks.compile_case(networks.CASES[name](lanes))
+                compiled = compiler.replay_ring(program)
+                program, source = loaded_program(lanes, name, program)
+                loaded = compiler.replay_ring(program)
             except ScheduleError as error:
                 print("FAIL %s at %d lanes rejected: %s" % (name, lanes, error))
                 failures += 1
                 continue
             if loaded["text"] != compiled["text"] or loaded["judged"] != (lanes > 1):
-                print("FAIL %s at %d lanes: %s, loaded case gives %s"
-                      % (name, lanes, compiled["text"], loaded["text"]))
+                print("FAIL %s at %d lanes: %s, loaded from its %s gives %s"
+                      % (name, lanes, compiled["text"], source, loaded["text"]))
                 failures += 1
                 continue
-            print("ok %s at %d lanes: %s" % (name, lanes, loaded["text"]))
+            print("ok %s at %d lanes (%s): %s" % (name, lanes, source, loaded["text"]))
+
+    # a fan-in network that the list schedule's placement overflows
+    for lanes in range(3, 7):
+        try:
+            result = compiler.replay_ring(compiler.compile_network(fan_in_network(lanes)))
+        except ScheduleError as error:
+            print("FAIL fan-in network at %d lanes rejected: %s" % (lanes, error))
+            failures += 1
+            continue
+        print("ok fan-in network at %d lanes: %s" % (lanes, result["text"]))
 
     # ring schedules that overflow a FIFO or write late
     for phrase, title, program, checked in ring_rejections():
