@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries slow
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 check_placement -verbose
 
 write_stage final

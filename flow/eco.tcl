@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_file
+set_dont_use $dont_use
+set_routing_layers -signal $route_layer_min-$route_layer_max
+
+# margins in ns; a run may ask for more to exercise the repair
+set setup_margin 0.0
+set hold_margin 0.0
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set rules $platform/rcx_patterns.rules
+
+proc eco_figures {} {
+  set figures [dict create]
+  foreach scene {slow fast} {
+    dict set figures setup_$scene [sta::worst_slack -max -scene $scene]
+    dict set figures hold_$scene [sta::worst_slack -min -scene $scene]
+  }
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  dict set figures fanout [sta::max_fanout_violation_count]
+  return $figures
+}
+
+proc eco_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+# violations on the extracted routes
+extract_parasitics -for_timing -ext_model_file $rules
+set before [eco_figures]
+set cells_before [eco_cells]
+puts "eco: before $before"
+
+set needed [expr {[dict get $before slew] + [dict get $before capacitance] > 0}]
+foreach scene {slow fast} {
+  if {[dict get $before setup_$scene] < $setup_margin || [dict get $before hold_$scene] < $hold_margin} {
+    set needed 1
+  }
+}
+
+if {$needed} {
+  # repairs on the placed cells, then only the touched nets are routed again
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -verbose 0
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# what the stage changed
+set after [eco_figures]
+set cells_after [eco_cells]
+set added 0
+set resized 0
+set removed 0
+dict for {name master} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    if {![string match sg13g2_fill_* $master]} {
+      incr added
+    }
+  } elseif {[dict get $cells_before $name] ne $master} {
+    incr resized
+  }
+}
+dict for {name master} $cells_before {
+  if {![dict exists $cells_after $name] && ![string match sg13g2_fill_* $master]} {
+    incr removed
+  }
+}
+puts "eco: after $after"
+puts "eco: repaired $needed, $added cells added, $resized resized, $removed removed"
+
+set summary [open $build_dir/eco.summary w]
+puts $summary "repaired $needed"
+puts $summary "cells_added $added"
+puts $summary "cells_resized $resized"
+puts $summary "cells_removed $removed"
+foreach key [dict keys $before] {
+  puts $summary [format "%s_before %s" $key [dict get $before $key]]
+  puts $summary [format "%s_after %s" $key [dict get $after $key]]
+}
+close $summary
+
+if {$needed} {
+  detailed_route -check_only -output_drc $build_dir/logs/eco_drc.rpt
+}
+write_stage eco
+report_checks -path_delay max -scenes slow -group_path_count 3
+report_checks -path_delay min -scenes fast -group_path_count 3
