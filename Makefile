@@ -28,7 +28,7 @@ include tools/tools.mk
 include tools/scan_check.mk
 include tools/sim_checks.mk
 
-.PHONY: all synth synthesis floorplan pdn place cts route eco finish model signoff early equivalence clean FORCE
+.PHONY: all synth synthesis floorplan pdn place cts route finish views copy-views signoff early equivalence clean FORCE
 .PHONY: picture check-floorplan clock-check ci converge-check typical-timing
 .DELETE_ON_ERROR:
 
@@ -65,7 +65,6 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
 FLOW_SETTINGS := flow/settings.tcl
@@ -86,7 +85,6 @@ $(eval $(call stage_key,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call stage_key,place,flow/place.tcl flow/scan.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
 $(eval $(call stage_key,cts,flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
 $(eval $(call stage_key,route,flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
-$(eval $(call stage_key,eco,flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
 $(eval $(call stage_key,final,flow/finish.tcl $(FLOW_SETTINGS)))
 $(eval $(call stage_key,gds,flow/stream_gds.py))
 
@@ -114,13 +112,7 @@ $(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/cts.odb
 	$(call run_layout,route)
 	$(call stage_done,route)
 
-# post-route repair of what is left, with incremental routing; eco.summary says what changed
-$(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/route.odb
-	$(call run_layout,eco)
-	$(call stage_done,eco)
-	cat $(BUILD)/eco.summary
-
-$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/eco.odb
+$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/route.odb
 	$(call run_layout,finish)
 	$(call stage_done,final)
 
@@ -128,15 +120,38 @@ $(BUILD)/final.gds: $(BUILD)/gds.key $(BUILD)/final.odb
 	$(run_stream)
 	$(call stage_done,gds)
 
-# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-model: $(BUILD)/model/$(DESIGN_TOP).lef
+# Hand-off views in $(BUILD)/views: the GDS as sign-off reads it, the LEF abstract,
+# netlists with and without the physical cells, Liberty and SPEF at each corner and the
+# constraints of each mode. The LEF and the Liberty models are committed in views/.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift mbist
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(mode).sdc)
+COMMITTED_VIEWS := $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
 
-# one session for each corner's timing view
-$(BUILD)/model/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/model.tcl $(FLOW_SETTINGS) $(SDC_FILES)
-	$(call run_model,slow)
-	$(call run_model,typical)
-	$(call run_model,fast)
-	$(call run_model,abstract)
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	ln -f $< $@
+
+# abstract and both netlists
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/views.tcl $(FLOW_SETTINGS)
+	$(call run_views,abstract)
+
+# one session for each corner's timing model and parasitics
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+	$(call run_views,$*)
+
+$(VIEWS_DIR)/sdc/%.sdc: $(BUILD)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+	$(call run_views,$*)
+
+# the committed LEF and Liberty, which sign-off compares with a fresh build
+copy-views: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # checks
 CHECK_STAGE ?= place
@@ -194,7 +209,7 @@ early: $(BUILD)/synth.v
 # the whole sign-off run, then the project's own checks of the same layout
 OWN_CHECKS := check-floorplan clock-check typical-timing em-check em-check-signoff scan-check x-check bist-fault converge-check
 
-signoff: finish
+signoff: finish views
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out build/signoff/$(DESIGN_TOP); \
 	  status=$$?; failed=""; \
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -207,7 +222,7 @@ clean:
 	rm -rf $(BUILD)
 
 # continuous integration: model and unit checks, the bench, mutants and coverage through the
-# sign-off command, the flow at full size through detailed routing and the ECO stage, the floorplan check, the early
+# sign-off command, the flow at full size through detailed routing, the floorplan check, the early
 # sign-off run on the placed design, router markers and slack against the pending list, the scan,
 # reset and BIST simulations of the routed netlist with their failing inputs, and equivalence of
 # the routed netlist with the RTL
@@ -216,11 +231,11 @@ ci:
 	python3 model/test_compiler.py
 	python3 tests/fp/run.py
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
-	$(MAKE) eco
+	$(MAKE) route
 	$(MAKE) check-floorplan CHECK_STAGE=floorplan
 	$(MAKE) check-floorplan CHECK_STAGE=place
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def
 	python3 scripts/flow_check.py $(BUILD)/route.summary signoff/pending
-	$(MAKE) scan-check scan-check-broken SCAN_NETLIST=$(BUILD)/eco.v
-	$(MAKE) x-check x-check-bad bist-fault bist-fault-bad NETLIST=$(BUILD)/eco.v
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/eco.v
+	$(MAKE) scan-check scan-check-broken SCAN_NETLIST=$(BUILD)/route.v
+	$(MAKE) x-check x-check-bad bist-fault bist-fault-bad NETLIST=$(BUILD)/route.v
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/route.v

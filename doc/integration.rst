@@ -10,24 +10,44 @@ shape on it. The figures below come from layout ``rc1`` and its whole sign-off r
 Views
 =====
 
-``make finish`` builds the database and ``build/hns/final.gds``, in which the cells and SRAMs are
-merged from the kit's layouts. ``make model`` writes the other views to ``build/hns/model/``.
+``make views`` writes every view to ``build/hns/views/`` from the routed database
+``build/hns/final.odb``. The LEF abstract and the three Liberty models are also committed in
+``views/`` (``make copy-views``), and sign-off checks that they equal a fresh build.
 
 ==========================  ===========================================================
 File                        Contents
 ==========================  ===========================================================
-``hns.lef``                 abstract, pins and obstructions of every layer used
-``hns.v``                   routed netlist, fill cells left out
+``hns.gds``                 layout with filler cells, the ``final.gds`` that sign-off reads
+``hns.lef``                 abstract: pins, and obstructions over the die on Metal1 to TopMetal1
+``hns.v``                   routed netlist without fill and antenna cells
+``hns_physical.v``          routed netlist with every cell and the supply connections
 ``hns_slow.lib``            timing model at 1.08 V, 125 C
 ``hns_typical.lib``         timing model at 1.20 V, 25 C
 ``hns_fast.lib``            timing model at 1.32 V, -40 C
-``hns_CORNER.spef``         parasitics extracted for each model
-``sdc/``                    the constraints of the func, shift and mbist modes
+``hns_CORNER.spef``         parasitics of the routed layout for each model
+``sdc/MODE.sdc``            constraints of func, shift and mbist, resolved on the routed netlist
 ==========================  ===========================================================
 
-Each timing model is written in a session of its own, from constraints without the port driving
-cells, so the fast model keeps the fast clock-to-output delays and no driver is counted twice at
-the top.
+The signal pins lie on Metal3 at the east edge and on Metal2 at the north and south edges. VDD and
+VSS each have six ports on TopMetal1 with three 20 x 20 um shapes each, one on every tap point of
+the power section below.
+
+Each timing model is written in a session of its own, from the func constraints without the port
+driving cells, so the fast model keeps the fast clock-to-output delays and no driver is counted
+twice at the top. Setup and hold in the models keep the block's derates for on-chip variation, while
+the delay arcs and the clock tree paths carry none, so that the top's own derates apply to them.
+Neither holds clock uncertainty.
+
+Note that a reset pin is modelled as a setup check against the clock at the block's port. The
+block's own constraints bound the release of each reset to 7.8 ns without clock latency, and the top
+must keep that bound, since the model alone allows a release about one insertion delay later
+(1.16 ns for core_rst_n at the slow corner).
+
+The GDS holds no metal density fill. The parasitics of every corner
+come from the flow's one nominal set of extraction rules, where sign-off times the slow corner with
+maximum and the fast corner with minimum parasitics. The written constraints resolve each port
+budget against one register clock pin (``-reference_pin``) whose arrival lies nearest the mean at
+the slow corner.
 
 Pins
 ====
