@@ -13,6 +13,8 @@ endef
 
 # layout
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+export LAYOUT_HOOKS
 
 define run_layout
 laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/$(1).log flow/$(1).tcl
