@@ -67,7 +67,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 KIT_VIEWS := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
 # A stage is redone when the content of its scripts, settings or constraints changes, or

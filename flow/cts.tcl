@@ -105,7 +105,7 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
-set_net_routing -layers Metal4-Metal5 [get_nets $trunk_nets]
+hold_net_layers Metal4-Metal5 [get_nets $trunk_nets]
 set_dont_touch [lmap iterm [$trunk_net getITerms] {[$iterm getInst] getName}]
 set_dont_touch $trunk_nets
 

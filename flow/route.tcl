@@ -50,7 +50,7 @@ detailed_route -verbose 1
 # the slow corner at its maximum RC, which cost long slot-decode nets into the FP32
 # pipeline 0.26 ns, so setup is repaired to 0.3 ns in hand.
 set rules $platform/rcx_patterns.rules
-repair_routed_timing -setup_margin 0.3 -hold_margin 0.05 -extract_args [list -ext_model_file $rules]
+repair_extracted_routes 0.3 0.05 $rules
 unset_clock_uncertainty -hold [get_pins *u_macro/*CLK]
 
 # Fill cells without decap cells, which break Metal1 spacing. The router's checker

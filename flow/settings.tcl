@@ -1,4 +1,7 @@
 set design hns
+
+# the router's own commands, outside the flow scripts
+source $::env(LAYOUT_HOOKS)
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
 
