@@ -150,9 +150,9 @@ check or flow run that covers it. The flow runs marked as to come have not been 
        parity selects the issuing step's write address, remote lines have tau >= 2, and the
        compiler checks that every remote write precedes its first read.
      - ``model/compiler.py`` rule checks and its cycle-by-cycle ring replay, run on every case at
-       three and five lanes and on hand-made overflows and a late write in
-       ``model/test_compiler.py``. At one lane there is no remote line, so the drain is not
-       exercised by a bench run.
+       one to six lanes, on a fan-in network whose scatters in sweep order overflow the receive
+       FIFO, and on hand-made overflows and a late write in ``model/test_compiler.py``. At one
+       lane there is no remote line, so the drain is not exercised by a bench run.
    * - S5
      - A read pending when core reset began never got a reply, and the ring master waited for
        ever.

@@ -629,9 +629,54 @@ These details of the ring's timing, which the sections below leave open, are tak
 * The line file changes to the next step's phases and parity when slot 0 of that step reaches
   decode (stage 2).
 
-A remote word for the next stop is therefore written 15 cycles after its issue at the earliest. The
-workload's schedules at three and five lanes hold at most one packet in an injection FIFO and two
-words in a receive FIFO, and write every remote word within 55 cycles of its issue.
+A remote word for the next stop is therefore written 15 cycles after its issue at the earliest.
+
+Scatter placement
+-----------------
+
+The list schedule places the GATHERs, the sweeps and the SCATTERs of each lane by itself, in the
+order given under Head visibility and the Newton loop. The compiler then places the SCATTERs of all
+lanes again, together and slot by slot, while it runs a model of the ring and its FIFOs alongside.
+GATHER and NODE updates keep their slots, and a SCATTER may take any slot that they leave free within
+its window. The window opens 25 slots after the node's last NODE update (C3). It closes at slot 303
+for a remote word (C5). For a local word it closes at slot 319, or earlier when the line is read
+less than 16 slots after that in a later step (C4).
+
+In each free slot a lane takes the first of these that applies:
+
+1. A ready remote word, if its injection FIFO is empty and fewer than two words are bound for the
+   destination lane, counting those waiting for injection, on the ring and in its receive FIFO.
+   Of several, the word whose destination has the fewest words bound for it goes first.
+2. A ready local word, if no word is bound for the lane itself, so that its receive FIFO can drain
+   through port B.
+3. No SCATTER.
+
+A choice stands only if the SCATTERs still to be placed fit their windows in the free slots that
+remain, taken earliest deadline first. Otherwise the lane takes the SCATTER that keeps them
+placeable. At one lane there are no remote words, and the placement is that of the list schedule,
+with the SCATTERs in sweep order. The replay then judges the placed schedule.
+
+A lane whose 320 slots are all used has no free slot besides those of its SCATTERs, so only their
+order can change. At the workload these are the slots after the last sweep. Words that reach such a
+lane while it writes its local words wait in its receive FIFO, which drains in the cycles of the
+lane's own remote sends and then in the next step's gathers.
+
+Every test case passes the replay at every lane count from 1 to 6, as compiled and as loaded, so the
+compiler serves LANES 1 to 6. Any other network is still judged by the replay. At every lane count
+the largest figures over all cases are those of the workload:
+
+=====  ===============  ===============  =====================
+Lanes  Injection FIFO,  Receive FIFO,    Remote word written,
+       most entries     most entries     cycles after issue
+=====  ===============  ===============  =====================
+2      1                2                55
+3      1                2                57
+4      1                2                57
+5      1                2                57
+6      1                3                59
+=====  ===============  ===============  =====================
+
+The figures come from run ``compiler_lanes`` (``python3 model/test_compiler.py``).
 
 
 Delay lines

@@ -85,10 +85,10 @@ Open:
   determinant inside the Newton loop, which would take the loop from 25 cycles to about the
   specification's bound of 30 and leave slots empty at the peak workload (an estimate). That is an
   architecture change that needs its own design review.
-- The schedule compiler replays the exchange ring and rejects a schedule whose injection or receive
-  FIFO would overflow, but its scheduler does not spread local scatters to avoid that: at three or
-  more lanes a network that keeps rules C1 to C7 can be rejected by the replay (a receive FIFO of 8
-  entries against up to 32 words). At one lane there is no ring.
+- Multi-lane schedules. The schedule compiler places the scatters of all lanes with the exchange
+  ring in view, and every test case passes its ring replay at one to six lanes
+  (`runs/compiler_lanes.rst`). Another network can still be rejected by the replay, and the bench
+  has run only at the built LANES = 1.
 
 ## Use
 
