@@ -153,6 +153,32 @@ copy-views: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
+# The LEF's pins against the layout and the sign-off taps, then each Liberty model read
+# back against the block's own timing at its corner: one arc of each port group, the clock
+# insertion delays, and setup and hold of registered inputs. views-check-bad feeds each
+# check a bad view (one VDD pin shape moved 30 um, one slow output arc 10 ps late) and
+# passes only when both checks fail on them.
+.PHONY: views-check views-check-bad
+views-check: views
+	python3 scripts/views_lef.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(BUILD)/final.def signoff/$(DESIGN_TOP).toml
+	for corner in $(VIEW_CORNERS); do \
+	  ( export VIEWS_CORNER=$$corner; $(call run_check,views_timing,views_timing_$$corner) ) || exit 1; \
+	done
+
+views-check-bad: views
+	mkdir -p $(BUILD)/views_bad
+	awk '/PIN VDD/ { inside = 1 } inside && /^ *RECT/ && !moved { $$2 += 30; $$4 += 30; moved = 1 } { print }' \
+	  $(VIEWS_DIR)/$(DESIGN_TOP).lef > $(BUILD)/views_bad/$(DESIGN_TOP).lef
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP).lef $(BUILD)/views_bad/$(DESIGN_TOP).lef
+	! python3 scripts/views_lef.py $(BUILD)/views_bad/$(DESIGN_TOP).lef $(BUILD)/final.def signoff/$(DESIGN_TOP).toml
+	awk 'index($$0, "pin(\"sense_tdata[0]\")") { inside = 1 } inside && /^    }/ { inside = 0 } \
+	  inside && /^ values/ { line = $$0; out = ""; \
+	    while (match(line, /[0-9.]+/)) { out = out substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) + 0.01); line = substr(line, RSTART + RLENGTH) } \
+	    $$0 = out line } { print }' $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib > $(BUILD)/views_bad/$(DESIGN_TOP)_slow.lib
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(BUILD)/views_bad/$(DESIGN_TOP)_slow.lib
+	! ( export VIEWS_CORNER=slow VIEWS_LIB=$(BUILD)/views_bad/$(DESIGN_TOP)_slow.lib; \
+	  $(call run_check,views_timing,views_timing_bad) )
+
 # checks
 CHECK_STAGE ?= place
 
