@@ -10,6 +10,23 @@ synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# hand-off views committed in views/, equal to those that make views writes
+[[rebuilt]]
+committed = "views/hns.lef"
+built = "$build/views/hns.lef"
+
+[[rebuilt]]
+committed = "views/hns_slow.lib"
+built = "$build/views/hns_slow.lib"
+
+[[rebuilt]]
+committed = "views/hns_typical.lib"
+built = "$build/views/hns_typical.lib"
+
+[[rebuilt]]
+committed = "views/hns_fast.lib"
+built = "$build/views/hns_fast.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
