@@ -15,3 +15,10 @@ signoff-rc1,2d2871d,whole sign-off,1,133300,0.1023,0,0.0306,,0,4340408 die,"SIGN
 grid-rc1,4fb958f,EM stand-in on rc1,1,133300,,,,,,,"grid solved with rail-only supply pins: EM worst 0.447 (Metal5), Metal1 0.399; IR 0.38% VDD; the sign-off run's currents give Metal1 1.10 and pin segments 1.72"
 signoff-rc2,2e1f64c,whole sign-off with --record,1,133300,0.1023,0,0.0306,,0,4340408 die,"SIGNOFF PASS: 29 passed; mutants 26 of 30; runs/signoff.csv written; own checks: em passes only in its stand-in, convergence fails"
 signoff-final,437cad9,make signoff from a clean clone,1,133300,0.1023,0,0.0306,,0,4340408 die,"SIGNOFF PASS: 30 passed, record 21 of 21; own checks fail: em-check-signoff (tool item) and converge-check; databases equal to rc1"
+eco-rc1,9f3adeb,ECO stage on rc1 route,1,133300,0.1013,0,0.0707,,0,,"no slack below 0 and no limit broken: nothing changed"
+eco-demo,9f3adeb,ECO stage on rc1 route with 0.2/0.1 ns margins,1,135709,0.1013,0,0.1161,,0,,"exercise only: 2409 hold buffers, 1279 resized, incremental detailed route with 0 violations"
+hooks,e1fa146,synthesis to GDS,1,133300,0.1013,0,0.0707,,0,,"router commands moved to the hook file and the ECO stage added: final DEF equal to rc1"
+goals-rc1,f5d00f9,signoff goals on rc1,1,133300,,,,,,4340408 die,"goals 4 of 4 with the locked die-area goal (4340000 to 4341000 um2)"
+attempt-order,7d058a5,node solve model,1,,,,,,,,"sweep order: workload 1.238 m from the converged solution, no gain"
+attempt-pair-refined,7d058a5,node solve model,1,,,,,,,,"pair solve with refined reciprocal: 1.4e-14 m but a 30-cycle loop leaves 32 slots unplaced"
+attempt-pair-seed,7d058a5,node solve model,1,,,,,,,,"pair solve with short products and reciprocal seed: 2.9e-12 m in double precision, loop 25/26"
