@@ -38,16 +38,20 @@ twice at the top. Setup and hold in the models keep the block's derates for on-c
 the delay arcs and the clock tree paths carry none, so that the top's own derates apply to them.
 Neither holds clock uncertainty.
 
-Note that a reset pin is modelled as a setup check against the clock at the block's port. The
-block's own constraints bound the release of each reset to 7.8 ns without clock latency, and the top
-must keep that bound, since the model alone allows a release about one insertion delay later
-(1.16 ns for core_rst_n at the slow corner).
+Note that a reset pin is modelled as a setup check against a full period of its clock at the
+block's port. The block's own constraints bound the release of each reset to 7.8 ns without clock
+latency, and the top must keep that bound. At the slow corner the model alone allows the release
+1.36 ns later than the bound for core_rst_n, and 32.5 ns later for ring_rst_n (run ``views-rc1``,
+``runs/views.rst``).
 
-The GDS holds no metal density fill. The parasitics of every corner
-come from the flow's one nominal set of extraction rules, where sign-off times the slow corner with
-maximum and the fast corner with minimum parasitics. The written constraints resolve each port
-budget against one register clock pin (``-reference_pin``) whose arrival lies nearest the mean at
-the slow corner.
+The GDS holds no metal density fill. The parasitics of every corner come from the flow's one
+nominal set of extraction rules, with the via resistances of the technology LEF. Timed on the
+parasitics of the sign-off run instead, the block's north outputs switch up to 0.20 ns later than
+the slow model gives and 0.06 ns earlier than the fast model gives (0.03 ns at the typical corner),
+so the slow model is optimistic for setup and the fast one for hold by about those amounts (run
+``views-rc1``). The written constraints
+resolve each port budget against one register clock pin (``-reference_pin``) whose arrival lies
+nearest the mean at the slow corner.
 
 Pins
 ====
