@@ -22,3 +22,4 @@ goals-rc1,f5d00f9,signoff goals on rc1,1,133300,,,,,,4340408 die,"goals 4 of 4 w
 attempt-order,7d058a5,node solve model,1,,,,,,,,"sweep order: workload 1.238 m from the converged solution, no gain"
 attempt-pair-refined,7d058a5,node solve model,1,,,,,,,,"pair solve with refined reciprocal: 1.4e-14 m but a 30-cycle loop leaves 32 slots unplaced"
 attempt-pair-seed,7d058a5,node solve model,1,,,,,,,,"pair solve with short products and reciprocal seed: 2.9e-12 m in double precision, loop 25/26"
+views-rc1,7e80a2d,hand-off views of rc1,1,,,,,,,,"LEF pins equal the layout, supply shapes on all 36 sign-off tap points; Liberty read back within 2.4 ps at every corner; within 0.20 ns of the block on sign-off parasitics after the via resistance fix (0.39 before)"
