@@ -9,7 +9,7 @@ foreach lib $fast_libs {
 }
 read_db $build_dir/place.odb
 read_sdc $sdc_file
-source $rc_file
+read_wire_rc
 set_dont_use $dont_use
 set_routing_layers -signal $route_layer_min-$route_layer_max
 foreach {layer adjustment} $route_adjustments {

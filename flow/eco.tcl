@@ -10,7 +10,7 @@ foreach lib $fast_libs {
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $rc_file
+read_wire_rc
 set_dont_use $dont_use
 set_routing_layers -signal $route_layer_min-$route_layer_max
 

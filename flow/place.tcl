@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries slow
 read_db $build_dir/pdn.odb
-source $rc_file
+read_wire_rc
 set_dont_use $dont_use
 set_routing_layers -signal $route_layer_min-$route_layer_max
 foreach {layer adjustment} $route_adjustments {

@@ -78,6 +78,29 @@ set pin_layer_ver Metal2
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set rc_file $platform/setRC.tcl
 
+# The platform's RC settings put every via at a tenth of the technology LEF's
+# resistance, which sign-off's extraction uses, so the cut layers take the LEF's.
+proc read_wire_rc {} {
+  global rc_file tech_lef
+  source $rc_file
+  set tech [[ord::get_db] getTech]
+  set in [open $tech_lef]
+  set layer ""
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      set found [$tech findLayer $layer]
+      if {$found ne "NULL" && [$found getType] eq "CUT"} {
+        $found setResistance $ohms
+      }
+    }
+  }
+  close $in
+}
+
 # power grid
 set tap_fractions {0.1666667 0.5 0.8333333}
 set tap_straps 3

@@ -82,24 +82,7 @@ if {$view eq "abstract"} {
   set ::clock_tree_built 1
   read_sdc $sdc_dir/[file tail $sdc_file]
 
-  # The flow's RC settings, saved in the database, put every via at a tenth of
-  # the technology LEF's resistance, so the cut layers get the LEF's own values.
-  set tech [[ord::get_db] getTech]
-  set in [open $tech_lef]
-  set layer ""
-  foreach line [split [read $in] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-    } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      set found [$tech findLayer $layer]
-      if {[$found getType] eq "CUT"} {
-        $found setResistance $ohms
-      }
-    }
-  }
-  close $in
+  read_wire_rc
 
   # The flow's extraction rules have one nominal model, so every corner's
   # parasitics come from it.

@@ -46,7 +46,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_timing_derate
 unset_case_analysis [get_ports scan_en]
-source $rc_file
+read_wire_rc
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {

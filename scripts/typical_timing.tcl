@@ -24,7 +24,7 @@ foreach master $sram_masters {
 read_db $database
 set ::clock_tree_built 1
 read_sdc $mode_sdc
-source $rc_file
+read_wire_rc
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set failures 0
