@@ -27,6 +27,7 @@ export SDC_FUNC SDC_SHIFT SDC_MBIST
 include tools/tools.mk
 include tools/scan_check.mk
 include tools/sim_checks.mk
+include tools/faults.mk
 
 .PHONY: all synth synthesis floorplan pdn place cts route finish views copy-views signoff early equivalence clean FORCE
 .PHONY: picture check-floorplan clock-check ci converge-check typical-timing
@@ -182,7 +183,12 @@ views-check-bad: views
 # checks
 CHECK_STAGE ?= place
 
+# The -built variants of a check read the saved files as they stand and remake no stage,
+# as in the sign-off run's copies of the build.
+.PHONY: check-floorplan-built
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+
+check-floorplan check-floorplan-built:
 	CHECK_STAGE=$(CHECK_STAGE) $(call run_check,check_floorplan,check_$(CHECK_STAGE))
 
 clock-check: $(BUILD)/route.odb
@@ -207,13 +213,17 @@ SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
 GRID_DIR = $(BUILD)/grid
 EM_RAIL_LEFS := $(GRID_DIR)/sg13g2_stdcell_rails.lef $(wordlist 2,$(words $(EM_LEFS)),$(EM_LEFS))
 
-.PHONY: em-check em-check-signoff
+.PHONY: em-check em-check-built em-check-signoff
 em-check: $(BUILD)/final.def
 	mkdir -p $(GRID_DIR)
 	python3 scripts/rail_pins_lef.py $(PLATFORM_LEF)/sg13g2_stdcell.lef $(GRID_DIR)/sg13g2_stdcell_rails.lef
 	GRID_DIR=$(GRID_DIR) GRID_POWER=$(SIGNOFF_DIR)/power/instances.tsv GRID_DEF=$(BUILD)/final.def \
 	  GRID_CELL_LEF=$(GRID_DIR)/sg13g2_stdcell_rails.lef $(call run_script,scripts/grid_currents.tcl,$(BUILD)/logs/grid_currents.log)
 	grep -E "^grid:|Worstcase IR drop|Percentage drop" $(BUILD)/logs/grid_currents.log
+	python3 scripts/em_check.py $(GRID_DIR) $(BUILD)/final.def $(PLATFORM_LEF)/sg13g2_tech.lef $(EM_RAIL_LEFS)
+
+# the judgement alone, on the grid currents that em-check solved last
+em-check-built:
 	python3 scripts/em_check.py $(GRID_DIR) $(BUILD)/final.def $(PLATFORM_LEF)/sg13g2_tech.lef $(EM_RAIL_LEFS)
 
 em-check-signoff: $(BUILD)/final.def

@@ -152,3 +152,43 @@ reason = "registers that the name-based comparison cannot pair (per-entry clock-
 # extra rules took over 16 GB and half an hour on this die and were stopped
 [decks]
 extra_rules = false
+
+# Own checks, each fed one bad input in the copy. Their commands read the saved files as
+# they stand, so that no stage is remade there.
+[[fault]]
+name = "scan_chain_skip"
+build = "make fault-scan-chain BUILD=$build"
+command = "make scan-check BUILD=$build SCAN_NETLIST=$build/final.v"
+says = "scan check FAILED: 1 scan flip-flops are in no chain"
+needs = ["$build/final.v"]
+
+[[fault]]
+name = "skid_count_reset"
+patch = "tests/faults/skid_count_reset.patch"
+command = "make x-check BUILD=$build NETLIST=$build/final.v"
+says = "x-check FAIL"
+needs = ["$build/final.v"]
+
+[[fault]]
+name = "bist_compare"
+build = "make fault-bist-compare BUILD=$build"
+command = "make bist-fault BUILD=$build NETLIST=$build/final.v"
+says = "bist-fault FAIL"
+needs = ["$build/final.v"]
+
+[[fault]]
+name = "macro_halo"
+build = "make fault-macro-halo BUILD=$build"
+command = "make check-floorplan-built BUILD=$build CHECK_STAGE=floorplan"
+says = "u_hist_flow.u_macro: FAIL halo"
+needs = ["$build/floorplan.odb"]
+
+# The grid currents are those that make em-check solves from a sign-off run's instance
+# powers, after that run, so this fault waits for a release run.
+[[fault]]
+name = "em_current"
+build = "make fault-em-current BUILD=$build"
+command = "make em-check-built BUILD=$build"
+says = "segments over the limit"
+needs = ["$build/final.def", "$build/grid/VDD.current.csv", "$build/grid/VSS.current.csv"]
+release = true
