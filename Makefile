@@ -29,7 +29,7 @@ include tools/scan_check.mk
 include tools/sim_checks.mk
 include tools/faults.mk
 
-.PHONY: all synth synthesis floorplan pdn place cts route finish views copy-views signoff early equivalence clean FORCE
+.PHONY: all synth synthesis floorplan pdn place cts route eco finish views copy-views signoff early equivalence clean FORCE
 .PHONY: picture check-floorplan clock-check ci converge-check typical-timing
 .DELETE_ON_ERROR:
 
@@ -66,6 +66,7 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
 FLOW_SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
@@ -86,6 +87,7 @@ $(eval $(call stage_key,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call stage_key,place,flow/place.tcl flow/scan.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
 $(eval $(call stage_key,cts,flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
 $(eval $(call stage_key,route,flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
+$(eval $(call stage_key,eco,flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES)))
 $(eval $(call stage_key,final,flow/finish.tcl $(FLOW_SETTINGS)))
 $(eval $(call stage_key,gds,flow/stream_gds.py))
 
@@ -113,7 +115,13 @@ $(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/cts.odb
 	$(call run_layout,route)
 	$(call stage_done,route)
 
-$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/route.odb
+# post-route repair of what is left, with incremental routing; eco.summary says what changed
+$(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/route.odb
+	$(call run_layout,eco)
+	$(call stage_done,eco)
+	cat $(BUILD)/eco.summary
+
+$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/eco.odb
 	$(call run_layout,finish)
 	$(call stage_done,final)
 
@@ -258,7 +266,7 @@ clean:
 	rm -rf $(BUILD)
 
 # continuous integration: model and unit checks, the bench, mutants and coverage through the
-# sign-off command, the flow at full size through detailed routing, the floorplan check, the early
+# sign-off command, the flow at full size through detailed routing and the ECO stage, the floorplan check, the early
 # sign-off run on the placed design, router markers and slack against the pending list, the scan,
 # reset and BIST simulations of the routed netlist with their failing inputs, and equivalence of
 # the routed netlist with the RTL
@@ -267,11 +275,11 @@ ci:
 	python3 model/test_compiler.py
 	python3 tests/fp/run.py
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
-	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) check-floorplan CHECK_STAGE=floorplan
 	$(MAKE) check-floorplan CHECK_STAGE=place
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def
 	python3 scripts/flow_check.py $(BUILD)/route.summary signoff/pending
-	$(MAKE) scan-check scan-check-broken SCAN_NETLIST=$(BUILD)/route.v
-	$(MAKE) x-check x-check-bad bist-fault bist-fault-bad NETLIST=$(BUILD)/route.v
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/route.v
+	$(MAKE) scan-check scan-check-broken SCAN_NETLIST=$(BUILD)/eco.v
+	$(MAKE) x-check x-check-bad bist-fault bist-fault-bad NETLIST=$(BUILD)/eco.v
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/eco.v
