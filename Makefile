@@ -251,7 +251,7 @@ early: $(BUILD)/synth.v
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(EARLY_INPUT)
 
 # the whole sign-off run, then the project's own checks of the same layout
-OWN_CHECKS := check-floorplan clock-check typical-timing em-check em-check-signoff scan-check x-check bist-fault converge-check
+OWN_CHECKS := check-floorplan clock-check typical-timing views-check em-check em-check-signoff scan-check x-check bist-fault converge-check
 
 signoff: finish views
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out build/signoff/$(DESIGN_TOP); \
