@@ -113,6 +113,56 @@ its clamp flag c_n is set. While clamped, the last node update of the step subtr
 at Hvap from the cavity volume V_n (a net outflow grows the cavity). The node leaves the clamp only
 when its cavity volume has integrated back to zero or below, and V_n is then set to +0.
 
+Valve-joined pairs
+~~~~~~~~~~~~~~~~~~
+
+A valve between two nodes of a lane is usually much stiffer than the nodes' own admittances, and a
+node update sees its neighbour's head only as it was one sweep earlier. Updated one at a time, two
+such nodes move towards each other by only about A / (A + s) of their difference in a sweep. The
+compiler therefore pairs nodes that are joined by a valve, and the second update of a pair solves
+both heads from the 2 x 2 Newton system of the two nodes.
+
+The compiler pairs nodes in node order. A node that has no partner yet takes the first node named
+by one of its kind-1 ports that has none either. Each node has at most one partner, and the pair
+port is the port of kind 1 that names the partner. For
+each node of a pair, with o its other port (flow and slope zero when the port is unused), the update
+forms its rest slope and rest residual, which leave the pair valve out::
+
+    a = A_n + s_o
+    R = S_n - A_n * H + Q_o
+
+With f the first node of the pair, t the second, and s the pair valve's slope as the second reads
+it, the corrections are::
+
+    det = a_f * a_t + s * (a_f + a_t)
+    c_f = (F_f * a_t + s * (R_f + R_t)) / det
+    c_t = (F_t * a_f + s * (R_f + R_t)) / det
+
+This form has no cancellation: det is a sum of positive terms, and the pair valve's flow, which
+enters F_f and F_t with opposite signs, drops out of R_f + R_t. Every product of the pair solve is
+a short product (SMUL, see Arithmetic) and the division uses the reciprocal seed alone, without
+its refinement, because an error in these factors changes only the rate at which the sweeps
+converge, never the solution (the corrections are zero exactly where F_f and F_t are zero). The
+seed alone keeps the pair solve inside the loop of a single update.
+
+The damping rule applies to the pair valve in relative terms. The relative correction
+r = c_t - c_f is compared with the second's head difference d = H_f - H_t across the pair valve
+as a single update compares its correction. If it would carry the pair past equal heads, both
+corrections are halved. Each node also applies the rule at its other port to its own correction.
+A correction is halved once at most. Both heads are then formed, clamped at vapor head and written
+back at the second update's write-back, each under the rules of a single update.
+
+A non-finite value in a node's correction or corrected head keeps that node's old head and sets
+the error bit, as in a single update, and the other node of the pair is written as usual.
+
+If either node of the pair is clamped when the first update is issued, the two updates run as
+single updates, each writing its own head. A clamped node keeps its head at vapor head and a
+solve that moved it would be wrong. A valve whose conductance is zero gives s = 0, and the pair
+solve then gives each node its single-update correction F / D, with the seed's accuracy.
+
+A second whose slot does not directly follow a first naming it as partner runs as a single update
+and sets the loop hazard error bit.
+
 Every head, flow and constant is an FP32 value. Heads are in metres throughout the model.
 
 
@@ -132,7 +182,11 @@ Every operation is IEEE-754 binary32 with round to nearest even and the followin
 * An exact zero sum is +0, except (-0) + (-0) = -0. The sign of a product is the XOR of the
   operands' signs, for zeros too.
 
-MUL, ADD and SUB (a + (-b)) are pipelined units of two cycles. HALF and TWICE adjust the exponent
+SMUL is a short product for the pair solve. Its operands' fraction bits [11:0] are cleared, and
+the product of the shortened operands, which is exact in binary32, follows the rules of MUL:
+SMUL(a, b) = MUL(a & 0xFFFFF000, b & 0xFFFFF000).
+
+MUL, SMUL, ADD and SUB (a + (-b)) are pipelined units of two cycles. HALF and TWICE adjust the exponent
 field, ABS clears the sign and LESS is the IEEE comparison a < b. The reference model forms a product
 or sum in double precision from the flushed inputs, applies the tininess test to that value and
 rounds it to binary32, which gives the same results, since a product is exact and the double
@@ -398,6 +452,12 @@ port in one cycle.
      -
      -
      - 26
+   * - Head file, pair write
+     -
+     - a pair's second writes the first's head
+     -
+     -
+     - 26
    * - Step sum file
      - read S_n, write S_n
      - read S_n
@@ -416,6 +476,12 @@ port in one cycle.
      -
      -
      - 26
+   * - Clamp flag file, pair ports
+     -
+     - a pair's first reads both flags, its second writes the first's flag
+     -
+     -
+     - 2, 26
    * - Node constants
      - read Cs_n
      - read A_n, g0_n, g1_n
@@ -458,6 +524,12 @@ port in one cycle.
      - qout
      -
      - 26
+   * - Sense capture, pair
+     -
+     - a pair's second captures the first's head
+     -
+     -
+     - 26
 
 The load port writes the SRAMs and files only while the solver is stopped, and the BIST engines use
 the macros' BIST ports only in memory BIST, so neither appears in the table.
@@ -465,7 +537,8 @@ the macros' BIST ports only in memory BIST, so neither appears in the table.
 The stage figures must keep these relations, which the compiler rules below rely on:
 
 * The head write (stage 26) lies 24 cycles after the head reads (stage 2) and the file does not
-  forward a write to a read in the same cycle, which gives the visibility rule of 25 cycles.
+  forward a write to a read in the same cycle, which gives the visibility rule of 25 cycles. A
+  pair's heads are written at its second's stage 26, one cycle after the first's.
 * A GATHER reads the step sum in stage 11 and writes it in stage 14, with a bypass from the write to
   the read in one cycle, so two gathers of one node can follow three slots apart (C2).
 * A NODE update reads the step sum in stage 8, well inside the 16 slots of C2.
@@ -517,7 +590,9 @@ Bits     NODE (op 2)
 [37:36]  port 1 kind
 [35:31]  port 1 other
 [30:26]  port 1 gchan
-[25:0]   0
+[25:24]  pair role: 0 single, 1 first of a pair, 2 second of a pair
+[23]     pair port: the port (0 or 1) of kind 1 that names the partner
+[22:0]   0
 =======  ==========================================================================================
 
 =======  ==========================================================================================
@@ -545,13 +620,36 @@ port at the loop's write-back. The head read at decode is carried down the pipel
 head's adder, so the whole update uses one value of H. Slot time t = 320 * step + slot runs on through a run.
 
   A NODE update issued at slot time t sees, in the head file, the write of every NODE update issued
-  at t - 25 or earlier, and of none issued later.
+  at t - 25 or earlier, and of none issued later. Both heads of a pair are written as by an update
+  issued at the pair's second slot.
 
 The loop from a head's read to its corrected head's write is therefore 25 cycles, inside the
 Statement of Work's bound of 30. The longest chain of the update holds ten two-cycle operations
 (d, the two of the square root's refinement, Q, the two sums of F, the two of the reciprocal's
 refinement, the correction and Hc),
 with the seed lookups, the damping and clamp selects and the operand registers around them.
+
+The pair solve takes the same ten operations on its longest chain. Its products and sums
+replace the reciprocal's refinement, and the seed of det is looked up in stage 20 instead of the
+derivative's in stage 16. Every NODE update forms a and R in stages 12 to 14. In the second's
+pass the first's values are one stage ahead and are taken from the pipeline registers.
+
+================  ====================================================================
+Stages            Pair solve, in the second's pass
+================  ====================================================================
+12 to 14          a = A_n + s_o and R = (S_n - A_n * H) + Q_o, in every NODE update
+14 to 16          SMUL(a_f, a_t), a_f + a_t, R_f + R_t
+16 to 18          SMUL of s with both sums, SMUL(F_f, a_t), SMUL(F_t, a_f)
+18 to 20          det, both numerators, and E = SMUL(F_t, a_f) - SMUL(F_f, a_t)
+20                reciprocal seed of det, y = HALF(T)
+21 to 23          c_f = SMUL(N_f, y), c_t = SMUL(N_t, y), r = SMUL(E, y)
+23                damping of both corrections
+24 to 26          both corrected heads, vapor clamp, both writes
+================  ====================================================================
+
+The loop of the pair's second is therefore 25 cycles, and that of its first, whose head is read one
+cycle earlier, 26 cycles, inside the bound of 30. The compiler places a pair's two updates in
+adjacent slots and sweeps with a period of at least 26 slots in a lane that has a pair.
 
 A node can be updated again only after its write-back, so a sweep fills its slots only if the lane
 owns at least as many nodes as the loop has cycles. At the peak workload a lane owns 25 or 26
@@ -577,13 +675,13 @@ loaded. Slot distances are in slot time, across step boundaries.
      - Requirement
      - Reason
    * - C1
-     - Two NODE updates of one node are at least 25 slots apart.
+     - Two NODE updates of one node are at least 25 slots apart. After a pair's first, the distance is counted from the pair's second.
      - The second must see the first one's head. The lane flags a loop hazard if this is broken, and the update still follows the visibility rule, so the lane and the model agree.
    * - C2
      - A GATHER of node n is at least 3 slots after the previous GATHER of n. A NODE update of n is at least 16 slots after n's last GATHER.
      - The step sum is read, added to and written back over three cycles, and a NODE update must see the complete sum.
    * - C3
-     - A SCATTER of n, and the first GATHER of n in the next step, are at least 25 slots after n's last NODE update.
+     - A SCATTER of n, and the first GATHER of n in the next step, are at least 25 slots after n's last NODE update, counted from the pair's second for a pair's first.
      - Both read H_n, which must be the head of the last sweep.
    * - C4
      - A local history word is read at least 16 slots after it is written.
@@ -595,7 +693,7 @@ loaded. Slot distances are in slot time, across step boundaries.
      - Each sense point is written by at most one update per step. ``first`` is set on exactly the first GATHER and ``last`` on exactly the last NODE update of each node. Every node has at least one GATHER and one NODE update.
      - The sense frame must be unambiguous. The step sum is started once per step, and a node without a GATHER would carry the previous step's sum.
    * - C7
-     - Lines do not overlap and base + tau <= 511. A port of kind 1 names another node of the same lane. A node has at most two ports. Every line that is read has exactly one writer. Reserved bits and port kind 3 are not used.
+     - Lines do not overlap and base + tau <= 511. A port of kind 1 names another node of the same lane. A node has at most two ports. Every line that is read has exactly one writer. Reserved bits and port kind 3 are not used. A pair's second directly follows its first, the pair ports of both name each other, both carry the same last flag, and a node belongs to one pair at most.
      - Each line owns its tau + 1 words. A lane reads only its own head file. Fields outside their range have no defined meaning.
    * - C8
      - The compiler reports the number of non-NOP slots of each lane.
