@@ -67,6 +67,10 @@ def SUB(a, b):
     return ADD(a, b ^ 0x80000000)
 
 
+def SMUL(a, b):
+    return MUL(a & 0xFFFFF000, b & 0xFFFFF000)
+
+
 def HALF(x):
     if is_nan(x):
         return NAN

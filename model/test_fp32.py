@@ -9,7 +9,7 @@ import sys
 import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from fp32 import (ABS, ADD, HALF, LESS, MUL, NAN, NINF, PINF, SUB, TWICE,  # noqa: E402
+from fp32 import (ABS, ADD, HALF, LESS, MUL, NAN, NINF, PINF, SMUL, SUB, TWICE,  # noqa: E402
                   recip, recip_seed, rsqrt, rsqrt_seed, to_float)
 
 MAX = 0x7F7FFFFF
@@ -96,6 +96,17 @@ CASES = [
     ("LESS", LESS, (NINF, 0xFF7FFFFF), True),
     ("LESS", LESS, (0x3F800000, 0x3F800001), True),
     ("LESS", LESS, (0x3F800001, 0x3F800000), False),
+    # short products: fraction bits [11:0] of both operands dropped, the product exact
+    ("SMUL", SMUL, (0x3F800FFF, 0x3F800FFF), 0x3F800000),
+    ("SMUL", SMUL, (0x3F801FFF, 0x3F801001), 0x3F802002),
+    ("MUL", MUL, (0x3F801FFF, 0x3F801001), 0x3F803004),
+    ("SMUL", SMUL, (0xBFFFFFFF, 0x3FFFFFFF), 0xC07FE001),
+    ("SMUL", SMUL, (0xBF800FFF, 0x00000FFF), 0x80000000),
+    ("SMUL", SMUL, (0x1F800FFF, 0x1F800000), 0x00000000),
+    ("SMUL", SMUL, (0x7F000FFF, 0x40000FFF), PINF),
+    ("SMUL", SMUL, (0x00000000, PINF), NAN),
+    ("SMUL", SMUL, (NAN, 0x3F800000), NAN),
+    ("SMUL", SMUL, (NINF, 0xBF800FFF), PINF),
     # seeds at special inputs
     ("rsqrt_seed", rsqrt_seed, (0x00000000,), (PINF, PINF)),
     ("rsqrt_seed", rsqrt_seed, (0x80000000,), (PINF, PINF)),
@@ -174,6 +185,28 @@ def check_random(count=100000):
     return failures
 
 
+def check_short(count=100000):
+    # a short product is the exact product of the shortened operands wherever it stays normal
+    rng = random.Random(3)
+    failures = 0
+    compared = 0
+    for _ in range(count):
+        a = random_normal(rng, 1, 254)
+        b = random_normal(rng, 1, 254)
+        exact = to_float(a & 0xFFFFF000) * to_float(b & 0xFFFFF000)
+        got = SMUL(a, b)
+        if got != MUL(a & 0xFFFFF000, b & 0xFFFFF000):
+            failures += 1
+        elif 2.0 ** -126 <= abs(exact) < 2.0 ** 128:
+            compared += 1
+            if to_float(got) != exact:
+                failures += 1
+                if failures < 10:
+                    print("FAIL SMUL(%08x, %08x) = %08x, not the exact %r" % (a, b, got, exact))
+    print("short products compared exactly: %d, failed %d" % (compared, failures))
+    return failures
+
+
 def check_refinement():
     # one Newton-Raphson step after the 8-bit seeds must leave a small relative error
     # (the reciprocal's T2 leaves the binary32 range beyond 2^+-63, so the test stays inside)
@@ -194,7 +227,7 @@ def check_refinement():
 
 
 def main():
-    failures = check_corners() + check_random() + check_refinement()
+    failures = check_corners() + check_random() + check_short() + check_refinement()
     print("FAIL" if failures else "PASS")
     sys.exit(1 if failures else 0)
 
