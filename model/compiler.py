@@ -21,6 +21,7 @@ CHANNELS = 16
 NOP, GATHER, NODE, SCATTER = 0, 1, 2, 3
 OP_NAMES = {NOP: "NOP", GATHER: "GATHER", NODE: "NODE", SCATTER: "SCATTER"}
 NO_PORT, NODE_PORT, BOUNDARY_PORT = 0, 1, 2
+SINGLE, PAIR_FIRST, PAIR_SECOND = 0, 1, 2
 FIXED_ORIFICE = 16
 
 GATHER_AFTER_GATHER = 3
@@ -53,8 +54,9 @@ def gather_word(node, line, first, k):
     return (GATHER << 62) | (node << 57) | (line << 51) | (int(first) << 50) | k
 
 
-def node_word(node, last, sense, ports):
-    word = (NODE << 62) | (node << 57) | (int(last) << 56) | (sense << 50)
+def node_word(node, last, sense, ports, pair=(SINGLE, 0)):
+    role, port = pair
+    word = (NODE << 62) | (node << 57) | (int(last) << 56) | (sense << 50) | (role << 24) | (port << 23)
     for index, (kind, other, channel) in enumerate(ports):
         shift = 38 - 12 * index
         word |= (kind << (shift + 10)) | (other << (shift + 5)) | (channel << shift)
@@ -77,7 +79,7 @@ def decode(word):
             shift = 38 - 12 * index
             ports.append(((word >> (shift + 10)) & 3, (word >> (shift + 5)) & 31, (word >> shift) & 31))
         fields.update(last=(word >> 56) & 1, sense=(word >> 50) & 63, ports=ports,
-                      reserved=word & 0x3FFFFFF)
+                      pair_role=(word >> 24) & 3, pair_port=(word >> 23) & 1, reserved=word & 0x7FFFFF)
     elif op == SCATTER:
         fields.update(line=(word >> 51) & 63, lane=(word >> 48) & 7, line_to=(word >> 42) & 63,
                       sense=(word >> 36) & 63, y=word & 0xFFFFFFFF, reserved=(word >> 32) & 15)
@@ -164,10 +166,31 @@ def build_lanes(network):
     return lane_nodes, local, ends, ports, line_of, lane_ends
 
 
+def pair_nodes(network, members):
+    """Valve-joined pairs in node order: node -> (partner, pair port)."""
+    named = {node: [] for node in members}
+    for valve in network.get("valves", []):
+        if valve["a"] in named:
+            named[valve["a"]].append(valve.get("b"))
+        if valve.get("b") in named:
+            named[valve["b"]].append(valve["a"])
+    pairs = {}
+    for node in members:
+        if node in pairs:
+            continue
+        for port, other in enumerate(named[node]):
+            if other is not None and other not in pairs:
+                pairs[node] = (other, port)
+                pairs[other] = (node, named[other].index(node))
+                break
+    return pairs
+
+
 def _ops_for_lane(network, lane, lane_nodes, local, ends, sweeps):
     nodes = network["nodes"]
     pipes = network["pipes"]
     members = lane_nodes[lane]
+    pairs = pair_nodes(network, members)
 
     def remote_count(node):
         count = 0
@@ -179,7 +202,18 @@ def _ops_for_lane(network, lane, lane_nodes, local, ends, sweeps):
 
     # nodes with remote ends sweep first, so that their scatters reach the ring early
     order = sorted(members, key=lambda node: (-remote_count(node), local[node]))
-    period = max(len(order), LOOP)
+
+    # a pair's second sweeps directly after its first, and the first's loop is one slot longer
+    roles = {}
+    for node in order:
+        if node in pairs and node not in roles:
+            partner, port = pairs[node]
+            roles[node] = (PAIR_FIRST, port, partner)
+            roles[partner] = (PAIR_SECOND, pairs[partner][1], node)
+    order = [node for node in order if roles.get(node, (SINGLE,))[0] != PAIR_SECOND]
+    order = [member for node in order
+             for member in ([node, roles[node][2]] if node in roles else [node])]
+    period = max(len(order), LOOP + 1 if pairs else LOOP)
     most_ends = max([len(ends[node]) for node in order], default=0)
 
     ops = []
@@ -194,7 +228,8 @@ def _ops_for_lane(network, lane, lane_nodes, local, ends, sweeps):
     start = gather_count
     for sweep in range(sweeps):
         for position, node in enumerate(order):
-            ops.append({"kind": NODE, "node": node, "index": sweep,
+            role, port, partner = roles.get(node, (SINGLE, 0, None))
+            ops.append({"kind": NODE, "node": node, "index": sweep, "pair": (role, port), "partner": partner,
                         "target": start + sweep * period + position})
     start = gather_count + (sweeps - 1) * period + LOOP
     position = 0
@@ -207,6 +242,14 @@ def _ops_for_lane(network, lane, lane_nodes, local, ends, sweeps):
     return ops, order
 
 
+def _node_ready(op, entry, slot):
+    if entry["gathers_done"] < entry["gathers"] or op["index"] != entry["nodes"]:
+        return False
+    if slot - entry["last_gather"] < NODE_AFTER_GATHER:
+        return False
+    return entry["last_node"] is None or slot - entry["last_node"] >= LOOP
+
+
 def schedule_lane(ops, sweeps, slots=SLOTS):
     """Greedy list schedule: each slot takes the ready op with the smallest target."""
     state = {}
@@ -216,9 +259,12 @@ def schedule_lane(ops, sweeps, slots=SLOTS):
         if op["kind"] == GATHER:
             entry["gathers"] += 1
     pending = sorted(ops, key=lambda op: op["target"])
+    seconds = {(op["node"], op["index"]): op for op in ops if op["kind"] == NODE and op["pair"][0] == PAIR_SECOND}
     placed = [None] * slots
     last_remote = None
     for slot in range(slots):
+        if placed[slot] is not None:
+            continue
         chosen = None
         for op in pending:
             entry = state[op["node"]]
@@ -228,12 +274,14 @@ def schedule_lane(ops, sweeps, slots=SLOTS):
                 if entry["last_gather"] is not None and slot - entry["last_gather"] < GATHER_AFTER_GATHER:
                     continue
             elif op["kind"] == NODE:
-                if entry["gathers_done"] < entry["gathers"] or op["index"] != entry["nodes"]:
+                if op["pair"][0] == PAIR_SECOND:
                     continue
-                if slot - entry["last_gather"] < NODE_AFTER_GATHER:
+                if not _node_ready(op, entry, slot):
                     continue
-                if entry["last_node"] is not None and slot - entry["last_node"] < LOOP:
-                    continue
+                if op["pair"][0] == PAIR_FIRST:
+                    second = seconds[(op["partner"], op["index"])]
+                    if slot + 1 >= slots or not _node_ready(second, state[second["node"]], slot + 1):
+                        continue
             else:
                 if entry["nodes"] < sweeps or slot - entry["last_node"] < LOOP:
                     continue
@@ -255,6 +303,13 @@ def schedule_lane(ops, sweeps, slots=SLOTS):
         elif chosen["kind"] == NODE:
             entry["nodes"] += 1
             entry["last_node"] = slot
+            if chosen["pair"][0] == PAIR_FIRST:
+                second = seconds[(chosen["partner"], chosen["index"])]
+                pending.remove(second)
+                placed[slot + 1] = second
+                entry["last_node"] = slot + 1
+                state[second["node"]]["nodes"] += 1
+                state[second["node"]]["last_node"] = slot + 1
         else:
             entry["scatters"] += 1
             if chosen["remote"]:
@@ -362,7 +417,8 @@ def compile_network(network, sweeps=None, phases=None):
                 point = node_sense.get(node) if last else None
                 fields = [(kind, other, channel) for kind, other, channel, _, _ in ports[node]]
                 fields += [(NO_PORT, 0, 0)] * (2 - len(fields))
-                slots[slot] = node_word(n, last, sense_field(point), fields)
+                pair = op["pair"]
+                slots[slot] = node_word(n, last, sense_field(point), fields, pair)
             else:
                 pipe_index, side = ends[node][op["index"]]
                 pipe = pipes[pipe_index]
@@ -402,6 +458,7 @@ def check_program(program):
         if len(slots) != SLOTS:
             raise ScheduleError("C8", "%d slot words instead of %d" % (len(slots), SLOTS), lane=lane)
         per_node = {}
+        partners = {}
         remote_slots = []
         gathered_lines = {}
         for slot, word in enumerate(slots):
@@ -427,6 +484,7 @@ def check_program(program):
                                         lane=lane, slot=slot)
                 gathered_lines[fields["line"]] = (slot, node)
             if op == NODE:
+                _check_pair(slots, slot, fields, partners, lane)
                 for kind, other, channel in fields["ports"]:
                     if kind == 3:
                         raise ScheduleError("C7", "port kind 3 is not defined", lane=lane, slot=slot)
@@ -504,12 +562,14 @@ def check_program(program):
                     raise ScheduleError("C2", "NODE update of node %d is %d slots after its last GATHER "
                                         "at slot %d, needs %d" % (node, slot - last_gather, last_gather,
                                                                   NODE_AFTER_GATHER), lane=lane, slot=slot)
-            for (slot_a, _), (slot_b, _) in zip(updates, updates[1:] + [(updates[0][0] + SLOTS, None)]):
+            # a pair's first has its head written with its second's
+            written = [(slot + (fields["pair_role"] == PAIR_FIRST), fields) for slot, fields in updates]
+            for (slot_a, _), (slot_b, _) in zip(written, updates[1:] + [(updates[0][0] + SLOTS, None)]):
                 if slot_b - slot_a < LOOP and not program.get("hazard_allowed"):
-                    raise ScheduleError("C1", "NODE update of node %d only %d slots after its NODE update at "
-                                        "slot %d" % (node, slot_b - slot_a, slot_a), lane=lane,
+                    raise ScheduleError("C1", "NODE update of node %d only %d slots after its NODE update "
+                                        "written at slot %d" % (node, slot_b - slot_a, slot_a), lane=lane,
                                         slot=slot_b % SLOTS)
-            last_update = updates[-1][0]
+            last_update = written[-1][0]
             for slot, _ in scatters:
                 if slot - last_update < LOOP:
                     raise ScheduleError("C3", "SCATTER of node %d is %d slots after its last NODE update at "
@@ -567,6 +627,39 @@ def check_program(program):
         del data["_gathered"]
     replay_ring(program)
     return True
+
+
+def _check_pair(slots, slot, fields, partners, lane):
+    """C7 for the pair fields of one NODE word: the second directly after its first, the pair ports naming
+    each other, equal last flags, and one partner for every node."""
+    role = fields["pair_role"]
+    if role == SINGLE:
+        return
+    if role not in (PAIR_FIRST, PAIR_SECOND):
+        raise ScheduleError("C7", "pair role 3 is not defined", lane=lane, slot=slot)
+    node = fields["node"]
+    kind, partner, _ = fields["ports"][fields["pair_port"]]
+    if kind != NODE_PORT:
+        raise ScheduleError("C7", "pair port %d of node %d is not a port to a node" % (fields["pair_port"], node),
+                            lane=lane, slot=slot)
+    if partners.setdefault(node, partner) != partner:
+        raise ScheduleError("C7", "node %d is paired with node %d and with node %d"
+                            % (node, partners[node], partner), lane=lane, slot=slot)
+    if role == PAIR_SECOND:
+        if slot == 0 or decode(slots[slot - 1]).get("pair_role") != PAIR_FIRST:
+            raise ScheduleError("C7", "second of a pair does not directly follow a first", lane=lane, slot=slot)
+        return
+    if slot + 1 >= SLOTS or slots[slot + 1] >> 62 != NODE:
+        raise ScheduleError("C7", "first of a pair is not directly followed by its second", lane=lane, slot=slot)
+    second = decode(slots[slot + 1])
+    if second["pair_role"] != PAIR_SECOND:
+        raise ScheduleError("C7", "first of a pair is not directly followed by its second", lane=lane, slot=slot)
+    kind, named, _ = second["ports"][second["pair_port"]]
+    if second["node"] != partner or kind != NODE_PORT or named != node:
+        raise ScheduleError("C7", "first of a pair (node %d, partner %d) is followed by the second of node %d "
+                            "naming node %d" % (node, partner, second["node"], named), lane=lane, slot=slot)
+    if second["last"] != fields["last"]:
+        raise ScheduleError("C7", "first and second of a pair carry different last flags", lane=lane, slot=slot)
 
 
 # exchange ring replay
@@ -757,7 +850,8 @@ def listing(program, lane):
         if op == GATHER:
             text += " n%-2d line %-2d%s" % (fields["node"], fields["line"], " first" if fields["first"] else "")
         elif op == NODE:
-            text += " n%-2d%s" % (fields["node"], " last" if fields["last"] else "")
+            text += " n%-2d%s%s" % (fields["node"], " last" if fields["last"] else "",
+                                    ("", " first", " second", "")[fields["pair_role"]])
         elif op == SCATTER:
             text += " n%-2d end %-2d -> lane %d line %-2d" % (fields["node"], fields["line"], fields["lane"],
                                                             fields["line_to"])

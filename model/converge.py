@@ -176,8 +176,76 @@ def run(program, frames, steps):
     return trace
 
 
+def _visible(log, time):
+    return [value for issued, value in log if issued <= time - compiler.LOOP][-1]
+
+
+def _scheduled_terms(lane, fields, time, u, delta):
+    n = fields["node"]
+    head = _visible(lane.log[n], time)
+    flows = [0.0, 0.0]
+    slopes = [0.0, 0.0]
+    differences = [None, None]
+    for index, (kind, other, channel) in enumerate(fields["ports"]):
+        if kind == 0:
+            continue
+        d = (_visible(lane.log[other], time) if kind == NODE_PORT else u[other & 15]) - head
+        conductance = lane.constants[n][2 + index] * (u[channel] if channel < 16 else 1.0)
+        argument = delta if abs(d) < delta else abs(d)
+        flows[index] = conductance * d / math.sqrt(argument)
+        slopes[index] = conductance / math.sqrt(argument) * (1.0 if abs(d) < delta else 0.5)
+        differences[index] = d
+    balance = lane.sums[n] - lane.constants[n][0] * head
+    rest = 1 - fields["pair_port"]
+    return {"node": n, "head": head, "slopes": slopes, "differences": differences, "pair_port": fields["pair_port"],
+            "residual": balance + flows[0] + flows[1], "derivative": lane.constants[n][0] + slopes[0] + slopes[1],
+            "rest": balance + flows[rest], "rest_slope": lane.constants[n][0] + slopes[rest]}
+
+
+def _overshoots(d, correction):
+    return d is not None and ((d > 0 and correction > d) or (d < 0 and correction < d))
+
+
+def _scheduled_write(lane, n, head, correction, residual, time, last, hvap):
+    new_head = head + correction
+    if lane.clamps[n]:
+        new_head = hvap
+        if last:
+            volume = lane.volumes[n] - residual
+            lane.clamps[n] = int(volume > 0.0)
+            lane.volumes[n] = max(volume, 0.0)
+    elif new_head < hvap:
+        new_head = hvap
+        lane.clamps[n] = 1
+    lane.heads[n] = new_head
+    lane.log[n] = lane.log[n][-3:] + [(time, new_head)]
+    lane.clamp_log[n] = lane.clamp_log[n][-3:] + [(time, lane.clamps[n])]
+
+
+def _scheduled_single(lane, terms, time, last, hvap):
+    correction = terms["residual"] / terms["derivative"]
+    if any(_overshoots(d, correction) for d in terms["differences"]):
+        correction *= 0.5
+    _scheduled_write(lane, terms["node"], terms["head"], correction, terms["residual"], time, last, hvap)
+
+
+def _scheduled_pair(lane, first, second, time, last, hvap):
+    f = first["terms"]
+    s = second["slopes"][second["pair_port"]]
+    determinant = f["rest_slope"] * second["rest_slope"] + s * (f["rest_slope"] + second["rest_slope"])
+    merged = s * (f["rest"] + second["rest"])
+    corrections = [(f["residual"] * second["rest_slope"] + merged) / determinant,
+                   (second["residual"] * f["rest_slope"] + merged) / determinant]
+    both = _overshoots(second["differences"][second["pair_port"]], corrections[1] - corrections[0])
+    for terms, correction, member_last in ((f, corrections[0], first["last"]), (second, corrections[1], last)):
+        if both or _overshoots(terms["differences"][1 - terms["pair_port"]], correction):
+            correction *= 0.5
+        _scheduled_write(lane, terms["node"], terms["head"], correction, terms["residual"], time, member_last, hvap)
+
+
 def run_scheduled(program, frames, steps):
-    """The slot schedule itself in double precision: the same sweeps, stale port heads, damping and clamp."""
+    """The slot schedule itself in double precision: the same sweeps and pair solves, stale port heads, damping
+    and clamp."""
     lanes = [DoubleLane(data) for data in program["lane"]]
     hvap = to_float(program["hvap"])
     delta = to_float(program["delta"])
@@ -185,7 +253,9 @@ def run_scheduled(program, frames, steps):
     schedules = [[compiler.decode(word) for word in data["slots"]] for data in program["lane"]]
     for lane in lanes:
         lane.log = [[(-(1 << 62), head)] for head in lane.heads]
+        lane.clamp_log = [[(-(1 << 62), clamp)] for clamp in lane.clamps]
         lane.sums = [0.0] * lane.nodes
+        lane.first = None
     trace = []
     for step in range(steps):
         flag, values = frames[step]
@@ -205,37 +275,22 @@ def run_scheduled(program, frames, steps):
                     lane.sums[n] = start + incoming
                     lane.records[fields["line"]] = incoming
                 elif op == NODE:
-                    def visible(node):
-                        return [value for issued, value in lane.log[node] if issued <= time - compiler.LOOP][-1]
-                    head = visible(n)
-                    flow = 0.0
-                    slope = 0.0
-                    differences = []
-                    for index, (kind, other, channel) in enumerate(fields["ports"]):
-                        if kind == 0:
-                            continue
-                        d = (visible(other) if kind == NODE_PORT else u[other & 15]) - head
-                        conductance = lane.constants[n][2 + index] * (u[channel] if channel < 16 else 1.0)
-                        argument = delta if abs(d) < delta else abs(d)
-                        flow += conductance * d / math.sqrt(argument)
-                        slope += conductance / math.sqrt(argument) * (1.0 if abs(d) < delta else 0.5)
-                        differences.append(d)
-                    residual = lane.sums[n] - lane.constants[n][0] * head + flow
-                    correction = residual / (lane.constants[n][0] + slope)
-                    if any((d > 0 and correction > d) or (d < 0 and correction < d) for d in differences):
-                        correction *= 0.5
-                    new_head = head + correction
-                    if lane.clamps[n]:
-                        new_head = hvap
-                        if fields["last"]:
-                            volume = lane.volumes[n] - residual
-                            lane.clamps[n] = int(volume > 0.0)
-                            lane.volumes[n] = max(volume, 0.0)
-                    elif new_head < hvap:
-                        new_head = hvap
-                        lane.clamps[n] = 1
-                    lane.heads[n] = new_head
-                    lane.log[n] = lane.log[n][-3:] + [(time, new_head)]
+                    terms = _scheduled_terms(lane, fields, time, u, delta)
+                    first = lane.first
+                    lane.first = None
+                    role = fields["pair_role"]
+                    if role == compiler.PAIR_FIRST:
+                        partner = fields["ports"][fields["pair_port"]][1]
+                        single = _visible(lane.clamp_log[n], time) or _visible(lane.clamp_log[partner], time)
+                        lane.first = dict(time=time, partner=partner, terms=terms, last=fields["last"],
+                                          single=single)
+                        if single:
+                            _scheduled_single(lane, terms, time, fields["last"], hvap)
+                    elif role == compiler.PAIR_SECOND and first is not None and first["time"] == time - 1 \
+                            and first["partner"] == n and not first["single"]:
+                        _scheduled_pair(lane, first, terms, time, fields["last"], hvap)
+                    else:
+                        _scheduled_single(lane, terms, time, fields["last"], hvap)
                 elif op == SCATTER and fields["lane"] < len(lanes):
                     incoming = lane.records[fields["line"]]
                     yh = to_float(fields["y"]) * lane.heads[n]

@@ -118,10 +118,12 @@ def workload(lanes):
                 degree[a] += 1
                 degree[b] += 1
 
-    # local chords bring every lane to exactly 320 updates a step
+    # local chords bring every lane to 320 updates a step, less the slot that each sweep of 25 nodes
+    # leaves empty, since a pair's first is swept again no earlier than 26 slots later
     for lane, nodes in enumerate(members):
         ends = sum(degree[node] for node in nodes)
-        wanted = (320 - 8 * len(nodes)) // 2
+        period = max(len(nodes), compiler.LOOP + 1)
+        wanted = (320 - 7 * period - len(nodes)) // 2
         spare = [node for node in nodes if degree[node] == 2]
         spare = spare[len(spare) // 3:]
         chords = (wanted - ends) // 2

@@ -7,8 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import compiler  # noqa: E402
-from compiler import GATHER, LOOP, NODE, NODE_PORT, SCATTER, SLOTS  # noqa: E402
-from fp32 import (ABS, ADD, HALF, LESS, MUL, ONE, SUB, TWICE, is_finite, recip_seed,  # noqa: E402
+from compiler import GATHER, LOOP, NODE, NODE_PORT, PAIR_FIRST, PAIR_SECOND, SCATTER, SLOTS  # noqa: E402
+from fp32 import (ABS, ADD, HALF, LESS, MUL, ONE, SMUL, SUB, TWICE, is_finite, recip_seed,  # noqa: E402
                   rsqrt_seed)
 
 ERROR_NONFINITE = 1 << 0
@@ -28,7 +28,7 @@ def _decode_slots(slots):
         elif op == NODE:
             sense = fields["sense"]
             decoded.append((slot, op, fields["node"], fields["last"], sense & 31 if sense & 32 else None,
-                            fields["ports"]))
+                            fields["ports"], fields["pair_role"], fields["pair_port"]))
         elif op == SCATTER:
             sense = fields["sense"]
             decoded.append((slot, op, fields["node"], fields["line"], fields["lane"], fields["line_to"],
@@ -47,6 +47,8 @@ class Lane:
         self.head_log = [[(-(1 << 62), head)] for head in self.heads]
         self.volumes = list(data["volumes"])
         self.clamps = list(data["clamps"])
+        self.clamp_log = [[(-(1 << 62), clamp)] for clamp in self.clamps]
+        self.first = None
         self.sums = [None] * compiler.MAX_NODES
         self.hist_char = [None] * compiler.HISTORY_WORDS
         self.hist_flow = [None] * compiler.HISTORY_WORDS
@@ -78,12 +80,18 @@ class Lane:
                 return value
         raise RuntimeError("head of node %d has no write visible at time %d" % (node, time))
 
+    def visible_clamp(self, node, time):
+        for issued, value in reversed(self.clamp_log[node]):
+            if issued <= time - LOOP:
+                return value
+        raise RuntimeError("clamp flag of node %d has no write visible at time %d" % (node, time))
+
     def write_head(self, node, time, value):
         self.heads[node] = value
-        log = self.head_log[node]
-        log.append((time, value))
-        if len(log) > 4:
-            del log[0]
+        for log, entry in ((self.head_log[node], value), (self.clamp_log[node], self.clamps[node])):
+            log.append((time, entry))
+            if len(log) > 4:
+                del log[0]
 
 
 def _read(memory, address, what, lane):
@@ -91,6 +99,159 @@ def _read(memory, address, what, lane):
     if word is None:
         raise RuntimeError("lane %d reads %s word %d before it was written or loaded" % (lane, what, address))
     return word
+
+
+def _terms(lane, n, time, ports, pair_port, u, delta):
+    """Everything a NODE update forms before its correction, with the rest slope and residual of a pair
+    member (pair_port names the pair valve)."""
+    head = lane.visible_head(n, time)
+    a_n, _, g0, g1 = lane.constants[n]
+    s_n = lane.sums[n]
+    if s_n is None:
+        raise RuntimeError("lane %d node %d is swept before its first GATHER" % (lane.index, n))
+    flows = [0, 0]
+    slopes = [0, 0]
+    differences = [None, None]
+    far = [None, None]
+    for k, (kind, other, channel) in enumerate(ports):
+        if kind == 0:
+            continue
+        other_head = lane.visible_head(other, time) if kind == NODE_PORT else u[other & 15]
+        d = SUB(other_head, head)
+        magnitude = ABS(d)
+        linear = LESS(magnitude, delta)
+        argument = delta if linear else magnitude
+        t1, t3 = rsqrt_seed(argument)
+        y = SUB(t1, MUL(HALF(argument), t3))
+        multiplier = u[channel] if channel < 16 else ONE
+        gu = MUL(g0 if k == 0 else g1, multiplier)
+        flows[k] = MUL(MUL(gu, d), y)
+        slope = MUL(gu, y)
+        slopes[k] = slope if linear else HALF(slope)
+        differences[k] = d
+        far[k] = (other_head, y, gu)
+    balance = SUB(s_n, MUL(a_n, head))
+    terms = {"node": n, "head": head, "sum": s_n, "admittance": a_n, "flows": flows, "slopes": slopes,
+             "differences": differences, "far": far,
+             "residual": ADD(balance, ADD(flows[0], flows[1])),
+             "derivative": ADD(a_n, ADD(slopes[0], slopes[1]))}
+    if pair_port is not None:
+        rest = 1 - pair_port
+        terms["pair_port"] = pair_port
+        terms["rest_slope"] = ADD(a_n, slopes[rest])
+        terms["rest"] = ADD(balance, flows[rest])
+    return terms
+
+
+def _trace(terms):
+    text = []
+    for k, entry in enumerate(terms["far"]):
+        if entry is not None:
+            text.append("p%d Hk %08x d %08x y %08x gu %08x Q %08x s %08x"
+                        % (k, entry[0], terms["differences"][k], entry[1], entry[2], terms["flows"][k],
+                           terms["slopes"][k]))
+    text = "H %08x S %08x A %08x %s F %08x D %08x" % (terms["head"], terms["sum"], terms["admittance"],
+                                                     " ".join(text), terms["residual"], terms["derivative"])
+    if "rest" in terms:
+        text += " a %08x R %08x" % (terms["rest_slope"], terms["rest"])
+    return text
+
+
+def _passes(d, correction):
+    return (LESS(0, d) and LESS(d, correction)) or (LESS(d, 0) and LESS(correction, d))
+
+
+def _write_back(lane, n, time, head, correction, candidate, last, residual, checked, hvap):
+    """Head, clamp flag and cavity volume of one node under the rules of a single update."""
+    new_head = head
+    if not all(is_finite(value) for value in checked):
+        lane.error |= ERROR_NONFINITE
+    elif lane.clamps[n]:
+        new_head = hvap
+        if last:
+            volume = SUB(lane.volumes[n], residual)
+            if not is_finite(volume):
+                lane.error |= ERROR_NONFINITE
+            elif not LESS(0, volume):
+                lane.clamps[n] = 0
+                lane.volumes[n] = 0
+            else:
+                lane.volumes[n] = volume
+    elif LESS(candidate, hvap):
+        new_head = hvap
+        lane.clamps[n] = 1
+    else:
+        new_head = candidate
+    lane.write_head(n, time, new_head)
+    return new_head
+
+
+def _single(lane, n, time, terms, last, point, hvap, points, write, step, slot):
+    residual = terms["residual"]
+    derivative = terms["derivative"]
+    t, t2 = recip_seed(derivative)
+    inverse = SUB(t, MUL(derivative, t2))
+    correction = MUL(residual, inverse)
+    for d in terms["differences"]:
+        if d is not None and _passes(d, correction):
+            correction = HALF(correction)
+            break
+    head = terms["head"]
+    candidate = ADD(head, correction)
+    new_head = _write_back(lane, n, time, head, correction, candidate, last, residual,
+                           (residual, derivative, correction, candidate), hvap)
+    if point is not None:
+        points[point] = new_head
+    if write:
+        write("%d %3d L%d NODE    n%-2d%s %s yr %08x corr %08x Hc %08x -> H %08x c %d V %08x\n"
+              % (step, slot, lane.index, n, " last" if last else "     ", _trace(terms), inverse, correction,
+                 candidate, new_head, lane.clamps[n], lane.volumes[n]))
+
+
+def _pair(lane, first, n, time, terms, last, point, hvap, points, write, step, slot):
+    """Both heads of a valve-joined pair from the 2 x 2 Newton step, written at the second's issue."""
+    f = first["terms"]
+    t = terms
+    s = t["slopes"][t["pair_port"]]
+    product = SMUL(f["rest_slope"], t["rest_slope"])
+    slopes = ADD(f["rest_slope"], t["rest_slope"])
+    rests = ADD(f["rest"], t["rest"])
+    coupled = SMUL(s, slopes)
+    merged = SMUL(s, rests)
+    first_part = SMUL(f["residual"], t["rest_slope"])
+    second_part = SMUL(t["residual"], f["rest_slope"])
+    determinant = ADD(product, coupled)
+    numerators = (ADD(first_part, merged), ADD(second_part, merged))
+    relative_numerator = SUB(second_part, first_part)
+    seed, _ = recip_seed(determinant)
+    inverse = HALF(seed)
+    corrections = [SMUL(numerator, inverse) for numerator in numerators]
+    relative = SMUL(relative_numerator, inverse)
+
+    # damping: the pair valve in relative terms halves both, each other port its own node's
+    d = t["differences"][t["pair_port"]]
+    both = _passes(d, relative)
+    results = []
+    for member, correction, member_last, member_point in ((f, corrections[0], first["last"], first["point"]),
+                                                          (t, corrections[1], last, point)):
+        rest = 1 - member["pair_port"]
+        other = member["differences"][rest]
+        if both or (other is not None and _passes(other, correction)):
+            correction = HALF(correction)
+        head = member["head"]
+        candidate = ADD(head, correction)
+        new_head = _write_back(lane, member["node"], time, head, correction, candidate, member_last,
+                               member["residual"], (correction, candidate), hvap)
+        if member_point is not None:
+            points[member_point] = new_head
+        results.append((correction, candidate, new_head))
+    if write:
+        write("%d %3d L%d NODE    n%-2d%s second of n%d %s s %08x det %08x Nf %08x Nt %08x E %08x y %08x "
+              "r %08x -> n%d corr %08x Hc %08x H %08x, n%d corr %08x Hc %08x H %08x\n"
+              % (step, slot, lane.index, n, " last" if last else "     ", f["node"], _trace(t), s, determinant,
+                 numerators[0], numerators[1], relative_numerator, inverse, relative,
+                 f["node"], results[0][0], results[0][1], results[0][2],
+                 n, results[1][0], results[1][1], results[1][2]))
 
 
 def simulate(program, frames, steps, dump=None):
@@ -127,6 +288,9 @@ def simulate(program, frames, steps, dump=None):
                 op = entry[1]
                 n = entry[2]
                 time = step * SLOTS + slot
+                if op != NODE and lane.first is not None:
+                    lane.first = None
+                    lane.error |= ERROR_HAZARD
 
                 if op == GATHER:
                     line, first, k = entry[3], entry[4], entry[5]
@@ -149,77 +313,37 @@ def simulate(program, frames, steps, dump=None):
                                                       yc, total))
 
                 elif op == NODE:
-                    last, point, ports = entry[3], entry[4], entry[5]
+                    last, point, ports, role, pair_port = entry[3:8]
                     for issued, _ in lane.head_log[n]:
                         if time - LOOP < issued < time:
                             lane.error |= ERROR_HAZARD
-                    head = lane.visible_head(n, time)
-                    a_n, _, g0, g1 = constants[n]
-                    s_n = sums[n]
-                    if s_n is None:
-                        raise RuntimeError("lane %d node %d is swept before its first GATHER" % (index, n))
-                    flows = [0, 0]
-                    slopes = [0, 0]
-                    differences = []
-                    trace = []
-                    for k, (kind, other, channel) in enumerate(ports):
-                        if kind == 0:
-                            continue
-                        other_head = lane.visible_head(other, time) if kind == NODE_PORT else u[other & 15]
-                        d = SUB(other_head, head)
-                        magnitude = ABS(d)
-                        linear = LESS(magnitude, delta)
-                        argument = delta if linear else magnitude
-                        t1, t3 = rsqrt_seed(argument)
-                        y = SUB(t1, MUL(HALF(argument), t3))
-                        multiplier = u[channel] if channel < 16 else ONE
-                        gu = MUL(g0 if k == 0 else g1, multiplier)
-                        flows[k] = MUL(MUL(gu, d), y)
-                        slope = MUL(gu, y)
-                        slopes[k] = slope if linear else HALF(slope)
-                        differences.append(d)
-                        if write:
-                            trace.append("p%d Hk %08x d %08x y %08x gu %08x Q %08x s %08x"
-                                         % (k, other_head, d, y, gu, flows[k], slopes[k]))
-                    residual = ADD(SUB(s_n, MUL(a_n, head)), ADD(flows[0], flows[1]))
-                    derivative = ADD(a_n, ADD(slopes[0], slopes[1]))
-                    t, t2 = recip_seed(derivative)
-                    inverse = SUB(t, MUL(derivative, t2))
-                    correction = MUL(residual, inverse)
-                    for d in differences:
-                        if (LESS(0, d) and LESS(d, correction)) or (LESS(d, 0) and LESS(correction, d)):
-                            correction = HALF(correction)
-                            break
-                    candidate = ADD(head, correction)
-                    new_head = head
-                    if not (is_finite(residual) and is_finite(derivative) and is_finite(correction)
-                            and is_finite(candidate)):
-                        lane.error |= ERROR_NONFINITE
-                    elif lane.clamps[n]:
-                        new_head = hvap
-                        if last:
-                            volume = SUB(lane.volumes[n], residual)
-                            if not is_finite(volume):
-                                lane.error |= ERROR_NONFINITE
-                            elif not LESS(0, volume):
-                                lane.clamps[n] = 0
-                                lane.volumes[n] = 0
-                            else:
-                                lane.volumes[n] = volume
-                    elif LESS(candidate, hvap):
-                        new_head = hvap
-                        lane.clamps[n] = 1
+                    terms = _terms(lane, n, time, ports, pair_port if role else None, u, delta)
+                    first = lane.first
+                    lane.first = None
+                    if first is not None and not (role == PAIR_SECOND and first["time"] == time - 1):
+                        lane.error |= ERROR_HAZARD
+
+                    if role == PAIR_FIRST:
+                        partner = ports[pair_port][1]
+                        single = lane.visible_clamp(n, time) or lane.visible_clamp(partner, time)
+                        lane.first = dict(time=time, node=n, partner=partner, terms=terms, last=last, point=point,
+                                          single=single)
+                        if single:
+                            _single(lane, n, time, terms, last, point, hvap, points, write, step, slot)
+                        elif write:
+                            write("%d %3d L%d NODE    n%-2d%s first of n%d %s\n"
+                                  % (step, slot, index, n, " last" if last else "     ", partner,
+                                     _trace(terms)))
+                    elif role == PAIR_SECOND and first is not None and first["time"] == time - 1 \
+                            and first["partner"] == n and ports[pair_port][1] == first["node"]:
+                        if first["single"]:
+                            _single(lane, n, time, terms, last, point, hvap, points, write, step, slot)
+                        else:
+                            _pair(lane, first, n, time, terms, last, point, hvap, points, write, step, slot)
                     else:
-                        new_head = candidate
-                    lane.write_head(n, time, new_head)
-                    if point is not None:
-                        points[point] = new_head
-                    if write:
-                        write("%d %3d L%d NODE    n%-2d%s H %08x S %08x A %08x %s F %08x D %08x yr %08x "
-                              "corr %08x Hc %08x -> H %08x c %d V %08x\n"
-                              % (step, slot, index, n, " last" if last else "     ", head, s_n, a_n,
-                                 " ".join(trace), residual, derivative, inverse, correction, candidate,
-                                 new_head, lane.clamps[n], lane.volumes[n]))
+                        if role == PAIR_SECOND:
+                            lane.error |= ERROR_HAZARD
+                        _single(lane, n, time, terms, last, point, hvap, points, write, step, slot)
 
                 else:
                     line, target, line_to, point, y = entry[3], entry[4], entry[5], entry[6], entry[7]

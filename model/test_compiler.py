@@ -51,6 +51,18 @@ def tiny_network(tau=3):
     }
 
 
+def pair_network():
+    return {
+        "lanes": 1, "sweeps": 8, "hvap": 0.25, "delta": 0.01,
+        "nodes": [dict(lane=0, cs=1e-6, head=30.0), dict(lane=0, cs=1e-6, head=31.0),
+                  dict(lane=0, cs=1e-6, head=32.0)],
+        "pipes": [dict(a=0, b=1, y=7.5e-8, r=2e9, tau=3), dict(a=1, b=2, y=7.5e-8, r=2e9, tau=4),
+                  dict(a=2, b=0, y=7.5e-8, r=2e9, tau=5)],
+        "valves": [dict(a=0, b=1, g=2.5e-6, channel=2), dict(a=1, b=2, g=2.5e-6, channel=3),
+                   dict(a=0, boundary=0, g=2.5e-6, channel=4)],
+    }
+
+
 def mutations():
     base = compiler.compile_network(tiny_network())
 
@@ -124,6 +136,43 @@ def mutations():
     remote_tau = tiny_network()
     remote_tau["pipes"][1]["tau"] = 1
     yield "C5", "remote line with tau 1", remote_tau, None
+
+    # valve-joined pairs: nodes 0 and 1 pair, node 2 has a valve to node 1 and stays single
+    paired = compiler.compile_network(pair_network())
+    sweep = [slot for slot in slots_of(paired, 0, NODE) if slot >= slots_of(paired, 0, NODE, 0)[2]][:3]
+
+    def rewrite(program, slot, **changes):
+        fields = compiler.decode(program["lane"][0]["slots"][slot])
+        fields.update(changes)
+        program["lane"][0]["slots"][slot] = compiler.node_word(
+            fields["node"], fields["last"], fields["sense"], fields["ports"], (fields["pair_role"], fields["pair_port"]))
+
+    def case_pair_apart(program):
+        slots = program["lane"][0]["slots"]
+        slots[sweep[1]], slots[sweep[2]] = slots[sweep[2]], slots[sweep[1]]
+
+    def case_pair_partner(program):
+        rewrite(program, sweep[1], pair_port=1)
+
+    def case_pair_last(program):
+        # node 0 gets one more update after its pair's last one and takes the last flag from it
+        first = slots_of(program, 0, NODE, 0)[-1]
+        for slot in slots_of(program, 0, SCATTER, 0):
+            move(program, 0, slot, free_slot(program, 0, 290, 320))
+        extra = free_slot(program, 0, first + 1 + compiler.LOOP, 290)
+        program["lane"][0]["slots"][extra] = program["lane"][0]["slots"][first]
+        rewrite(program, extra, pair_role=0, pair_port=0)
+        rewrite(program, first, last=0)
+
+    def case_pair_two(program):
+        rewrite(program, sweep[0], pair_role=0, pair_port=0)
+        rewrite(program, sweep[1], pair_role=1, pair_port=1)
+        rewrite(program, sweep[2], pair_role=2, pair_port=0)
+
+    yield "C7", "pair's second not directly after its first", paired, case_pair_apart
+    yield "C7", "pair's second naming another node", paired, case_pair_partner
+    yield "C7", "pair with different last flags", paired, case_pair_last
+    yield "C7", "node 1 paired with node 0 and with node 2", paired, case_pair_two
 
 
 # exchange ring
@@ -239,13 +288,15 @@ def ring_rejections():
 def main():
     failures = 0
 
-    # fill of the peak workload
-    for lanes in (3, 5):
+    # fill of the peak workload: every slot at 26 nodes a lane, and at 25 nodes all but the slot that each
+    # sweep leaves before a pair's first can be swept again, and one more for the odd count left
+    for lanes in (1, 3, 5):
         program = compiler.compile_network(networks.workload(lanes)["network"])
         report, total = compiler.fill_report(program)
         print("workload at %d lanes:\n%s" % (lanes, report))
-        if total != compiler.SLOTS * lanes:
-            print("FAIL workload leaves %d slots empty" % (compiler.SLOTS * lanes - total))
+        wanted = sum(compiler.SLOTS - (8 if data["nodes"] == compiler.LOOP else 0) for data in program["lane"])
+        if total != wanted:
+            print("FAIL workload fills %d slots, %d expected" % (total, wanted))
             failures += 1
 
     # exchange ring replay of every test case, as compiled and as loaded
