@@ -28,7 +28,7 @@ include tools/tools.mk
 include tools/scan_check.mk
 include tools/sim_checks.mk
 
-.PHONY: all synth synthesis floorplan pdn place cts route finish model signoff early equivalence clean FORCE
+.PHONY: all synth synthesis floorplan pdn place cts route finish views copy-views signoff early equivalence clean FORCE
 .PHONY: picture check-floorplan clock-check ci converge-check typical-timing
 .DELETE_ON_ERROR:
 
@@ -67,7 +67,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 KIT_VIEWS := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
 # A stage is redone when the content of its scripts, settings or constraints changes, or
@@ -120,15 +120,38 @@ $(BUILD)/final.gds: $(BUILD)/gds.key $(BUILD)/final.odb
 	$(run_stream)
 	$(call stage_done,gds)
 
-# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-model: $(BUILD)/model/$(DESIGN_TOP).lef
+# Hand-off views in $(BUILD)/views: the GDS as sign-off reads it, the LEF abstract,
+# netlists with and without the physical cells, Liberty and SPEF at each corner and the
+# constraints of each mode. The LEF and the Liberty models are committed in views/.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift mbist
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(mode).sdc)
+COMMITTED_VIEWS := $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
 
-# one session for each corner's timing view
-$(BUILD)/model/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/model.tcl $(FLOW_SETTINGS) $(SDC_FILES)
-	$(call run_model,slow)
-	$(call run_model,typical)
-	$(call run_model,fast)
-	$(call run_model,abstract)
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	ln -f $< $@
+
+# abstract and both netlists
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/views.tcl $(FLOW_SETTINGS)
+	$(call run_views,abstract)
+
+# one session for each corner's timing model and parasitics
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+	$(call run_views,$*)
+
+$(VIEWS_DIR)/sdc/%.sdc: $(BUILD)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+	$(call run_views,$*)
+
+# the committed LEF and Liberty, which sign-off compares with a fresh build
+copy-views: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # checks
 CHECK_STAGE ?= place
@@ -186,7 +209,7 @@ early: $(BUILD)/synth.v
 # the whole sign-off run, then the project's own checks of the same layout
 OWN_CHECKS := check-floorplan clock-check typical-timing em-check em-check-signoff scan-check x-check bist-fault converge-check
 
-signoff: finish
+signoff: finish views
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out build/signoff/$(DESIGN_TOP); \
 	  status=$$?; failed=""; \
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

@@ -13,13 +13,15 @@ endef
 
 # layout
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+export LAYOUT_HOOKS
 
 define run_layout
 laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 endef
 
-define run_model
-MODEL_VIEW=$(1) laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/model_$(1).log flow/model.tcl
+define run_views
+VIEW=$(1) laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/logs/views_$(1).log flow/views.tcl
 endef
 
 # a project script on a saved layout, with its log
