@@ -123,7 +123,8 @@ compiler therefore pairs nodes that are joined by a valve, and the second update
 both heads from the 2 x 2 Newton system of the two nodes.
 
 The compiler pairs nodes in node order. A node that has no partner yet takes the first node named
-by one of its kind-1 ports that has none either. Each node has at most one partner, and the pair
+by one of its kind-1 ports, in port order, that has none either. The first of a pair is the one that
+comes earlier in the compiler's sweep order. Each node has at most one partner, and the pair
 port is the port of kind 1 that names the partner. For
 each node of a pair, with o its other port (flow and slope zero when the port is unused), the update
 forms its rest slope and rest residual, which leave the pair valve out::
@@ -242,14 +243,12 @@ meets by many orders of magnitude.
 
 The eight sweeps of a step agree with the same sweeps computed in double precision within 0.2 mm,
 so the binary32 arithmetic and the seeds cost nothing that matters. Against a fully converged
-double-precision solution the picture is worse. A node update reads the heads of its port
-neighbours as they were one sweep earlier (the 25-cycle loop), so two nodes joined by a stiff valve
-converge only by about s / (A + s) per sweep, where s is the valve's slope and A the node's
-admittance. With one lane, networks whose valves lead only to boundary heads agree within 0.03 mm,
-while those with valves between nodes differ by up to 0.64 m (``basic``) and 1.24 m (``workload``)
-after eight sweeps. ``model/converge.py`` reports both comparisons and fails on the second. This
-is an open weakness of the node solve, not of the arithmetic; solving a valve-joined pair of nodes
-as one update would remove it.
+double-precision solution every case agrees within 0.04 mm at one lane (``workload`` 0.036 mm,
+``basic`` 0.023 mm, run ``converge-pair``). A node update reads its neighbours' heads as they were a
+sweep earlier, which alone leaves valve-joined nodes up to 1.24 m apart from the solution after eight
+sweeps, and the pair solve removes that. ``model/converge.py`` reports both comparisons and fails on
+the second. It judges every case except ``errors`` (injected faults) and ``limits`` (see Zero,
+infinity and NaN).
 
 Zero, infinity and NaN
 ----------------------
@@ -314,6 +313,12 @@ The linear region keeps the reciprocal square root away from zero, so a non-fini
 node update only from bad loaded data or a runaway solution. The node update then keeps the old head
 (see below), so a non-finite value never enters the head file.
 
+For heads far outside the physical range (the ``limits`` case holds nodes near 2^98 m and pipes with
+Y * H near 2^64), the solver promises a bounded result, not a converged one. Every head it writes
+is finite, the update follows the operations above bit for bit, and the error bits stay clear
+unless an operation gives a non-finite value. The testbench asserts exactly this for ``limits``,
+and the convergence check leaves the case out.
+
 
 The update set
 ==============
@@ -363,6 +368,44 @@ NODE update of node n, with the flag ``last`` and ports 0 and 1. H is the node's
     else if Hc < Hvap: head = Hvap, c_n = 1       (no integration in this update)
     else: head = Hc
 
+NODE pair update. The first f, issued at slot time x, and the second t, issued at x + 1, each form
+the values of a single update from their own reads (above, up to F and D), and with o the port that
+is not the pair port::
+
+    B    = SUB(S_n, MUL(A_n, H))                   shared with F
+    a    = ADD(A_n, s_o)                           an unused port gives s_o = Q_o = +0
+    R    = ADD(B, Q_o)
+
+The second's pass then forms, with s the slope of its own pair port and d its head difference
+across the pair valve (d = SUB(H_f, H_t), both heads as the second read them)::
+
+    P    = SMUL(a_f, a_t)      Sa  = ADD(a_f, a_t)      Sr  = ADD(R_f, R_t)
+    sA   = SMUL(s, Sa)         sR  = SMUL(s, Sr)
+    Pf   = SMUL(F_f, a_t)      Pt  = SMUL(F_t, a_f)
+    det  = ADD(P, sA)          N_f = ADD(Pf, sR)        N_t = ADD(Pt, sR)     E = SUB(Pt, Pf)
+    y    = HALF(T), (T, T2) the reciprocal seed of det
+    c_f  = SMUL(N_f, y)        c_t = SMUL(N_t, y)       r   = SMUL(E, y)
+    both c halved if (d > 0 and r > d) or (d < 0 and r < d)
+    each c halved if its node's other port, active with d_o != 0, has (d_o > 0 and c > d_o) or
+        (d_o < 0 and c < d_o), on the unhalved c; a c is halved once at most
+    Hc   = ADD(H, c) for each node
+
+    for each node: if c or Hc is not finite: head and c_n unchanged, nonfinite error set
+    else if Hc < Hvap: head = Hvap, c_n = 1
+    else: head = Hc
+
+Both nodes were unclamped when the first was issued, so the pair update never integrates a cavity
+volume. Both heads and clamp flags are written as by an update issued at x + 1. The first reads
+both clamp flags in stage 2, as written by updates issued at x - 25 or earlier. If either is set,
+the first and the second each run as a complete single update at their own slots, and the second
+takes the first's decision without reading the flags again.
+
+A second runs as a pair's second only if the slot word at x is a NODE word of role 1 whose pair port
+names it, and its own pair port names that node. Otherwise it runs as a complete single update and
+sets the loop hazard bit. A first that is not directly followed by its second writes nothing (no
+head, flag or sense capture) and sets the loop hazard bit. A word of pair role 3 runs as a single
+update.
+
 SCATTER of end e at node n to line p of lane L, with the constant Y::
 
     YC   = end record e
@@ -371,8 +414,8 @@ SCATTER of end e at node n to line p of lane L, with the constant Y::
     qout = SUB(YC, YH)
     write (Wout, qout) to line p of lane L
 
-A NODE update with a valid sense field captures the head it wrote, or the head it kept. A SCATTER
-with a valid sense field captures qout.
+A NODE update with a valid sense field captures the head it wrote, or the head it kept. A pair's
+first captures at its second's write-back. A SCATTER with a valid sense field captures qout.
 
 Ports and files per update
 --------------------------
@@ -661,6 +704,12 @@ node's first NODE update comes N slots after its last gather (C2 asks 16) and th
 scatter N slots after its last NODE update (C3 asks 25). A 30-cycle loop would leave five to eleven
 slots of every lane empty (design review R1).
 
+A pair's first is read again only 26 slots after its last read, so a lane with a pair sweeps with a
+period of 26. With 26 nodes that changes nothing, and the built block's peak workload (one lane of
+26 nodes) fills 320 of 320 slots. A lane of 25 nodes with a pair leaves one slot of each sweep empty,
+which no GATHER or SCATTER may take, so at two to six lanes the workload gives such lanes 56 pipe
+ends and they fill 312 of 320 slots.
+
 Compiler rules
 --------------
 
@@ -697,7 +746,7 @@ loaded. Slot distances are in slot time, across step boundaries.
      - Each line owns its tau + 1 words. A lane reads only its own head file. Fields outside their range have no defined meaning.
    * - C8
      - The compiler reports the number of non-NOP slots of each lane.
-     - The workload must give 320 in every lane, the throughput target.
+     - The workload must give 320 in every lane of 26 nodes, the throughput target, and 312 in a lane of 25 nodes with a pair.
 
 Since the ring's timing does not depend on data, the compiler replays the exchange ring and the
 receive FIFOs of every schedule cycle by cycle. The replay starts from an empty ring at the start of
@@ -1111,7 +1160,9 @@ lanes, 532,913 at five). Three lanes would also exceed what the sign-off command
 block's machine, about 150,000 cells at 130 nm. The count therefore goes below the range, to
 LANES = 1 at 116,266 cells (``runs/trial_synthesis.rst``). With one lane the exchange ring has no
 other stop: its queues and hop registers are not built, and a SCATTER to any other lane sets the
-ring error bit. The peak workload is 26 nodes in the one lane, eight sweeps a step, all 320 slots
+ring error bit. The synthesized netlist keeps two registers of the ring at one lane, the route error
+bit and the idle flag, and no other cell (run ``rc1``). Both stay because the lane's error word and
+its idle flag read them at every lane count. The peak workload is 26 nodes in the one lane, eight sweeps a step, all 320 slots
 filled. The 1.8 mm2 of cells and 2.3 mm2 of SRAMs of the Statement of Work's estimate become
 2.23 mm2 of cells (with scan) and 0.55 mm2 of SRAMs.
 

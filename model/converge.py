@@ -19,6 +19,12 @@ from fp32 import to_float  # noqa: E402
 # (0.1 % of a 100 m range is 0.1 m); against the schedule's own sweeps in double precision only
 # rounding and seed error remain, so 0.2 mm (about 25 ulps at 60 m over a run) is allowed
 TOLERANCE = 1.0e-3
+
+# cases for which the specification promises no converged head
+UNJUDGED = {
+    "errors": "injects a NaN, a misrouted scatter and a loop hazard, whose results are flagged, not converged",
+    "limits": "holds heads near 2^98 m, for which only finite heads and a clear error word are promised",
+}
 TOLERANCE_SCHEDULED = 2.0e-4
 
 
@@ -330,14 +336,18 @@ def main():
         "Fails when a difference exceeds %.0e m (%.0e m with --scheduled)." % (TOLERANCE, TOLERANCE_SCHEDULED))
     parser.add_argument("--lanes", type=int, default=5, help="lane count, 1 to 6 (default 5)")
     parser.add_argument("--case", action="append", choices=sorted(networks.CASES),
-                        help="case to check, may be repeated (default: every case without injected errors)")
+                        help="case to check, may be repeated (default: every case that the solver promises a "
+                        "converged head for)")
     parser.add_argument("--per-step", action="store_true", help="print the largest difference of every step")
     parser.add_argument("--scheduled", action="store_true",
                         help="solve in double precision with the schedule's own sweeps instead of to convergence, "
                         "which isolates the binary32 arithmetic and seed error")
     args = parser.parse_args()
 
-    cases = args.case or [name for name in sorted(networks.CASES) if name != "errors"]
+    cases = args.case or [name for name in sorted(networks.CASES) if name not in UNJUDGED]
+    if not args.case:
+        for name, reason in sorted(UNJUDGED.items()):
+            print("not judged %-8s %s" % (name, reason))
     tolerance = TOLERANCE_SCHEDULED if args.scheduled else TOLERANCE
     failed = False
     for name in cases:
