@@ -215,6 +215,9 @@ module hns #(
   logic [LANES-1:0]    lane_sense_valid;
   logic [5*LANES-1:0]  lane_sense_index;
   logic [32*LANES-1:0] lane_sense_value;
+  logic [LANES-1:0]    lane_pair_valid;
+  logic [5*LANES-1:0]  lane_pair_index;
+  logic [32*LANES-1:0] lane_pair_value;
   logic [31:0]         overruns;
   logic                overruns_clear;
 
@@ -226,6 +229,9 @@ module hns #(
     .lane_sense_valid (lane_sense_valid),
     .lane_sense_index (lane_sense_index),
     .lane_sense_value (lane_sense_value),
+    .lane_pair_valid  (lane_pair_valid),
+    .lane_pair_index  (lane_pair_index),
+    .lane_pair_value  (lane_pair_value),
     .frame_done       (frame_done),
     .frame_step       (frame_step),
     .overruns_clear   (overruns_clear),
@@ -354,32 +360,35 @@ module hns #(
       .LANES (LANES),
       .LANE  (lane)
     ) u_lane (
-      .clk            (core_clk),
-      .core_rst_n     (core_rst_n),
-      .test_mode      (test_mode),
-      .scan_en        (scan_en),
-      .seq_issue      (seq_issue[lane]),
-      .seq_slot       (seq_slot[9*lane +: 9]),
-      .seq_step_start (seq_step_start[lane]),
-      .ld_valid       (ld_valid),
-      .ld_space       (ld_space),
-      .ld_lane        (ld_lane),
-      .ld_addr        (ld_addr),
-      .ld_data        (ld_data),
-      .valve_u        (valve_u),
-      .sense_valid    (lane_sense_valid[lane]),
-      .sense_index    (lane_sense_index[5*lane +: 5]),
-      .sense_value    (lane_sense_value[32*lane +: 32]),
-      .lane_issue     (lane_issue_in[lane]),
-      .lane_idle      (lane_idle_in[lane]),
-      .lane_error     (lane_error_in[5*lane +: 5]),
-      .error_clear    (error_clear[5*lane +: 5]),
-      .ring_in        (xring[lane]),
-      .ring_out       (xring[NEXT]),
-      .bist_en        (bist_en),
-      .bist_start     (bist_start),
-      .bist_done      (lane_bist_done_in[lane]),
-      .bist_fail      (lane_bist_fail_in[4*lane +: 4])
+      .clk              (core_clk),
+      .core_rst_n       (core_rst_n),
+      .test_mode        (test_mode),
+      .scan_en          (scan_en),
+      .seq_issue        (seq_issue[lane]),
+      .seq_slot         (seq_slot[9*lane +: 9]),
+      .seq_step_start   (seq_step_start[lane]),
+      .ld_valid         (ld_valid),
+      .ld_space         (ld_space),
+      .ld_lane          (ld_lane),
+      .ld_addr          (ld_addr),
+      .ld_data          (ld_data),
+      .valve_u          (valve_u),
+      .sense_valid      (lane_sense_valid[lane]),
+      .sense_index      (lane_sense_index[5*lane +: 5]),
+      .sense_value      (lane_sense_value[32*lane +: 32]),
+      .pair_sense_valid (lane_pair_valid[lane]),
+      .pair_sense_index (lane_pair_index[5*lane +: 5]),
+      .pair_sense_value (lane_pair_value[32*lane +: 32]),
+      .lane_issue       (lane_issue_in[lane]),
+      .lane_idle        (lane_idle_in[lane]),
+      .lane_error       (lane_error_in[5*lane +: 5]),
+      .error_clear      (error_clear[5*lane +: 5]),
+      .ring_in          (xring[lane]),
+      .ring_out         (xring[NEXT]),
+      .bist_en          (bist_en),
+      .bist_start       (bist_start),
+      .bist_done        (lane_bist_done_in[lane]),
+      .bist_fail        (lane_bist_fail_in[4*lane +: 4])
     );
   end
 

@@ -6,6 +6,7 @@ module hns_fpu (
   input  logic        decode_first,
   input  logic        decode_active0,
   input  logic        decode_active1,
+  input  logic        decode_pair_port,
   input  logic [31:0] own_head,
   input  logic [31:0] port0_head,
   input  logic [31:0] port1_head,
@@ -35,6 +36,9 @@ module hns_fpu (
   output logic [31:0] step_sum,
   output logic [31:0] residual,
   output logic [31:0] correction,
+  output logic [31:0] pair_first,
+  output logic [31:0] pair_second,
+  output logic [31:0] pair_relative,
   output logic        residual_finite,
   output logic [31:0] head_late,
   output logic [31:0] difference0,
@@ -52,15 +56,18 @@ module hns_fpu (
   logic        first [3:12];
   logic        active_0 [3:23];
   logic        active_1 [3:23];
+  logic        pair_port [3:12];
 
   always_ff @(posedge clk) begin
     op[3] <= decode_op;
     first[3] <= decode_first;
     active_0[3] <= decode_active0;
     active_1[3] <= decode_active1;
+    pair_port[3] <= decode_pair_port;
     for (int stage = 4; stage <= 12; stage++) begin
       op[stage] <= op[stage - 1];
       first[stage] <= first[stage - 1];
+      pair_port[stage] <= pair_port[stage - 1];
     end
     for (int stage = 4; stage <= 23; stage++) begin
       active_0[stage] <= active_0[stage - 1];
@@ -484,6 +491,202 @@ module hns_fpu (
     .a   (residual_held[21]),
     .b   (reciprocal_21),
     .y   (correction_23)
+  );
+
+  // stage 12: rest slope and rest residual without the pair port
+  logic [31:0] other_slope;
+  logic [31:0] other_flow;
+  logic [31:0] rest_slope_14;
+  logic [31:0] rest_14;
+
+  assign other_slope = pair_port[12] ? slope0 : slope1;
+  assign other_flow = pair_port[12] ? (active_0[12] ? flow0_12 : POSITIVE_ZERO)
+                                    : (active_1[12] ? flow1_12 : POSITIVE_ZERO);
+
+  hns_fp_add u_add_rest_slope (
+    .clk (clk),
+    .a   (admittance[12]),
+    .b   (other_slope),
+    .y   (rest_slope_14)
+  );
+
+  hns_fp_add u_add_rest (
+    .clk (clk),
+    .a   (balance[12]),
+    .b   (other_flow),
+    .y   (rest_14)
+  );
+
+  // the pair valve's slope, as the second reads it
+  logic [31:0] pair_slope [13:16];
+
+  always_ff @(posedge clk) begin
+    pair_slope[13] <= pair_port[12] ? slope1 : slope0;
+    for (int stage = 14; stage <= 16; stage++) begin
+      pair_slope[stage] <= pair_slope[stage - 1];
+    end
+  end
+
+  // pair solve, in the second's pass the first is one stage ahead
+  // its products are short products: both operands lose fraction bits [11:0], which leaves
+  // 12 by 12 bit significand products
+  logic [31:0] rest_slope [15:17];
+  logic [31:0] rest_15;
+
+  always_ff @(posedge clk) begin
+    rest_slope[15] <= rest_slope_14;
+    rest_slope[16] <= rest_slope[15];
+    rest_slope[17] <= rest_slope[16];
+    rest_15 <= rest_14;
+  end
+
+  // stage 14: slope product and sums of both nodes
+  logic [31:0] slope_product_16;
+  logic [31:0] slope_sum_16;
+  logic [31:0] rest_sum_16;
+
+  hns_fp_mul u_smul_slopes (
+    .clk (clk),
+    .a   ({rest_slope[15][31:12], 12'd0}),
+    .b   ({rest_slope_14[31:12], 12'd0}),
+    .y   (slope_product_16)
+  );
+
+  hns_fp_add u_add_slope_sum (
+    .clk (clk),
+    .a   (rest_slope[15]),
+    .b   (rest_slope_14),
+    .y   (slope_sum_16)
+  );
+
+  hns_fp_add u_add_rest_sum (
+    .clk (clk),
+    .a   (rest_15),
+    .b   (rest_14),
+    .y   (rest_sum_16)
+  );
+
+  // stage 16: valve terms and cross products
+  logic [31:0] valve_slope_18;
+  logic [31:0] valve_rest_18;
+  logic [31:0] cross_first_18;
+  logic [31:0] cross_second_18;
+  logic [31:0] slope_product [17:18];
+
+  always_ff @(posedge clk) begin
+    slope_product[17] <= slope_product_16;
+    slope_product[18] <= slope_product[17];
+  end
+
+  hns_fp_mul u_smul_valve_slope (
+    .clk (clk),
+    .a   ({pair_slope[16][31:12], 12'd0}),
+    .b   ({slope_sum_16[31:12], 12'd0}),
+    .y   (valve_slope_18)
+  );
+
+  hns_fp_mul u_smul_valve_rest (
+    .clk (clk),
+    .a   ({pair_slope[16][31:12], 12'd0}),
+    .b   ({rest_sum_16[31:12], 12'd0}),
+    .y   (valve_rest_18)
+  );
+
+  hns_fp_mul u_smul_cross_first (
+    .clk (clk),
+    .a   ({residual_held[17][31:12], 12'd0}),
+    .b   ({rest_slope[16][31:12], 12'd0}),
+    .y   (cross_first_18)
+  );
+
+  hns_fp_mul u_smul_cross_second (
+    .clk (clk),
+    .a   ({residual_16[31:12], 12'd0}),
+    .b   ({rest_slope[17][31:12], 12'd0}),
+    .y   (cross_second_18)
+  );
+
+  // stage 18: determinant, numerators and their difference
+  logic [31:0] determinant_20;
+  logic [31:0] numerator_first_20;
+  logic [31:0] numerator_second_20;
+  logic [31:0] numerator_difference_20;
+
+  hns_fp_add u_add_determinant (
+    .clk (clk),
+    .a   (slope_product[18]),
+    .b   (valve_slope_18),
+    .y   (determinant_20)
+  );
+
+  hns_fp_add u_add_numerator_first (
+    .clk (clk),
+    .a   (cross_first_18),
+    .b   (valve_rest_18),
+    .y   (numerator_first_20)
+  );
+
+  hns_fp_add u_add_numerator_second (
+    .clk (clk),
+    .a   (cross_second_18),
+    .b   (valve_rest_18),
+    .y   (numerator_second_20)
+  );
+
+  hns_fp_add u_add_numerator_difference (
+    .clk (clk),
+    .a   (cross_second_18),
+    .b   ({~cross_first_18[31], cross_first_18[30:0]}),
+    .y   (numerator_difference_20)
+  );
+
+  // stage 20: reciprocal seed of the determinant, y0 = T / 2, without refinement
+  logic [31:0] pair_t;
+  logic [31:0] pair_t2;
+  logic [31:0] pair_half_t;
+  logic [31:0] pair_reciprocal_21;
+  logic [31:0] numerator_first_21;
+  logic [31:0] numerator_second_21;
+  logic [31:0] numerator_difference_21;
+
+  hns_recip_seed u_pair_seed (
+    .x  (determinant_20),
+    .t  (pair_t),
+    .t2 (pair_t2)
+  );
+
+  hns_fp_half u_pair_half (
+    .x (pair_t),
+    .y (pair_half_t)
+  );
+
+  always_ff @(posedge clk) begin
+    pair_reciprocal_21 <= pair_half_t;
+    numerator_first_21 <= numerator_first_20;
+    numerator_second_21 <= numerator_second_20;
+    numerator_difference_21 <= numerator_difference_20;
+  end
+
+  // stage 21: both corrections and the relative correction
+  hns_fp_mul u_smul_pair_first (
+    .clk (clk),
+    .a   ({numerator_first_21[31:12], 12'd0}),
+    .b   ({pair_reciprocal_21[31:12], 12'd0}),
+    .y   (pair_first)
+  );
+
+  hns_fp_mul u_smul_pair_second (
+    .clk (clk),
+    .a   ({numerator_second_21[31:12], 12'd0}),
+    .b   ({pair_reciprocal_21[31:12], 12'd0}),
+    .y   (pair_second)
+  );
+
+  hns_fp_mul u_smul_pair_relative (
+    .clk (clk),
+    .a   ({numerator_difference_21[31:12], 12'd0}),
+    .b   ({pair_reciprocal_21[31:12], 12'd0}),
+    .y   (pair_relative)
   );
 
   assign residual = residual_held[21];

@@ -26,6 +26,9 @@ module hns_lane #(
   output logic         sense_valid,
   output logic [4:0]   sense_index,
   output logic [31:0]  sense_value,
+  output logic         pair_sense_valid,
+  output logic [4:0]   pair_sense_index,
+  output logic [31:0]  pair_sense_value,
 
   // status
   output logic         lane_issue,
@@ -227,6 +230,9 @@ module hns_lane #(
   logic [4:0]  other1;
   logic [4:0]  gchan0;
   logic [4:0]  gchan1;
+  logic [1:0]  pair_role;
+  logic        pair_port;
+  logic [4:0]  partner;
   logic [2:0]  decode_dest;
   logic [5:0]  decode_dest_line;
   logic [5:0]  decode_sense;
@@ -243,6 +249,9 @@ module hns_lane #(
   assign kind1 = slot_word[37:36];
   assign other1 = slot_word[35:31];
   assign gchan1 = slot_word[30:26];
+  assign pair_role = slot_word[25:24];
+  assign pair_port = slot_word[23];
+  assign partner = pair_port ? other1 : other0;
   assign decode_dest = slot_word[50:48];
   assign decode_dest_line = slot_word[47:42];
   assign decode_line = decode_op == OP_SCATTER ? decode_dest_line : decode_end;
@@ -265,23 +274,29 @@ module hns_lane #(
   logic        newton_head_write;
   logic [4:0]  newton_write_index;
   logic [31:0] newton_head_value;
+  logic        pair_head_write;
+  logic [4:0]  pair_write_index;
+  logic [31:0] pair_head_value;
 
   assign head_write = load_head || newton_head_write;
   assign head_write_index = load_head ? load_address[4:0] : newton_write_index;
   assign head_write_data = load_head ? load_data[31:0] : newton_head_value;
 
   hns_head_file u_head_file (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .write_enable (head_write),
-    .write_index  (head_write_index),
-    .write_data   (head_write_data),
-    .own_index    (decode_node),
-    .port0_index  (other0),
-    .port1_index  (other1),
-    .own_head     (own_head),
-    .port0_head   (port0_file_head),
-    .port1_head   (port1_file_head)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .write_enable      (head_write),
+    .write_index       (head_write_index),
+    .write_data        (head_write_data),
+    .pair_write_enable (pair_head_write),
+    .pair_write_index  (pair_write_index),
+    .pair_write_data   (pair_head_value),
+    .own_index         (decode_node),
+    .port0_index       (other0),
+    .port1_index       (other1),
+    .own_head          (own_head),
+    .port0_head        (port0_file_head),
+    .port1_head        (port1_file_head)
   );
 
   // port heads: a boundary port reads a valve channel
@@ -394,6 +409,9 @@ module hns_lane #(
   logic [31:0] volume_value;
   logic        clamp_write;
   logic        clamp_value;
+  logic        decode_clamp;
+  logic        partner_clamp;
+  logic        pair_clamp_write;
   logic [31:0] conductance0;
   logic [31:0] conductance1;
   logic        state_load;
@@ -403,31 +421,37 @@ module hns_lane #(
   assign state_field = load_state ? {1'b0, load_address[6]} : {1'b1, load_address[0]};
 
   hns_node_file u_node_file (
-    .clk               (clk),
-    .scan_en           (scan_en),
-    .load_enable       (state_load),
-    .load_field        (state_field),
-    .load_index        (load_state ? load_address[4:0] : load_address[6:2]),
-    .load_data         (load_data[31:0]),
-    .sum_write         (op[14] == OP_GATHER),
-    .sum_write_index   (node[14]),
-    .sum_write_data    (step_sum),
-    .sum_node_index    (node[8]),
-    .sum_node          (sum_node),
-    .sum_gather_index  (node[11]),
-    .sum_gather        (sum_gather),
-    .volume_write      (volume_write),
-    .clamp_write       (clamp_write),
-    .state_write_index (newton_write_index),
-    .volume_write_data (volume_value),
-    .clamp_write_data  (clamp_value),
-    .volume_index      (volume_index),
-    .volume            (volume),
-    .clamp_index       (clamp_index),
-    .clamp             (clamp),
-    .conductance_index (decode_node),
-    .conductance0      (conductance0),
-    .conductance1      (conductance1)
+    .clk                 (clk),
+    .scan_en             (scan_en),
+    .load_enable         (state_load),
+    .load_field          (state_field),
+    .load_index          (load_state ? load_address[4:0] : load_address[6:2]),
+    .load_data           (load_data[31:0]),
+    .sum_write           (op[14] == OP_GATHER),
+    .sum_write_index     (node[14]),
+    .sum_write_data      (step_sum),
+    .sum_node_index      (node[8]),
+    .sum_node            (sum_node),
+    .sum_gather_index    (node[11]),
+    .sum_gather          (sum_gather),
+    .volume_write        (volume_write),
+    .clamp_write         (clamp_write),
+    .state_write_index   (newton_write_index),
+    .volume_write_data   (volume_value),
+    .clamp_write_data    (clamp_value),
+    .volume_index        (volume_index),
+    .volume              (volume),
+    .clamp_index         (clamp_index),
+    .clamp               (clamp),
+    .decode_clamp_index  (decode_node),
+    .decode_clamp        (decode_clamp),
+    .partner_clamp_index (partner),
+    .partner_clamp       (partner_clamp),
+    .pair_clamp_write    (pair_clamp_write),
+    .pair_clamp_index    (pair_write_index),
+    .conductance_index   (decode_node),
+    .conductance0        (conductance0),
+    .conductance1        (conductance1)
   );
 
   // history and node store ports
@@ -505,6 +529,9 @@ module hns_lane #(
   logic [31:0] end_sum;
   logic [31:0] residual;
   logic [31:0] correction;
+  logic [31:0] pair_first;
+  logic [31:0] pair_second;
+  logic [31:0] pair_relative;
   logic        residual_finite;
   logic [31:0] head_late;
   logic [31:0] difference0;
@@ -513,76 +540,98 @@ module hns_lane #(
   logic        active1;
 
   hns_fpu u_fpu (
-    .clk             (clk),
-    .decode_op       (decode_op),
-    .decode_first    (decode_first),
-    .decode_active0  (kind0 != 2'd0),
-    .decode_active1  (kind1 != 2'd0),
-    .own_head        (own_head),
-    .port0_head      (port0_head),
-    .port1_head      (port1_head),
-    .conductance0    (conductance0),
-    .conductance1    (conductance1),
-    .channel0        (channel0),
-    .channel1        (channel1),
-    .low_word        (slot_word[31:0]),
-    .delta           (delta),
-    .delta_half      (delta_half),
-    .delta_t1        (delta_t1),
-    .delta_t3        (delta_t3),
-    .flow_word       (flow_word),
-    .node_word       (node_word),
-    .char_word       (char_word),
-    .sum_node        (sum_node),
-    .sum_gather      (sum_gather),
-    .wave_out        (wave_out),
-    .flow_out        (flow_out),
-    .end_sum         (end_sum),
-    .step_sum        (step_sum),
-    .residual        (residual),
-    .correction      (correction),
-    .residual_finite (residual_finite),
-    .head_late       (head_late),
-    .difference0     (difference0),
-    .difference1     (difference1),
-    .active0         (active0),
-    .active1         (active1)
+    .clk              (clk),
+    .decode_op        (decode_op),
+    .decode_first     (decode_first),
+    .decode_active0   (kind0 != 2'd0),
+    .decode_active1   (kind1 != 2'd0),
+    .decode_pair_port (pair_port),
+    .own_head         (own_head),
+    .port0_head       (port0_head),
+    .port1_head       (port1_head),
+    .conductance0     (conductance0),
+    .conductance1     (conductance1),
+    .channel0         (channel0),
+    .channel1         (channel1),
+    .low_word         (slot_word[31:0]),
+    .delta            (delta),
+    .delta_half       (delta_half),
+    .delta_t1         (delta_t1),
+    .delta_t3         (delta_t3),
+    .flow_word        (flow_word),
+    .node_word        (node_word),
+    .char_word        (char_word),
+    .sum_node         (sum_node),
+    .sum_gather       (sum_gather),
+    .wave_out         (wave_out),
+    .flow_out         (flow_out),
+    .end_sum          (end_sum),
+    .step_sum         (step_sum),
+    .residual         (residual),
+    .correction       (correction),
+    .pair_first       (pair_first),
+    .pair_second      (pair_second),
+    .pair_relative    (pair_relative),
+    .residual_finite  (residual_finite),
+    .head_late        (head_late),
+    .difference0      (difference0),
+    .difference1      (difference1),
+    .active0          (active0),
+    .active1          (active1)
   );
 
   // node Newton and cavitation
   logic [31:0] result_head;
+  logic [31:0] pair_result_head;
+  logic        pair_deferred;
+  logic        pair_write_back;
   logic        error_nonfinite;
   logic        error_hazard;
 
   hns_newton u_newton (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .decode_node     (decode_op == OP_NODE),
-    .decode_index    (decode_node),
-    .decode_last     (decode_last),
-    .vapor_head      (vapor_head),
-    .residual        (residual),
-    .correction      (correction),
-    .residual_finite (residual_finite),
-    .difference0     (difference0),
-    .difference1     (difference1),
-    .active0         (active0),
-    .active1         (active1),
-    .volume_index    (volume_index),
-    .volume          (volume),
-    .head            (head_late),
-    .clamp_index     (clamp_index),
-    .clamp           (clamp),
-    .head_write      (newton_head_write),
-    .write_index     (newton_write_index),
-    .head_value      (newton_head_value),
-    .volume_write    (volume_write),
-    .volume_value    (volume_value),
-    .clamp_write     (clamp_write),
-    .clamp_value     (clamp_value),
-    .result_head     (result_head),
-    .error_nonfinite (error_nonfinite),
-    .error_hazard    (error_hazard)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .decode_node          (decode_op == OP_NODE),
+    .decode_index         (decode_node),
+    .decode_last          (decode_last),
+    .decode_role          (pair_role),
+    .decode_pair_port     (pair_port),
+    .decode_partner       (partner),
+    .decode_clamp         (decode_clamp),
+    .decode_partner_clamp (partner_clamp),
+    .vapor_head           (vapor_head),
+    .residual             (residual),
+    .correction           (correction),
+    .pair_first           (pair_first),
+    .pair_second          (pair_second),
+    .pair_relative        (pair_relative),
+    .residual_finite      (residual_finite),
+    .difference0          (difference0),
+    .difference1          (difference1),
+    .active0              (active0),
+    .active1              (active1),
+    .volume_index         (volume_index),
+    .volume               (volume),
+    .head                 (head_late),
+    .clamp_index          (clamp_index),
+    .clamp                (clamp),
+    .head_write           (newton_head_write),
+    .write_index          (newton_write_index),
+    .head_value           (newton_head_value),
+    .volume_write         (volume_write),
+    .volume_value         (volume_value),
+    .clamp_write          (clamp_write),
+    .clamp_value          (clamp_value),
+    .pair_head_write      (pair_head_write),
+    .pair_write_index     (pair_write_index),
+    .pair_head_value      (pair_head_value),
+    .pair_clamp_write     (pair_clamp_write),
+    .result_head          (result_head),
+    .pair_result_head     (pair_result_head),
+    .pair_deferred        (pair_deferred),
+    .pair_write_back      (pair_write_back),
+    .error_nonfinite      (error_nonfinite),
+    .error_hazard         (error_hazard)
   );
 
   // scatter results at stage 10: a local line is written next cycle, a remote one goes to the ring
@@ -896,17 +945,26 @@ module hns_lane #(
     end
   end
 
+  // a paired first is captured on the second port at its second's write-back
+  logic [5:0] first_sense;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sense_valid <= 1'b0;
+      pair_sense_valid <= 1'b0;
+      first_sense <= 6'd0;
     end else begin
-      sense_valid <= sense[26][5];
+      sense_valid <= sense[26][5] && !pair_deferred;
+      pair_sense_valid <= pair_write_back && first_sense[5];
+      first_sense <= sense[26];
     end
   end
 
   always_ff @(posedge clk) begin
     sense_index <= sense[26][4:0];
     sense_value <= op[26] == OP_NODE ? result_head : scatter_flow[26];
+    pair_sense_index <= first_sense[4:0];
+    pair_sense_value <= pair_result_head;
   end
 
   // errors: a port A read and a port B write of one word in one cycle

@@ -6,6 +6,11 @@ module hns_newton (
   input  logic        decode_node,
   input  logic [4:0]  decode_index,
   input  logic        decode_last,
+  input  logic [1:0]  decode_role,
+  input  logic        decode_pair_port,
+  input  logic [4:0]  decode_partner,
+  input  logic        decode_clamp,
+  input  logic        decode_partner_clamp,
 
   // vapor head
   input  logic [31:0] vapor_head,
@@ -13,6 +18,9 @@ module hns_newton (
   // from the pipeline
   input  logic [31:0] residual,
   input  logic [31:0] correction,
+  input  logic [31:0] pair_first,
+  input  logic [31:0] pair_second,
+  input  logic [31:0] pair_relative,
   input  logic        residual_finite,
   input  logic [31:0] difference0,
   input  logic [31:0] difference1,
@@ -35,8 +43,17 @@ module hns_newton (
   output logic        clamp_write,
   output logic        clamp_value,
 
+  // pair write-back of the first's head and clamp flag
+  output logic        pair_head_write,
+  output logic [4:0]  pair_write_index,
+  output logic [31:0] pair_head_value,
+  output logic        pair_clamp_write,
+
   // head written or kept, for the sense capture
   output logic [31:0] result_head,
+  output logic [31:0] pair_result_head,
+  output logic        pair_deferred,
+  output logic        pair_write_back,
 
   output logic        error_nonfinite,
   output logic        error_hazard
@@ -44,32 +61,68 @@ module hns_newton (
 
   localparam logic [31:0] POSITIVE_ZERO = 32'h00000000;
 
+  localparam logic [1:0] ROLE_FIRST = 2'd1;
+  localparam logic [1:0] ROLE_SECOND = 2'd2;
+
   // control pipeline
   logic       node [3:26];
   logic [4:0] index [3:26];
   logic       last [3:26];
+  logic       waits [3:26];
+  logic       pair [3:26];
+  logic       pair_port [3:23];
+  logic [4:0] first_index;
+
+  // pair decision at the first's decode: it waits for its second unless either flag is set
+  logic       first_3;
+  logic [4:0] partner_3;
+  logic       matched;
+  logic       unmatched;
+
+  assign matched = decode_node && decode_role == ROLE_SECOND && first_3
+                && partner_3 == decode_index && decode_partner == index[3];
+  assign unmatched = !matched && (first_3 || (decode_node && decode_role == ROLE_SECOND));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      first_3 <= 1'b0;
       for (int stage = 3; stage <= 26; stage++) begin
         node[stage] <= 1'b0;
+        waits[stage] <= 1'b0;
+        pair[stage] <= 1'b0;
       end
     end else begin
+      first_3 <= decode_node && decode_role == ROLE_FIRST;
       node[3] <= decode_node;
+      waits[3] <= decode_node && decode_role == ROLE_FIRST && !decode_clamp && !decode_partner_clamp;
+      pair[3] <= matched && waits[3];
       for (int stage = 4; stage <= 26; stage++) begin
         node[stage] <= node[stage - 1];
+        waits[stage] <= waits[stage - 1];
+        pair[stage] <= pair[stage - 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    partner_3 <= decode_partner;
     index[3] <= decode_index;
     last[3] <= decode_last;
+    pair_port[3] <= decode_pair_port;
     for (int stage = 4; stage <= 26; stage++) begin
       index[stage] <= index[stage - 1];
       last[stage] <= last[stage - 1];
     end
+    for (int stage = 4; stage <= 23; stage++) begin
+      pair_port[stage] <= pair_port[stage - 1];
+    end
+    first_index <= index[26];
   end
+
+  // a waiting first leaves its write-back to its second, one cycle later; with no second
+  // following it, its head is not written at all
+  assign pair_deferred = waits[26];
+  assign pair_write_back = pair[26];
 
   // loop hazard: a node may not be issued again before its write-back
   logic [31:0] busy;
@@ -82,11 +135,13 @@ module hns_newton (
       for (int entry = 0; entry < 32; entry++) begin
         if (decode_node && decode_index == 5'(entry)) begin
           busy[entry] <= 1'b1;
-        end else if (node[26] && index[26] == 5'(entry)) begin
+        end else if (node[26] && !pair[25] && index[26] == 5'(entry)) begin
+          busy[entry] <= 1'b0;
+        end else if (pair[26] && first_index == 5'(entry)) begin
           busy[entry] <= 1'b0;
         end
       end
-      error_hazard <= decode_node && busy[decode_index];
+      error_hazard <= (decode_node && busy[decode_index]) || unmatched;
     end
   end
 
@@ -108,6 +163,7 @@ module hns_newton (
   );
 
   // stage 23: damping, a correction past a port's head difference is halved once
+  logic [31:0] node_correction;
   logic over0;
   logic over1;
   logic under0;
@@ -119,14 +175,16 @@ module hns_newton (
   logic damp;
   logic [31:0] half_correction;
 
+  assign node_correction = pair[23] ? pair_second : correction;
+
   hns_fp_less u_less_over0 (
     .a  (difference0),
-    .b  (correction),
+    .b  (node_correction),
     .lt (over0)
   );
 
   hns_fp_less u_less_under0 (
-    .a  (correction),
+    .a  (node_correction),
     .b  (difference0),
     .lt (under0)
   );
@@ -145,12 +203,12 @@ module hns_newton (
 
   hns_fp_less u_less_over1 (
     .a  (difference1),
-    .b  (correction),
+    .b  (node_correction),
     .lt (over1)
   );
 
   hns_fp_less u_less_under1 (
-    .a  (correction),
+    .a  (node_correction),
     .b  (difference1),
     .lt (under1)
   );
@@ -168,17 +226,99 @@ module hns_newton (
   );
 
   hns_fp_half u_half_correction (
-    .x (correction),
+    .x (node_correction),
     .y (half_correction)
   );
 
-  assign damp = (active0 && ((rising0 && over0) || (falling0 && under0)))
-             || (active1 && ((rising1 && over1) || (falling1 && under1)));
+  logic past0;
+  logic past1;
+
+  assign past0 = active0 && ((rising0 && over0) || (falling0 && under0));
+  assign past1 = active1 && ((rising1 && over1) || (falling1 && under1));
+
+  // pair valve: the relative correction against the second's pair port difference
+  logic [31:0] pair_difference;
+  logic        pair_active;
+  logic        pair_rising;
+  logic        pair_falling;
+  logic        relative_over;
+  logic        relative_under;
+  logic        past_pair;
+
+  assign pair_difference = pair_port[23] ? difference1 : difference0;
+  assign pair_active = pair_port[23] ? active1 : active0;
+  assign pair_rising = pair_port[23] ? rising1 : rising0;
+  assign pair_falling = pair_port[23] ? falling1 : falling0;
+
+  hns_fp_less u_less_relative_over (
+    .a  (pair_difference),
+    .b  (pair_relative),
+    .lt (relative_over)
+  );
+
+  hns_fp_less u_less_relative_under (
+    .a  (pair_relative),
+    .b  (pair_difference),
+    .lt (relative_under)
+  );
+
+  assign past_pair = pair_active && ((pair_rising && relative_over) || (pair_falling && relative_under));
+
+  always_comb begin
+    if (!pair[23]) begin
+      damp = past0 || past1;
+    end else if (pair_port[23]) begin
+      damp = past_pair || past0;
+    end else begin
+      damp = past_pair || past1;
+    end
+  end
+
+  // other port of every update, held one cycle for the first of a pair
+  logic [31:0] first_other_difference;
+  logic        first_other_active;
+  logic        first_other_rising;
+  logic        first_other_falling;
+
+  always_ff @(posedge clk) begin
+    first_other_difference <= pair_port[23] ? difference0 : difference1;
+    first_other_active <= pair_port[23] ? active0 : active1;
+    first_other_rising <= pair_port[23] ? rising0 : rising1;
+    first_other_falling <= pair_port[23] ? falling0 : falling1;
+  end
+
+  // first's correction against its other port, in the second's stage 23
+  logic        first_over;
+  logic        first_under;
+  logic        first_damp;
+  logic [31:0] half_first;
+
+  hns_fp_less u_less_first_over (
+    .a  (first_other_difference),
+    .b  (pair_first),
+    .lt (first_over)
+  );
+
+  hns_fp_less u_less_first_under (
+    .a  (pair_first),
+    .b  (first_other_difference),
+    .lt (first_under)
+  );
+
+  hns_fp_half u_half_first (
+    .x (pair_first),
+    .y (half_first)
+  );
+
+  assign first_damp = past_pair
+                   || (first_other_active && ((first_other_rising && first_over) || (first_other_falling && first_under)));
 
   logic [31:0] correction_24;
   logic [31:0] head_24;
-  logic [31:0] old_head [25:26];
+  logic [31:0] old_head [25:27];
   logic        finite [24:26];
+  logic [31:0] first_correction_24;
+  logic        first_finite [24:26];
   logic [31:0] integrated [24:26];
   logic        integrated_finite [24:26];
   logic        integrated_positive [24:26];
@@ -191,11 +331,16 @@ module hns_newton (
   );
 
   always_ff @(posedge clk) begin
-    correction_24 <= damp ? half_correction : correction;
+    correction_24 <= damp ? half_correction : node_correction;
     head_24 <= head;
     old_head[25] <= head_24;
     old_head[26] <= old_head[25];
-    finite[24] <= residual_finite && correction[30:23] != 8'hff;
+    old_head[27] <= old_head[26];
+    finite[24] <= (pair[23] || residual_finite) && node_correction[30:23] != 8'hff;
+    first_correction_24 <= first_damp ? half_first : pair_first;
+    first_finite[24] <= pair_first[30:23] != 8'hff;
+    first_finite[25] <= first_finite[24];
+    first_finite[26] <= first_finite[25];
     finite[25] <= finite[24];
     finite[26] <= finite[25];
     integrated[24] <= integrated_23;
@@ -218,14 +363,28 @@ module hns_newton (
     .y   (corrected_26)
   );
 
+  // second corrected head, for the first of a pair
+  logic [31:0] first_corrected_26;
+
+  hns_fp_add u_add_first_head (
+    .clk (clk),
+    .a   (old_head[25]),
+    .b   (first_correction_24),
+    .y   (first_corrected_26)
+  );
+
   // stage 26: vapor clamp and write-back
+  // both flags of a pair were clear at the first's decode and are not read again, so a pair
+  // never integrates its cavity volumes
   logic nonfinite;
   logic below_vapor;
+  logic clamped;
   logic integrate;
 
   assign clamp_index = index[26];
   assign nonfinite = !finite[26] || corrected_26[30:23] == 8'hff;
-  assign integrate = clamp && last[26];
+  assign clamped = clamp && !pair[26];
+  assign integrate = clamped && last[26];
 
   hns_fp_less u_less_vapor (
     .a  (corrected_26),
@@ -234,19 +393,38 @@ module hns_newton (
   );
 
   assign write_index = index[26];
-  assign head_write = node[26] && !nonfinite;
-  assign head_value = clamp || below_vapor ? vapor_head : corrected_26;
+  assign head_write = node[26] && !waits[26] && !nonfinite;
+  assign head_value = clamped || below_vapor ? vapor_head : corrected_26;
   assign volume_write = head_write && integrate && integrated_finite[26];
   assign volume_value = integrated_positive[26] ? integrated[26] : POSITIVE_ZERO;
-  assign clamp_write = head_write && (clamp ? integrate && integrated_finite[26] && !integrated_positive[26] : below_vapor);
-  assign clamp_value = !clamp;
+  assign clamp_write = head_write && (clamped ? integrate && integrated_finite[26] && !integrated_positive[26] : below_vapor);
+  assign clamp_value = !clamped;
   assign result_head = nonfinite ? old_head[26] : head_value;
+
+  // the first's head and flag
+  logic first_nonfinite;
+  logic first_below_vapor;
+
+  assign first_nonfinite = !first_finite[26] || first_corrected_26[30:23] == 8'hff;
+
+  hns_fp_less u_less_first_vapor (
+    .a  (first_corrected_26),
+    .b  (vapor_head),
+    .lt (first_below_vapor)
+  );
+
+  assign pair_write_index = first_index;
+  assign pair_head_write = pair[26] && !first_nonfinite;
+  assign pair_head_value = first_below_vapor ? vapor_head : first_corrected_26;
+  assign pair_clamp_write = pair_head_write && first_below_vapor;
+  assign pair_result_head = first_nonfinite ? old_head[27] : pair_head_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_nonfinite <= 1'b0;
     end else begin
-      error_nonfinite <= node[26] && (nonfinite || (integrate && !integrated_finite[26]));
+      error_nonfinite <= (node[26] && !waits[26] && (nonfinite || (integrate && !integrated_finite[26])))
+                      || (pair[26] && first_nonfinite);
     end
   end
 

@@ -28,6 +28,14 @@ module hns_node_file (
   input  logic [4:0]  clamp_index,
   output logic        clamp,
 
+  // clamp flags of a pair at the first's decode, and the first's flag at the pair write-back
+  input  logic [4:0]  decode_clamp_index,
+  output logic        decode_clamp,
+  input  logic [4:0]  partner_clamp_index,
+  output logic        partner_clamp,
+  input  logic        pair_clamp_write,
+  input  logic [4:0]  pair_clamp_index,
+
   // port conductances at decode
   input  logic [4:0]  conductance_index,
   output logic [31:0] conductance0,
@@ -117,6 +125,8 @@ module hns_node_file (
         clamped[node] <= load_data[0];
       end else if (clamp_write && state_write_index == 5'(node)) begin
         clamped[node] <= clamp_write_data;
+      end else if (pair_clamp_write && pair_clamp_index == 5'(node)) begin
+        clamped[node] <= 1'b1;
       end
     end
   end
@@ -127,6 +137,8 @@ module hns_node_file (
 
   assign volume = cavity[volume_index];
   assign clamp = clamped[clamp_index];
+  assign decode_clamp = clamped[decode_clamp_index];
+  assign partner_clamp = clamped[partner_clamp_index];
   assign conductance0 = g0[conductance_index];
   assign conductance1 = g1[conductance_index];
 

@@ -7,6 +7,9 @@ module hns_sense_out #(
   input  logic [LANES-1:0]    lane_sense_valid,
   input  logic [5*LANES-1:0]  lane_sense_index,
   input  logic [32*LANES-1:0] lane_sense_value,
+  input  logic [LANES-1:0]    lane_pair_valid,
+  input  logic [5*LANES-1:0]  lane_pair_index,
+  input  logic [32*LANES-1:0] lane_pair_value,
   input  logic                frame_done,
   input  logic [47:0]         frame_step,
   input  logic                overruns_clear,
@@ -23,23 +26,30 @@ module hns_sense_out #(
   logic [LANES-1:0]    write_valid;
   logic [5*LANES-1:0]  write_index;
   logic [32*LANES-1:0] write_value;
+  logic [LANES-1:0]    pair_valid;
+  logic [5*LANES-1:0]  pair_index;
+  logic [32*LANES-1:0] pair_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= '0;
+      pair_valid <= '0;
     end else begin
       write_valid <= lane_sense_valid;
+      pair_valid <= lane_pair_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     write_index <= lane_sense_index;
     write_value <= lane_sense_value;
+    pair_index <= lane_pair_index;
+    pair_value <= lane_pair_value;
   end
 
   // sense points
-  // each point is written by at most one update in a step; if two lanes name one point in a
-  // cycle, the lower lane wins
+  // each point is written by at most one update in a step; if two captures name one point in a
+  // cycle, the lower lane wins, and within a lane the update of that cycle
   logic [1023:0] points;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -48,6 +58,9 @@ module hns_sense_out #(
     end else begin
       for (int point = 0; point < 32; point++) begin
         for (int lane = LANES - 1; lane >= 0; lane--) begin
+          if (pair_valid[lane] && (pair_index[5*lane +: 5] == 5'(point))) begin
+            points[32*point +: 32] <= pair_value[32*lane +: 32];
+          end
           if (write_valid[lane] && (write_index[5*lane +: 5] == 5'(point))) begin
             points[32*point +: 32] <= write_value[32*lane +: 32];
           end
