@@ -6,7 +6,6 @@ module hns_fpu (
   input  logic        decode_first,
   input  logic        decode_active0,
   input  logic        decode_active1,
-  input  logic        decode_pair_port,
   input  logic [31:0] own_head,
   input  logic [31:0] port0_head,
   input  logic [31:0] port1_head,
@@ -52,22 +51,19 @@ module hns_fpu (
   localparam logic [31:0] POSITIVE_ZERO = 32'h00000000;
 
   // control pipeline
-  logic [1:0]  op [3:12];
-  logic        first [3:12];
+  logic [1:0]  op [3:11];
+  logic        first [3:11];
   logic        active_0 [3:23];
   logic        active_1 [3:23];
-  logic        pair_port [3:12];
 
   always_ff @(posedge clk) begin
     op[3] <= decode_op;
     first[3] <= decode_first;
     active_0[3] <= decode_active0;
     active_1[3] <= decode_active1;
-    pair_port[3] <= decode_pair_port;
-    for (int stage = 4; stage <= 12; stage++) begin
+    for (int stage = 4; stage <= 11; stage++) begin
       op[stage] <= op[stage - 1];
       first[stage] <= first[stage - 1];
-      pair_port[stage] <= pair_port[stage - 1];
     end
     for (int stage = 4; stage <= 23; stage++) begin
       active_0[stage] <= active_0[stage - 1];
@@ -80,14 +76,14 @@ module hns_fpu (
   logic node_8;
   logic node_9;
   logic node_10;
-  logic node_12;
+  logic node_11;
 
   assign node_5 = op[5] == OP_NODE;
   assign node_7 = op[7] == OP_NODE;
   assign node_8 = op[8] == OP_NODE;
   assign node_9 = op[9] == OP_NODE;
   assign node_10 = op[10] == OP_NODE;
-  assign node_12 = op[12] == OP_NODE;
+  assign node_11 = op[11] == OP_NODE;
 
   // decode operands
   logic [31:0] head [3:23];
@@ -363,15 +359,23 @@ module hns_fpu (
     .y   (slope1_12)
   );
 
-  // stage 11
+  // stage 11: operand selects of the port flow sum are registered ahead of the adder
   logic [31:0] balance [12:14];
   logic [31:0] sum_12;
+  logic        take_flow0;
+  logic        take_sum;
+  logic        take_balance;
+  logic        take_flow1;
 
   always_ff @(posedge clk) begin
     balance[12] <= balance_11;
     balance[13] <= balance[12];
     balance[14] <= balance[13];
     sum_12 <= sum_gather;
+    take_flow0 <= node_11 ? active_0[11] : first[11];
+    take_sum <= !node_11 && !first[11];
+    take_balance <= !node_11;
+    take_flow1 <= node_11 && active_1[11];
   end
 
   // stage 12: port sums, or the gather's step sum
@@ -379,7 +383,6 @@ module hns_fpu (
   logic [31:0] half_slope1;
   logic [31:0] slope0;
   logic [31:0] slope1;
-  logic        take_flow0;
   logic [31:0] flows_a;
   logic [31:0] flows_b;
   logic [31:0] flows_14;
@@ -398,9 +401,8 @@ module hns_fpu (
   assign slope0 = !active_0[12] ? POSITIVE_ZERO : linear[0][12] ? slope0_12 : half_slope0;
   assign slope1 = !active_1[12] ? POSITIVE_ZERO : linear[1][12] ? slope1_12 : half_slope1;
 
-  assign take_flow0 = node_12 ? active_0[12] : first[12];
-  assign flows_a = take_flow0 ? flow0_12 : node_12 ? POSITIVE_ZERO : sum_12;
-  assign flows_b = !node_12 ? balance[12] : active_1[12] ? flow1_12 : POSITIVE_ZERO;
+  assign flows_a = take_flow0 ? flow0_12 : take_sum ? sum_12 : POSITIVE_ZERO;
+  assign flows_b = take_balance ? balance[12] : take_flow1 ? flow1_12 : POSITIVE_ZERO;
 
   hns_fp_add u_add_flows (
     .clk (clk),
@@ -493,20 +495,17 @@ module hns_fpu (
     .y   (correction_23)
   );
 
-  // stage 12: rest slope and rest residual without the pair port
-  logic [31:0] other_slope;
+  // stage 12: rest slope and rest residual, without the pair port, which is port 0
   logic [31:0] other_flow;
   logic [31:0] rest_slope_14;
   logic [31:0] rest_14;
 
-  assign other_slope = pair_port[12] ? slope0 : slope1;
-  assign other_flow = pair_port[12] ? (active_0[12] ? flow0_12 : POSITIVE_ZERO)
-                                    : (active_1[12] ? flow1_12 : POSITIVE_ZERO);
+  assign other_flow = active_1[12] ? flow1_12 : POSITIVE_ZERO;
 
   hns_fp_add u_add_rest_slope (
     .clk (clk),
     .a   (admittance[12]),
-    .b   (other_slope),
+    .b   (slope1),
     .y   (rest_slope_14)
   );
 
@@ -521,7 +520,7 @@ module hns_fpu (
   logic [31:0] pair_slope [13:16];
 
   always_ff @(posedge clk) begin
-    pair_slope[13] <= pair_port[12] ? slope1 : slope0;
+    pair_slope[13] <= slope0;
     for (int stage = 14; stage <= 16; stage++) begin
       pair_slope[stage] <= pair_slope[stage - 1];
     end

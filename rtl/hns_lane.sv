@@ -243,15 +243,18 @@ module hns_lane #(
   assign decode_end = slot_word[56:51];
   assign decode_first = slot_word[50];
   assign decode_last = slot_word[56];
-  assign kind0 = slot_word[49:48];
-  assign other0 = slot_word[47:43];
-  assign gchan0 = slot_word[42:38];
-  assign kind1 = slot_word[37:36];
-  assign other1 = slot_word[35:31];
-  assign gchan1 = slot_word[30:26];
   assign pair_role = slot_word[25:24];
   assign pair_port = slot_word[23];
-  assign partner = pair_port ? other1 : other0;
+
+  // The pipeline takes the pair port as its port 0, so that the pair solve needs no port
+  // selects. A single update treats both ports alike and gives the same bits in either order.
+  assign kind0 = pair_port ? slot_word[37:36] : slot_word[49:48];
+  assign other0 = pair_port ? slot_word[35:31] : slot_word[47:43];
+  assign gchan0 = pair_port ? slot_word[30:26] : slot_word[42:38];
+  assign kind1 = pair_port ? slot_word[49:48] : slot_word[37:36];
+  assign other1 = pair_port ? slot_word[47:43] : slot_word[35:31];
+  assign gchan1 = pair_port ? slot_word[42:38] : slot_word[30:26];
+  assign partner = other0;
   assign decode_dest = slot_word[50:48];
   assign decode_dest_line = slot_word[47:42];
   assign decode_line = decode_op == OP_SCATTER ? decode_dest_line : decode_end;
@@ -414,6 +417,8 @@ module hns_lane #(
   logic        pair_clamp_write;
   logic [31:0] conductance0;
   logic [31:0] conductance1;
+  logic [31:0] file_conductance0;
+  logic [31:0] file_conductance1;
   logic        state_load;
   logic [1:0]  state_field;
 
@@ -450,9 +455,12 @@ module hns_lane #(
     .pair_clamp_write    (pair_clamp_write),
     .pair_clamp_index    (pair_write_index),
     .conductance_index   (decode_node),
-    .conductance0        (conductance0),
-    .conductance1        (conductance1)
+    .conductance0        (file_conductance0),
+    .conductance1        (file_conductance1)
   );
+
+  assign conductance0 = pair_port ? file_conductance1 : file_conductance0;
+  assign conductance1 = pair_port ? file_conductance0 : file_conductance1;
 
   // history and node store ports
   logic        char_a_men;
@@ -540,44 +548,43 @@ module hns_lane #(
   logic        active1;
 
   hns_fpu u_fpu (
-    .clk              (clk),
-    .decode_op        (decode_op),
-    .decode_first     (decode_first),
-    .decode_active0   (kind0 != 2'd0),
-    .decode_active1   (kind1 != 2'd0),
-    .decode_pair_port (pair_port),
-    .own_head         (own_head),
-    .port0_head       (port0_head),
-    .port1_head       (port1_head),
-    .conductance0     (conductance0),
-    .conductance1     (conductance1),
-    .channel0         (channel0),
-    .channel1         (channel1),
-    .low_word         (slot_word[31:0]),
-    .delta            (delta),
-    .delta_half       (delta_half),
-    .delta_t1         (delta_t1),
-    .delta_t3         (delta_t3),
-    .flow_word        (flow_word),
-    .node_word        (node_word),
-    .char_word        (char_word),
-    .sum_node         (sum_node),
-    .sum_gather       (sum_gather),
-    .wave_out         (wave_out),
-    .flow_out         (flow_out),
-    .end_sum          (end_sum),
-    .step_sum         (step_sum),
-    .residual         (residual),
-    .correction       (correction),
-    .pair_first       (pair_first),
-    .pair_second      (pair_second),
-    .pair_relative    (pair_relative),
-    .residual_finite  (residual_finite),
-    .head_late        (head_late),
-    .difference0      (difference0),
-    .difference1      (difference1),
-    .active0          (active0),
-    .active1          (active1)
+    .clk             (clk),
+    .decode_op       (decode_op),
+    .decode_first    (decode_first),
+    .decode_active0  (kind0 != 2'd0),
+    .decode_active1  (kind1 != 2'd0),
+    .own_head        (own_head),
+    .port0_head      (port0_head),
+    .port1_head      (port1_head),
+    .conductance0    (conductance0),
+    .conductance1    (conductance1),
+    .channel0        (channel0),
+    .channel1        (channel1),
+    .low_word        (slot_word[31:0]),
+    .delta           (delta),
+    .delta_half      (delta_half),
+    .delta_t1        (delta_t1),
+    .delta_t3        (delta_t3),
+    .flow_word       (flow_word),
+    .node_word       (node_word),
+    .char_word       (char_word),
+    .sum_node        (sum_node),
+    .sum_gather      (sum_gather),
+    .wave_out        (wave_out),
+    .flow_out        (flow_out),
+    .end_sum         (end_sum),
+    .step_sum        (step_sum),
+    .residual        (residual),
+    .correction      (correction),
+    .pair_first      (pair_first),
+    .pair_second     (pair_second),
+    .pair_relative   (pair_relative),
+    .residual_finite (residual_finite),
+    .head_late       (head_late),
+    .difference0     (difference0),
+    .difference1     (difference1),
+    .active0         (active0),
+    .active1         (active1)
   );
 
   // node Newton and cavitation
@@ -595,7 +602,6 @@ module hns_lane #(
     .decode_index         (decode_node),
     .decode_last          (decode_last),
     .decode_role          (pair_role),
-    .decode_pair_port     (pair_port),
     .decode_partner       (partner),
     .decode_clamp         (decode_clamp),
     .decode_partner_clamp (partner_clamp),

@@ -7,7 +7,6 @@ module hns_newton (
   input  logic [4:0]  decode_index,
   input  logic        decode_last,
   input  logic [1:0]  decode_role,
-  input  logic        decode_pair_port,
   input  logic [4:0]  decode_partner,
   input  logic        decode_clamp,
   input  logic        decode_partner_clamp,
@@ -70,7 +69,6 @@ module hns_newton (
   logic       last [3:26];
   logic       waits [3:26];
   logic       pair [3:26];
-  logic       pair_port [3:23];
   logic [4:0] first_index;
 
   // pair decision at the first's decode: it waits for its second unless either flag is set
@@ -108,13 +106,9 @@ module hns_newton (
     partner_3 <= decode_partner;
     index[3] <= decode_index;
     last[3] <= decode_last;
-    pair_port[3] <= decode_pair_port;
     for (int stage = 4; stage <= 26; stage++) begin
       index[stage] <= index[stage - 1];
       last[stage] <= last[stage - 1];
-    end
-    for (int stage = 4; stage <= 23; stage++) begin
-      pair_port[stage] <= pair_port[stage - 1];
     end
     first_index <= index[26];
   end
@@ -236,43 +230,26 @@ module hns_newton (
   assign past0 = active0 && ((rising0 && over0) || (falling0 && under0));
   assign past1 = active1 && ((rising1 && over1) || (falling1 && under1));
 
-  // pair valve: the relative correction against the second's pair port difference
-  logic [31:0] pair_difference;
-  logic        pair_active;
-  logic        pair_rising;
-  logic        pair_falling;
-  logic        relative_over;
-  logic        relative_under;
-  logic        past_pair;
-
-  assign pair_difference = pair_port[23] ? difference1 : difference0;
-  assign pair_active = pair_port[23] ? active1 : active0;
-  assign pair_rising = pair_port[23] ? rising1 : rising0;
-  assign pair_falling = pair_port[23] ? falling1 : falling0;
+  // pair valve, port 0 of a pair member: the relative correction against the second's
+  // head difference
+  logic relative_over;
+  logic relative_under;
+  logic past_pair;
 
   hns_fp_less u_less_relative_over (
-    .a  (pair_difference),
+    .a  (difference0),
     .b  (pair_relative),
     .lt (relative_over)
   );
 
   hns_fp_less u_less_relative_under (
     .a  (pair_relative),
-    .b  (pair_difference),
+    .b  (difference0),
     .lt (relative_under)
   );
 
-  assign past_pair = pair_active && ((pair_rising && relative_over) || (pair_falling && relative_under));
-
-  always_comb begin
-    if (!pair[23]) begin
-      damp = past0 || past1;
-    end else if (pair_port[23]) begin
-      damp = past_pair || past0;
-    end else begin
-      damp = past_pair || past1;
-    end
-  end
+  assign past_pair = active0 && ((rising0 && relative_over) || (falling0 && relative_under));
+  assign damp = past1 || (pair[23] ? past_pair : past0);
 
   // other port of every update, held one cycle for the first of a pair
   logic [31:0] first_other_difference;
@@ -281,10 +258,10 @@ module hns_newton (
   logic        first_other_falling;
 
   always_ff @(posedge clk) begin
-    first_other_difference <= pair_port[23] ? difference0 : difference1;
-    first_other_active <= pair_port[23] ? active0 : active1;
-    first_other_rising <= pair_port[23] ? rising0 : rising1;
-    first_other_falling <= pair_port[23] ? falling0 : falling1;
+    first_other_difference <= difference1;
+    first_other_active <= active1;
+    first_other_rising <= rising1;
+    first_other_falling <= falling1;
   end
 
   // first's correction against its other port, in the second's stage 23
