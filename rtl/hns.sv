@@ -40,9 +40,9 @@ module hns #(
 
   // lane timing seen from the hub
   // a lane takes seq_issue into its entry register and reports the slot on lane_issue four
-  // cycles later, and every sense capture leaves it 28 cycles after its slot arrived. the
-  // sense frame of a step is taken when the last capture of that step has landed and before
-  // the first capture of the next one lands
+  // cycles later, and every sense capture leaves it 28 cycles after its slot arrived, a pair's
+  // first with its second one slot later. the sense frame of a step is taken when the last
+  // capture of that step has landed and before the first capture of the next one lands
   localparam int SEQ_STAGES = 2;
   localparam int LANE_ISSUE_LATENCY = 4;
   localparam int LANE_SENSE_LATENCY = 28;
