@@ -27,6 +27,7 @@ export SDC_FUNC SDC_SHIFT SDC_MBIST
 include tools/tools.mk
 include tools/scan_check.mk
 include tools/sim_checks.mk
+include tools/faults.mk
 
 .PHONY: all synth synthesis floorplan pdn place cts route finish views copy-views signoff early equivalence clean FORCE
 .PHONY: picture check-floorplan clock-check ci converge-check typical-timing
@@ -153,10 +154,41 @@ copy-views: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
+# The LEF's pins against the layout and the sign-off taps, then each Liberty model read
+# back against the block's own timing at its corner: one arc of each port group, the clock
+# insertion delays, and setup and hold of registered inputs. views-check-bad feeds each
+# check a bad view (one VDD pin shape moved 30 um, one slow output arc 10 ps late) and
+# passes only when both checks fail on them.
+.PHONY: views-check views-check-bad
+views-check: views
+	python3 scripts/views_lef.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(BUILD)/final.def signoff/$(DESIGN_TOP).toml
+	for corner in $(VIEW_CORNERS); do \
+	  ( export VIEWS_CORNER=$$corner; $(call run_check,views_timing,views_timing_$$corner) ) || exit 1; \
+	done
+
+views-check-bad: views
+	mkdir -p $(BUILD)/views_bad
+	awk '/PIN VDD/ { inside = 1 } inside && /^ *RECT/ && !moved { $$2 += 30; $$4 += 30; moved = 1 } { print }' \
+	  $(VIEWS_DIR)/$(DESIGN_TOP).lef > $(BUILD)/views_bad/$(DESIGN_TOP).lef
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP).lef $(BUILD)/views_bad/$(DESIGN_TOP).lef
+	! python3 scripts/views_lef.py $(BUILD)/views_bad/$(DESIGN_TOP).lef $(BUILD)/final.def signoff/$(DESIGN_TOP).toml
+	awk 'index($$0, "pin(\"sense_tdata[0]\")") { inside = 1 } inside && /^    }/ { inside = 0 } \
+	  inside && /^ values/ { line = $$0; out = ""; \
+	    while (match(line, /[0-9.]+/)) { out = out substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) + 0.01); line = substr(line, RSTART + RLENGTH) } \
+	    $$0 = out line } { print }' $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib > $(BUILD)/views_bad/$(DESIGN_TOP)_slow.lib
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(BUILD)/views_bad/$(DESIGN_TOP)_slow.lib
+	! ( export VIEWS_CORNER=slow VIEWS_LIB=$(BUILD)/views_bad/$(DESIGN_TOP)_slow.lib; \
+	  $(call run_check,views_timing,views_timing_bad) )
+
 # checks
 CHECK_STAGE ?= place
 
+# The -built variants of a check read the saved files as they stand and remake no stage,
+# as in the sign-off run's copies of the build.
+.PHONY: check-floorplan-built
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+
+check-floorplan check-floorplan-built:
 	CHECK_STAGE=$(CHECK_STAGE) $(call run_check,check_floorplan,check_$(CHECK_STAGE))
 
 clock-check: $(BUILD)/route.odb
@@ -181,13 +213,17 @@ SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
 GRID_DIR = $(BUILD)/grid
 EM_RAIL_LEFS := $(GRID_DIR)/sg13g2_stdcell_rails.lef $(wordlist 2,$(words $(EM_LEFS)),$(EM_LEFS))
 
-.PHONY: em-check em-check-signoff
+.PHONY: em-check em-check-built em-check-signoff
 em-check: $(BUILD)/final.def
 	mkdir -p $(GRID_DIR)
 	python3 scripts/rail_pins_lef.py $(PLATFORM_LEF)/sg13g2_stdcell.lef $(GRID_DIR)/sg13g2_stdcell_rails.lef
 	GRID_DIR=$(GRID_DIR) GRID_POWER=$(SIGNOFF_DIR)/power/instances.tsv GRID_DEF=$(BUILD)/final.def \
 	  GRID_CELL_LEF=$(GRID_DIR)/sg13g2_stdcell_rails.lef $(call run_script,scripts/grid_currents.tcl,$(BUILD)/logs/grid_currents.log)
 	grep -E "^grid:|Worstcase IR drop|Percentage drop" $(BUILD)/logs/grid_currents.log
+	python3 scripts/em_check.py $(GRID_DIR) $(BUILD)/final.def $(PLATFORM_LEF)/sg13g2_tech.lef $(EM_RAIL_LEFS)
+
+# the judgement alone, on the grid currents that em-check solved last
+em-check-built:
 	python3 scripts/em_check.py $(GRID_DIR) $(BUILD)/final.def $(PLATFORM_LEF)/sg13g2_tech.lef $(EM_RAIL_LEFS)
 
 em-check-signoff: $(BUILD)/final.def

@@ -82,9 +82,10 @@ if {$view eq "abstract"} {
   set ::clock_tree_built 1
   read_sdc $sdc_dir/[file tail $sdc_file]
 
+  read_wire_rc
+
   # The flow's extraction rules have one nominal model, so every corner's
   # parasitics come from it.
-  source $rc_file
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views_dir/${design}_$view.spef
   read_spef $views_dir/${design}_$view.spef
