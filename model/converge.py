@@ -24,6 +24,10 @@ TOLERANCE = 1.0e-3
 UNJUDGED = {
     "errors": "injects a NaN, a misrouted scatter and a loop hazard, whose results are flagged, not converged",
     "limits": "holds heads near 2^98 m, for which only finite heads and a clear error word are promised",
+    "pairnan": "drives NaN and an overflowing flow into pair solves, whose nodes keep their heads",
+    "pairfirst": "injects a first with no second, which writes nothing and is flagged",
+    "pairsecond": "injects a second with no first, which runs alone and is flagged",
+    "pairmatch": "injects firsts followed by seconds of other pairs, which are flagged",
 }
 TOLERANCE_SCHEDULED = 2.0e-4
 

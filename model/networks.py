@@ -354,6 +354,115 @@ def limits(lanes):
     return dict(network=network, steps=steps, frames=frames)
 
 
+def pairs(lanes):
+    """Two valve-joined pairs in a chain: each pair has one node drawn below vapor head and refilled while
+    its partner stays above, and the second of one pair reads the first of the other 25 slots after that
+    first's issue, one slot before the pair's heads become visible."""
+    builder = Builder(lanes, 7)
+    drained = builder.node(0, head=20.0, cs=0.2 * STORAGE)
+    held = builder.node(0, head=20.0, cs=4.0 * STORAGE)
+    reader = builder.node(0, head=20.0, cs=4.0 * STORAGE)
+    pulled = builder.node(0, head=20.0, cs=0.2 * STORAGE)
+    pipes = [
+        builder.pipe(drained, reader, 3, y=ADMITTANCE, r=FRICTION),
+        builder.pipe(held, pulled, 2, y=ADMITTANCE, r=FRICTION),
+    ]
+    builder.valve(drained, held, channel=2)
+    builder.valve(held, reader, channel=6, g=0.2 * ORIFICE)
+    builder.valve(reader, pulled, channel=5)
+    builder.valve(drained, boundary=3, channel=4, g=0.8 * ORIFICE)
+    builder.valve(pulled, boundary=7, g=4.0 * ORIFICE)
+    for point, node in enumerate((drained, held, reader, pulled)):
+        builder.sense_head(point, node)
+    for point, (pipe, end) in enumerate(((0, "a"), (0, "b"), (1, "a"), (1, "b"))):
+        builder.sense_flow(16 + point, pipes[pipe], end)
+    steps = 24
+    frames = []
+    for step in range(steps):
+        drain = 1.0 if step < 4 else 0.0
+        pull = -40.0 if 10 <= step < 13 else 20.0
+        values = [SUPPLY, TANK, 0.5, -40.0, drain, 0.5, 0.5, pull] + [0.5] * 8
+        frames.append([1, _bits(values)])
+    initial = [SUPPLY, TANK, 0.5, -40.0, 1.0, 0.5, 0.5, 20.0] + [0.5] * 8
+    return dict(network=builder.network(initial), steps=steps, frames=frames)
+
+
+def pairnan(lanes):
+    """Non-finite values inside the pair solve: a NaN on a pair valve's spool channel and on a first's other
+    port, which leave both heads of the pair, and a port flow so large that one node's correction overflows
+    while its partner, whose storage is huge, is written as usual."""
+    builder = Builder(lanes, 8)
+    nodes = [builder.node(0, head=h, cs=STORAGE) for h in (30.0, 28.0, 32.0, 26.0)]
+    anchored = builder.node(0, head=24.0, cs=2.0 ** 32)
+    loose = builder.node(0, head=22.0, cs=STORAGE)
+    driven = builder.node(0, head=20.0, cs=STORAGE)
+    held = builder.node(0, head=18.0, cs=2.0 ** 32)
+    members = nodes + [anchored, loose, driven, held]
+    pipes = [builder.pipe(members[index], members[(index + 1) % 8], 2 + index % 3) for index in range(8)]
+
+    # pair valves first, so that each pair takes its partner before the other valves are seen
+    builder.valve(nodes[0], nodes[1], channel=2)
+    builder.valve(nodes[2], nodes[3], channel=3)
+    builder.valve(loose, anchored, channel=3)
+    builder.valve(held, driven, channel=3)
+    builder.valve(nodes[0], boundary=0, g=4.0 * ORIFICE)
+    builder.valve(nodes[1], boundary=1, g=4.0 * ORIFICE)
+    builder.valve(nodes[2], boundary=0, channel=4)
+    builder.valve(nodes[3], boundary=1)
+
+    # a boundary at 2^60 m through spools that are shut but for one step each, when G * d is 2^127
+    # and the flow times the partner's slope overflows
+    builder.valve(loose, boundary=8, channel=9, g=1.0)
+    builder.valve(driven, boundary=8, channel=10, g=1.0)
+
+    for point, node in enumerate(members):
+        builder.sense_head(point, node)
+    for point, pipe in enumerate(pipes):
+        builder.sense_flow(16 + point, pipe, "a")
+    steps = 12
+    frames = []
+    for step in range(steps):
+        values = [SUPPLY, TANK, 0.6, 0.5, 0.7] + [0.5] * 3 + [2.0 ** 60, 0.0, 0.0] + [0.5] * 5
+        if step in (2, 3):
+            values[2] = fp32.NAN
+        if step == 5:
+            values[4] = fp32.NAN
+        if step == 7:
+            values[9] = 2.0 ** 67
+        if step == 9:
+            values[10] = 2.0 ** 67
+        frames.append([1, _bits(values)])
+    initial = [SUPPLY, TANK, 0.6, 0.5, 0.7] + [0.5] * 3 + [2.0 ** 60, 0.0, 0.0] + [0.5] * 5
+    return dict(network=builder.network(initial), steps=steps, frames=frames)
+
+
+def pairfirst(lanes):
+    """The pairs network with an extra copy of a first's last update in an empty slot after the scatters,
+    with no second after it."""
+    case = pairs(lanes)
+    case["broken_pair"] = "first"
+    case["network"]["sweeps"] = 2
+    return case
+
+
+def pairsecond(lanes):
+    """The pairs network with an extra copy of a second's last update in an empty slot after the scatters,
+    with no first before it."""
+    case = pairs(lanes)
+    case["broken_pair"] = "second"
+    case["network"]["sweeps"] = 2
+    return case
+
+
+def pairmatch(lanes):
+    """The pairs network with two firsts each followed by a second of another pair: one second names the
+    first but is not its partner, and one first names the second, which names another node."""
+    case = pairs(lanes)
+    case["broken_pair"] = "match"
+    case["network"]["sweeps"] = 2
+    return case
+
+
 CASES = {
     "workload": workload,
     "basic": basic,
@@ -363,12 +472,17 @@ CASES = {
     "underrun": underrun,
     "errors": errors,
     "limits": limits,
+    "pairs": pairs,
+    "pairnan": pairnan,
+    "pairfirst": pairfirst,
+    "pairsecond": pairsecond,
+    "pairmatch": pairmatch,
 }
 
 
 def compile_case(case):
     """Compile a case; the error case then sends one scatter to the first lane number that does not exist
-    and issues one node update again inside the loop."""
+    and issues one node update again inside the loop, and the broken pair cases get their extra words."""
     program = compiler.compile_network(case["network"])
     if case.get("missing_lane"):
         lanes = program["lanes"]
@@ -385,6 +499,8 @@ def compile_case(case):
         compiler.check_program(program)
     if case.get("hazard"):
         _inject_hazard(program)
+    if case.get("broken_pair"):
+        _inject_broken_pair(program, case["broken_pair"])
     return program
 
 
@@ -405,3 +521,36 @@ def _inject_hazard(program):
                 compiler.check_program(program)
                 return
     raise RuntimeError("no free slot for the loop hazard")
+
+
+def _flip_pair_port(word):
+    return word ^ (1 << 23)
+
+
+def _inject_broken_pair(program, kind):
+    """Copy the last updates of the first two pairs of lane 0 into empty slots after its scatters, which the
+    compiler would reject under C7. Every copy lies at least one loop after the pair's own write and before
+    the node's next GATHER, so that the broken pair is the only loop hazard."""
+    slots = program["lane"][0]["slots"]
+    fields = [compiler.decode(word) for word in slots]
+    firsts = [slot for slot, entry in enumerate(fields)
+              if entry["op"] == compiler.NODE and entry["pair_role"] == compiler.PAIR_FIRST and entry["last"]]
+    if len(firsts) < 2:
+        raise RuntimeError("lane 0 has fewer than two pairs for a broken pair")
+    (first_a, second_a), (first_b, second_b) = [(slots[slot], slots[slot + 1]) for slot in firsts[:2]]
+    start = max(slot for slot, entry in enumerate(fields) if entry["op"] != compiler.NOP) + 2
+    if kind == "first":
+        words = [[first_a]]
+    elif kind == "second":
+        words = [[second_b]]
+    else:
+        # the first of pair b turned to name its other port's node, then the second of pair a with its
+        # pair port turned to name its other node
+        words = [[_flip_pair_port(first_b), second_b], [first_a, _flip_pair_port(second_a)]]
+    slot = start
+    for group in words:
+        if slot + len(group) + 1 > compiler.SLOTS - compiler.LOOP:
+            raise RuntimeError("no empty slots for a broken pair")
+        for offset, word in enumerate(group):
+            slots[slot + offset] = word
+        slot += compiler.LOOP + len(group)
