@@ -106,6 +106,7 @@ module hns_tb;
   // run settings
   string test_name = "basic";
   string case_name = "";
+  bit case_given = 0;
   string cases_dir = "tests/cases";
   int seed = 1;
   int lanes = 0;
@@ -244,6 +245,7 @@ module hns_tb;
   int case_steps = 0;
   int case_updates = -1;
   bit have_errors = 0;
+  bit head_point [32];
   string case_loaded = "";
 
   function automatic bit file_exists(string path);
@@ -264,6 +266,26 @@ module hns_tb;
 
   function automatic logic [63:0] sense_word(int step, int index);
     return sense_file[1 + 17 * step + index];
+  endfunction
+
+  // sense points written by NODE words of the load stream's slot words
+  function automatic void find_head_points();
+    int position;
+    int count;
+    logic [63:0] word;
+    foreach (head_point[i]) head_point[i] = 0;
+    position = 1;
+    while (position <= load_count) begin
+      count = int'(load_file[position][31:0]);
+      if (position + count > load_count) break;
+      if (load_file[position][63:60] == 0) begin
+        for (int index = 1; index <= count; index++) begin
+          word = load_file[position + index];
+          if (word[63:62] == 2 && word[55]) head_point[word[54:50]] = 1;
+        end
+      end
+      position += 1 + count;
+    end
   endfunction
 
   task automatic read_case(input string name);
@@ -323,6 +345,7 @@ module hns_tb;
     load_count = int'(load_file[0]);
     case_steps = int'(valve_file[0]);
     case_loaded = name;
+    find_head_points();
     $display("case %s: %0d load words, %0d steps, %0d updates per step", folder, load_count, case_steps, case_updates);
   endtask
 
@@ -663,6 +686,8 @@ module hns_tb;
   longint last_frame_step = -1;
   bit frame_seen [STEP_MAX];
   int frame_mismatches = 0;
+  bit finite_heads = 0;
+  int heads_checked = 0;
 
   function automatic void check_frame();
     longint step;
@@ -679,6 +704,15 @@ module hns_tb;
     last_frame_step = step;
     frames_received++;
     if (step < STEP_MAX) frame_seen[step] = 1;
+    if (finite_heads) begin
+      for (int point = 0; point < 32; point++) begin
+        if (!head_point[point]) continue;
+        heads_checked++;
+        if (frame[1 + point / 2][32 * (point % 2) + 23 +: 8] == 8'hFF)
+          fail($sformatf("sense frame of step %0d holds head %h at point %0d, which is not finite", step,
+                         frame[1 + point / 2][32 * (point % 2) +: 32], point));
+      end
+    end
     if (step < compare_steps) begin
       wrong = -1;
       for (int index = 16; index >= 0; index--)
@@ -1091,6 +1125,17 @@ module hns_tb;
     feed_enable = 0;
   endtask
 
+  // every error bit clear, whatever the case's errors.hex holds
+  bit errors_clear = 0;
+
+  task automatic expect_no_errors(input string when);
+    logic [31:0] value;
+    for (int lane = 0; lane < lanes; lane++) reg_expect(REG_LANE_ERROR + 8'(lane), 0, $sformatf("LANE_ERROR[%0d] %s", lane, when));
+    reg_expect(REG_ERROR, 0, {"ERROR ", when});
+    reg_read(REG_STATUS, value);
+    expect_equal({"STATUS.error ", when}, value[4], 0);
+  endtask
+
   // one case from load to stop
   task automatic run_case(input string name, input bit gaps);
     read_case(name);
@@ -1110,10 +1155,43 @@ module hns_tb;
       wait_strobes(3);
       reg_read(REG_UPDATES, updates_seen);
       if (case_updates >= 0) expect_equal("UPDATES while running", updates_seen, case_updates);
+      if (errors_clear) expect_no_errors("while running");
     end
     stop_run(case_steps, $urandom_range(150, 8));
     check_run(case_steps, 0, 1);
     tready_mode = 0;
+  endtask
+
+  // A further case in the same run starts from a core reset, because sense points keep their values
+  // from one run to the next and a case expects those it never writes to read zero.
+  task automatic reset_for_case();
+    core_wait(16);
+    core_reset_pulse(RESET_MIN);
+    expect_reset_values();
+  endtask
+
+  // Heads far out of range: every head in every frame finite, and no error bit set at any time.
+  task automatic test_limits();
+    finite_heads = 1;
+    errors_clear = 1;
+    heads_checked = 0;
+    run_case(case_name, 0);
+    expect_no_errors("after the run");
+    if (heads_checked == 0) fail("no head was checked for a finite value");
+    $display("%0d heads in sense frames checked finite", heads_checked);
+    finite_heads = 0;
+    errors_clear = 0;
+  endtask
+
+  // A pair case with a fault whose error bits the specification gives: a non-finite correction sets
+  // the nonfinite bit, and a broken pair the loop hazard bit.
+  task automatic test_pair_errors(input string name, input logic [31:0] wanted);
+    logic [31:0] value;
+    reset_for_case();
+    run_case(name, 0);
+    if (case_loaded != name) return;
+    reg_read(REG_LANE_ERROR, value);
+    expect_equal($sformatf("LANE_ERROR[0] after the %s case", name), value, wanted);
   endtask
 
   task automatic test_workload();
@@ -2040,7 +2118,8 @@ module hns_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
-    if (!$value$plusargs("case=%s", case_name)) begin
+    case_given = $value$plusargs("case=%s", case_name);
+    if (!case_given) begin
       case (test_name)
         "streams": case_name = "underrun";
         "ring", "mbist", "resets", "crossing": case_name = "basic";
@@ -2056,11 +2135,28 @@ module hns_tb;
     case (test_name)
       "workload": test_workload();
       "basic": run_case(case_name, 1);
-      "xlane", "valves", "cavity", "limits": run_case(case_name, 0);
+      "xlane", "valves": run_case(case_name, 0);
+      "cavity": begin
+        run_case(case_name, 0);
+        // pairs also reads a pair's first one slot before the pair's heads may be seen
+        if (!case_given) begin
+          reset_for_case();
+          run_case("pairs", 0);
+        end
+      end
+      "limits": test_limits();
       "streams": test_streams();
       "ring": test_ring();
       "mbist": test_mbist();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        if (!case_given) begin
+          test_pair_errors("pairnan", 32'h01);
+          test_pair_errors("pairfirst", 32'h10);
+          test_pair_errors("pairsecond", 32'h10);
+          test_pair_errors("pairmatch", 32'h10);
+        end
+      end
       "resets": test_resets();
       "crossing": test_crossing();
       default: fail($sformatf("no test named %s", test_name));
