@@ -114,12 +114,17 @@ set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_needed [expr {$scan_area / $target_utilization + $keepout_area}]
-set margins [expr {2 * $aspect_ratio * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$margins + sqrt($margins * $margins + 4 * $aspect_ratio * $core_needed)) / (2 * $aspect_ratio)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$aspect_ratio * ($core_height + 2 * $margin_y) - 2 * $margin_x}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+if {[llength $frozen_die] == 2} {
+  set core_width [expr {round(([lindex $frozen_die 0] - 2 * $margin_x) / $site_width) * $site_width}]
+  set core_height [expr {round(([lindex $frozen_die 1] - 2 * $margin_y) / $row_height) * $row_height}]
+} else {
+  set core_needed [expr {$scan_area / $target_utilization + $keepout_area}]
+  set margins [expr {2 * $aspect_ratio * $margin_y - 2 * $margin_x}]
+  set core_height [expr {(-$margins + sqrt($margins * $margins + 4 * $aspect_ratio * $core_needed)) / (2 * $aspect_ratio)}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+  set core_width [expr {$aspect_ratio * ($core_height + 2 * $margin_y) - 2 * $margin_x}]
+  set core_width [expr {round($core_width / $site_width) * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set utilization [expr {$scan_area / ($core_width * $core_height - $keepout_area)}]
@@ -141,14 +146,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# hub column: its share of the flip-flops at the target utilization, and room for the load pins
+# hub column: its share of the flip-flops at the block's utilization, and room for the load pins
 set load_pins 0
 foreach bterm [$block getBTerms] {
   if {[string match load_* [$bterm getName]]} {
     incr load_pins
   }
 }
-set hub_width [expr {double($flops_hub) / $flops_total * $scan_area / ($target_utilization * $core_height)}]
+set hub_width [expr {double($flops_hub) / $flops_total * $scan_area / ($utilization * $core_height)}]
 set hub_pins_width [expr {$load_pins * 4 * $site_width + 2 * $macro_halo_pins}]
 if {$hub_width < $hub_pins_width} {
   set hub_width $hub_pins_width

@@ -50,6 +50,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # floorplan
 set aspect_ratio 1.5
 set target_utilization 0.62
+
+# outline frozen with the RTL at 62%; later RTL keeps it and raises the utilization
+set frozen_die {2551.68 1701.00}
 set core_margin 10.08
 set macro_halo 10.0
 set macro_halo_pins 20.0
@@ -127,7 +130,7 @@ set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set scan_enable_fanout 8
 
 # placement
-set place_density 0.70
+set place_density 0.78
 
 proc read_libraries {corner} {
   global slow_libs fast_libs
