@@ -183,6 +183,12 @@ command = "make check-floorplan-built BUILD=$build CHECK_STAGE=floorplan"
 says = "u_hist_flow.u_macro: FAIL halo"
 needs = ["$build/floorplan.odb"]
 
+[[fault]]
+name = "converge_no_pairs"
+patch = "tests/faults/converge_no_pairs.patch"
+command = "make converge-check"
+says = "FAIL workload"
+
 # The grid currents are those that make em-check solves from a sign-off run's instance
 # powers, after that run, so this fault waits for a release run.
 [[fault]]
