@@ -655,7 +655,7 @@ def check_program(program):
                                         lane=lane, slot=slot)
                 gathered_lines[fields["line"]] = (slot, node)
             if op == NODE:
-                _check_pair(slots, slot, fields, partners, lane)
+                _check_pair(slots, slot, fields, partners, lane, data["constants"])
                 for kind, other, channel in fields["ports"]:
                     if kind == 3:
                         raise ScheduleError("C7", "port kind 3 is not defined", lane=lane, slot=slot)
@@ -800,15 +800,19 @@ def check_program(program):
     return True
 
 
-def _check_pair(slots, slot, fields, partners, lane):
+def _check_pair(slots, slot, fields, partners, lane, constants):
     """C7 for the pair fields of one NODE word: the second directly after its first, the pair ports naming
-    each other, equal last flags, and one partner for every node."""
+    each other with the same valve, equal last flags, one partner for every node, and every update of a
+    paired node a pair update."""
     role = fields["pair_role"]
+    node = fields["node"]
+    paired = role != SINGLE
+    if partners.setdefault((node, "paired"), paired) != paired:
+        raise ScheduleError("C7", "node %d has both single and pair updates" % node, lane=lane, slot=slot)
     if role == SINGLE:
         return
     if role not in (PAIR_FIRST, PAIR_SECOND):
         raise ScheduleError("C7", "pair role 3 is not defined", lane=lane, slot=slot)
-    node = fields["node"]
     kind, partner, _ = fields["ports"][fields["pair_port"]]
     if kind != NODE_PORT:
         raise ScheduleError("C7", "pair port %d of node %d is not a port to a node" % (fields["pair_port"], node),
@@ -831,6 +835,12 @@ def _check_pair(slots, slot, fields, partners, lane):
                             "naming node %d" % (node, partner, second["node"], named), lane=lane, slot=slot)
     if second["last"] != fields["last"]:
         raise ScheduleError("C7", "first and second of a pair carry different last flags", lane=lane, slot=slot)
+    own_port = fields["pair_port"]
+    other_port = second["pair_port"]
+    if (fields["ports"][own_port][2] != second["ports"][other_port][2]
+            or constants[node][2 + own_port] != constants[partner][2 + other_port]):
+        raise ScheduleError("C7", "the pair ports of nodes %d and %d carry different valves" % (node, partner),
+                            lane=lane, slot=slot)
 
 
 # exchange ring replay

@@ -186,16 +186,23 @@ def _write_back(lane, n, time, head, correction, candidate, last, residual, chec
     return new_head
 
 
-def _single(lane, n, time, terms, last, point, hvap, points, write, step, slot):
-    residual = terms["residual"]
+def _single_correction(terms):
+    """The single update's damped correction and the refined reciprocal it used."""
     derivative = terms["derivative"]
     t, t2 = recip_seed(derivative)
     inverse = SUB(t, MUL(derivative, t2))
-    correction = MUL(residual, inverse)
+    correction = MUL(terms["residual"], inverse)
     for d in terms["differences"]:
         if d is not None and _passes(d, correction):
             correction = HALF(correction)
             break
+    return correction, inverse
+
+
+def _single(lane, n, time, terms, last, point, hvap, points, write, step, slot):
+    residual = terms["residual"]
+    derivative = terms["derivative"]
+    correction, inverse = _single_correction(terms)
     head = terms["head"]
     candidate = ADD(head, correction)
     new_head = _write_back(lane, n, time, head, correction, candidate, last, residual,
@@ -231,25 +238,36 @@ def _pair(lane, first, n, time, terms, last, point, hvap, points, write, step, s
     # damping: the pair valve in relative terms halves both, each other port its own node's
     d = t["differences"][t["pair_port"]]
     both = _passes(d, relative)
-    results = []
-    for member, correction, member_last, member_point in ((f, corrections[0], first["last"], first["point"]),
-                                                          (t, corrections[1], last, point)):
+    damped = []
+    for member, correction in ((f, corrections[0]), (t, corrections[1])):
         rest = 1 - member["pair_port"]
         other = member["differences"][rest]
         if both or (other is not None and _passes(other, correction)):
             correction = HALF(correction)
+        damped.append(correction)
+
+    # A pair step that would take either head below vapor head falls back to both single updates'
+    # corrections, since the joint step can overshoot into a clamp that the solution does not have.
+    vapor = any(LESS(correction, SUB(hvap, member["head"])) for member, correction in zip((f, t), damped))
+    results = []
+    for member, correction, member_last, member_point in ((f, damped[0], first["last"], first["point"]),
+                                                          (t, damped[1], last, point)):
+        checked = (member["residual"], member["derivative"], determinant)
+        if vapor:
+            correction, _ = _single_correction(member)
+            checked = (member["residual"], member["derivative"])
         head = member["head"]
         candidate = ADD(head, correction)
         new_head = _write_back(lane, member["node"], time, head, correction, candidate, member_last,
-                               member["residual"], (correction, candidate), hvap)
+                               member["residual"], checked + (correction, candidate), hvap)
         if member_point is not None:
             points[member_point] = new_head
         results.append((correction, candidate, new_head))
     if write:
         write("%d %3d L%d NODE    n%-2d%s second of n%d %s s %08x det %08x Nf %08x Nt %08x E %08x y %08x "
-              "r %08x -> n%d corr %08x Hc %08x H %08x, n%d corr %08x Hc %08x H %08x\n"
+              "r %08x%s -> n%d corr %08x Hc %08x H %08x, n%d corr %08x Hc %08x H %08x\n"
               % (step, slot, lane.index, n, " last" if last else "     ", f["node"], _trace(t), s, determinant,
-                 numerators[0], numerators[1], relative_numerator, inverse, relative,
+                 numerators[0], numerators[1], relative_numerator, inverse, relative, " vapor" if vapor else "",
                  f["node"], results[0][0], results[0][1], results[0][2],
                  n, results[1][0], results[1][1], results[1][2]))
 
