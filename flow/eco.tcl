@@ -23,17 +23,28 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-set rules $platform/rcx_patterns.rules
+
+# Sign-off holds slew and capacitance on the nets that the mode pins hold constant
+# too, such as the clock gates' test enables, so limits are counted and repaired
+# with those pins free. They are held again at the func mode's values after.
+set mode_ports {test_mode scan_en mbist_mode}
 
 proc eco_figures {} {
+  global mode_ports
   set figures [dict create]
   foreach scene {slow fast} {
     dict set figures setup_$scene [sta::worst_slack -max -scene $scene]
     dict set figures hold_$scene [sta::worst_slack -min -scene $scene]
   }
+  foreach port $mode_ports {
+    unset_case_analysis [get_ports $port]
+  }
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
   dict set figures fanout [sta::max_fanout_violation_count]
+  foreach port $mode_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
   return $figures
 }
 
@@ -45,8 +56,8 @@ proc eco_cells {} {
   return $cells
 }
 
-# violations on the extracted routes
-extract_parasitics -for_timing -ext_model_file $rules
+# violations on the routes, extracted as sign-off extracts them
+extract_signoff_corners $build_dir/eco_parasitics
 set before [eco_figures]
 set cells_before [eco_cells]
 puts "eco: before $before"
@@ -62,7 +73,13 @@ if {$needed} {
   # repairs on the placed cells, then only the touched nets are routed again
   remove_fillers
   global_route -start_incremental
+  foreach port $mode_ports {
+    unset_case_analysis [get_ports $port]
+  }
   repair_design
+  foreach port $mode_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -71,7 +88,7 @@ if {$needed} {
   detailed_route -verbose 0
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  extract_parasitics -for_timing -ext_model_file $rules
+  extract_signoff_corners $build_dir/eco_parasitics
 }
 
 # what the stage changed

@@ -81,6 +81,22 @@ set pin_layer_ver Metal2
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set rc_file $platform/setRC.tcl
 
+# Timing as sign-off reads it: the kit's extraction rules with the LEF's via
+# resistances, the capacitance taken 1.12 times at the slow corner and 0.88 times
+# at the fast one through the SPEF's capacitance unit.
+set kit_rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+proc extract_signoff_corners {dir} {
+  global kit_rc_rules
+  file mkdir $dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_rc_rules
+  write_spef $dir/nominal.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $dir/nominal.spef > $dir/$corner.spef
+    read_spef -corner $corner $dir/$corner.spef
+  }
+}
+
 # The platform's RC settings put every via at a tenth of the technology LEF's
 # resistance, which sign-off's extraction uses, so the cut layers take the LEF's.
 proc read_wire_rc {} {
