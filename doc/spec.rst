@@ -139,27 +139,49 @@ it, the corrections are::
     c_f = (F_f * a_t + s * (R_f + R_t)) / det
     c_t = (F_t * a_f + s * (R_f + R_t)) / det
 
-This form has no cancellation: det is a sum of positive terms, and the pair valve's flow, which
+This form has no cancellation. With the loaded admittances positive and every conductance g and
+valve value u at zero or above, det is a sum of positive terms, and the pair valve's flow, which
 enters F_f and F_t with opposite signs, drops out of R_f + R_t. Every product of the pair solve is
 a short product (SMUL, see Arithmetic) and the division uses the reciprocal seed alone, without
-its refinement, because an error in these factors changes only the rate at which the sweeps
-converge, never the solution (the corrections are zero exactly where F_f and F_t are zero). The
-seed alone keeps the pair solve inside the loop of a single update.
+its refinement. An error in these factors changes only the rate at which the sweeps converge, not
+the solution, since the corrections vanish where F_f and F_t do (to the last bit in binary32,
+where a pair can also end in a one-bit two-cycle). This needs both pair ports to carry one valve,
+with equal g and gchan (C7). The seed alone keeps the pair solve inside the loop of a single
+update.
+
+Only two nodes are solved together. In a chain of three or more valve-joined nodes the compiler
+pairs two of them, and a valve from the pair to the rest is an ordinary port read a sweep late.
+Where that valve is stiff, the pair moves as one unit against a stale neighbour and can converge
+no better than single updates, or worse. The test networks have isolated pairs and one chain with a
+soft middle valve (``pairs``), and the convergence check judges them all.
 
 The damping rule applies to the pair valve in relative terms. The relative correction
-r = c_t - c_f is compared with the second's head difference d = H_f - H_t across the pair valve
-as a single update compares its correction. If it would carry the pair past equal heads, both
-corrections are halved. Each node also applies the rule at its other port to its own correction.
-A correction is halved once at most. Both heads are then formed, clamped at vapor head and written
-back at the second update's write-back, each under the rules of a single update.
+r = c_t - c_f, formed before any halving, is compared with the second's head difference
+d = H_f - H_t across the pair valve as a single update compares its correction. If it would carry
+the pair past equal heads, both corrections are halved. Each node also applies the rule at its
+other port to its own unhalved correction, and a correction is halved once at most. A node halved
+at its other port alone can still cross equal heads with its partner, which the next sweep's pair
+rule then damps.
 
-A non-finite value in a node's correction or corrected head keeps that node's old head and sets
-the error bit, as in a single update, and the other node of the pair is written as usual.
+The joint step can overshoot below vapor head where the solution does not cavitate, and a clamp,
+once set, holds for the rest of the step. A pair step that would take either head below vapor head
+(c < Hvap - H after damping) is therefore not used. Both nodes then take the corrections of their
+own single updates, which their passes have formed anyway, and the single update's rules apply to
+their write-back, the vapor clamp included. Otherwise both heads are formed, clamped at vapor head
+and written back at the second update's write-back. In both cases both heads are written at the
+second's write-back.
+
+A non-finite F, D, det, correction or corrected head of a node keeps that node's old head and
+sets the error bit, as in a single update. A non-finite value in one node's terms reaches det and
+so both nodes' corrections, and both keep their heads.
 
 If either node of the pair is clamped when the first update is issued, the two updates run as
-single updates, each writing its own head. A clamped node keeps its head at vapor head and a
-solve that moved it would be wrong. A valve whose conductance is zero gives s = 0, and the pair
-solve then gives each node its single-update correction F / D, with the seed's accuracy.
+single updates, each writing its own head and capturing its own sense point at its own
+write-back, the first one cycle before the second. A clamped node keeps its head at vapor head
+and a solve that moved it would be wrong. A valve whose conductance is zero gives s = 0, and the
+pair solve then gives each node its single-update correction F / D to the accuracy of the seed and
+the short products (2.5e-3), except where the pair's relative damping halves both corrections and
+a single update's damping would not.
 
 A second whose slot does not directly follow a first naming it as partner runs as a single update
 and sets the loop hazard error bit.
@@ -185,7 +207,8 @@ Every operation is IEEE-754 binary32 with round to nearest even and the followin
 
 SMUL is a short product for the pair solve. Its operands' fraction bits [11:0] are cleared, and
 the product of the shortened operands, which is exact in binary32, follows the rules of MUL:
-SMUL(a, b) = MUL(a & 0xFFFFF000, b & 0xFFFFF000).
+SMUL(a, b) = MUL(a & 0xFFFFF000, b & 0xFFFFF000). Its operands are results of other operations,
+whose only NaN is the canonical one, which the mask keeps a NaN.
 
 MUL, SMUL, ADD and SUB (a + (-b)) are pipelined units of two cycles. HALF and TWICE adjust the exponent
 field, ABS clears the sign and LESS is the IEEE comparison a < b. The reference model forms a product
@@ -388,9 +411,12 @@ across the pair valve (d = SUB(H_f, H_t), both heads as the second read them)::
     both c halved if (d > 0 and r > d) or (d < 0 and r < d)
     each c halved if its node's other port, active with d_o != 0, has (d_o > 0 and c > d_o) or
         (d_o < 0 and c < d_o), on the unhalved c; a c is halved once at most
+    vapor = (c_f < SUB(Hvap, H_f)) or (c_t < SUB(Hvap, H_t)), on the damped corrections
+    if vapor: each c is that node's single-update correction (refined reciprocal, own damping)
     Hc   = ADD(H, c) for each node
 
-    for each node: if c or Hc is not finite: head and c_n unchanged, nonfinite error set
+    for each node: if F, D, c or Hc (and det unless vapor) is not finite:
+        head and c_n unchanged, nonfinite error set
     else if Hc < Hvap: head = Hvap, c_n = 1
     else: head = Hc
 
@@ -658,8 +684,8 @@ each line's base, tau and phase) are held in files loaded with the model.
 Head visibility and the Newton loop
 -----------------------------------
 
-The head file has three read ports at decode (the node's own head and two port heads) and one write
-port at the loop's write-back. The head read at decode is carried down the pipeline to the corrected
+The head file has three read ports at decode (the node's own head and two port heads) and two write
+ports at the loop's write-back, the second for a pair's first. The head read at decode is carried down the pipeline to the corrected
 head's adder, so the whole update uses one value of H. Slot time t = 320 * step + slot runs on through a run.
 
   A NODE update issued at slot time t sees, in the head file, the write of every NODE update issued
@@ -699,9 +725,10 @@ owns at least as many nodes as the loop has cycles. At the peak workload a lane 
 nodes. A lane of N nodes that sweeps them in a fixed order meets each node again after exactly N
 slots, so with N = 25 or 26 every slot of the sweeps is used and C1 holds. Eight sweeps take 200 or
 208 slots, which leaves 120 or 112 slots, one GATHER and one SCATTER for each of 60 or 56 pipe ends.
-With the gathers first in node order, then the sweeps in the same order, then the scatters, the last
-node's first NODE update comes N slots after its last gather (C2 asks 16) and the first node's first
-scatter N slots after its last NODE update (C3 asks 25). A 30-cycle loop would leave five to eleven
+With the gathers first, taken in rounds (every node's first end, then every node's second end and
+so on, which keeps two gathers of one node at least 3 slots apart for C2), then the sweeps in node
+order, then the scatters, the last node's first NODE update comes N slots after its last gather
+(C2 asks 16) and the first node's first scatter N slots after its last NODE update (C3 asks 25). A 30-cycle loop would leave five to eleven
 slots of every lane empty (design review R1).
 
 A pair's first is read again only 26 slots after its last read, so a lane with a pair sweeps with a
@@ -742,7 +769,7 @@ loaded. Slot distances are in slot time, across step boundaries.
      - Each sense point is written by at most one update per step. ``first`` is set on exactly the first GATHER and ``last`` on exactly the last NODE update of each node. Every node has at least one GATHER and one NODE update.
      - The sense frame must be unambiguous. The step sum is started once per step, and a node without a GATHER would carry the previous step's sum.
    * - C7
-     - Lines do not overlap and base + tau <= 511. A port of kind 1 names another node of the same lane. A node has at most two ports. Every line that is read has exactly one writer. Reserved bits and port kind 3 are not used. A pair's second directly follows its first, the pair ports of both name each other, both carry the same last flag, and a node belongs to one pair at most.
+     - Lines do not overlap and base + tau <= 511. A port of kind 1 names another node of the same lane. A node has at most two ports. Every line that is read has exactly one writer. Reserved bits and port kind 3 are not used. A pair's second directly follows its first in the same step (no first in slot 319), the pair ports of both name each other with equal gchan and g, both carry the same last flag, a node belongs to one pair at most, and every NODE update of a paired node is an update of its pair.
      - Each line owns its tau + 1 words. A lane reads only its own head file. Fields outside their range have no defined meaning.
    * - C8
      - The compiler reports the number of non-NOP slots of each lane.
