@@ -6,7 +6,9 @@ Before design work the plan was reviewed by reviewers who had no part in it and 
 Statement of Work and the plan. They worked concrete cases through it in three classes (ordinary
 operation, limits, errors and mode changes, and budgets) and reported only faults they could show
 with a failing case (R1 to R12). Later changes to the numerics, the node state, the register ring
-crossing and the exchange ring had the same kind of review (S1 to S5). Each row gives the failing
+crossing and the exchange ring had the same kind of review (S1 to S5), and so did the pair solve
+added after the RTL freeze (S6 to S24, one reviewer with only the Statement of Work, the
+specification and the change). Each row gives the failing
 case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``), model
 check or flow run that covers it. The flow runs marked as to come have not been run yet.
 
@@ -160,3 +162,121 @@ check or flow run that covers it. The flow runs marked as to come have not been 
      - Exactly one core-in-reset reply for every access the reset cleared. For a write that reply
        means it may or may not have taken effect.
      - ``+test=resets``, ``+test=ring``.
+   * - S6
+     - A pair's first has a 26-cycle loop and its second 25. With a sweep period of 26, eight sweeps of
+       26 nodes and 56 ends fill 320 of 320 slots, and C1 and C3 hold with the distances counted from
+       the second.
+     - confirmed
+     - None needed.
+     - ``model/test_compiler.py`` fill test at one lane, ``+test=workload`` (320 updates a step, no
+       hazard bit).
+   * - S7
+     - A lane of 25 nodes with a pair cannot sweep with a period of 25: 8 x 25 + 7 + 120 = 327 slots.
+     - minor
+     - The specification gives 312 of 320 slots for such lanes (two to six lanes only), and C8 says so.
+       The built block has 26 nodes.
+     - ``model/test_compiler.py`` fill test at one to six lanes.
+   * - S8
+     - A single update of a pair's second 24 slots before the pair would be seen by the second but not
+       by the first, so the pair would solve a mixed state, possibly on a clamped node.
+     - serious
+     - C7: every NODE update of a paired node is an update of its pair. The compiler rejects a schedule
+       that breaks it.
+     - ``model/test_compiler.py``, hand-made schedule with a single update of a paired node.
+   * - S9
+     - A first with no second, a second naming another first, and a pair across slot 319 were
+       undefined.
+     - serious
+     - An orphan first writes nothing and sets the loop hazard bit, a second runs alone unless both
+       pair ports name each other, and C7 forbids a first in slot 319.
+     - ``+test=pairfirst``, ``+test=pairsecond``, ``+test=pairmatch``; compiler rule checks.
+   * - S10
+     - In the clamp fallback the first's write and sense capture times were not stated.
+     - minor
+     - The fallback first writes and captures at its own write-back, one cycle before the second; in
+       pair mode both at the second's.
+     - ``+test=pairs``, bit-exact sense frames through the clamp fallback.
+   * - S11
+     - The head file text still named one write port and the accuracy paragraph the old figures.
+     - minor
+     - Text corrected; the figures come from run ``converge-pair``.
+     - Text only.
+   * - S12
+     - With a closed pair valve the pair does not give each node F / D once the relative damping halves
+       both corrections (37% of random cases); accuracy 2.5e-3, not the seed's.
+     - minor
+     - The sentence states both.
+     - Text only; no model test of the closed-valve pair.
+   * - S13
+     - Exactly equal heads in a pair: linear region, equal slopes bit for bit, no damping.
+     - confirmed
+     - None needed.
+     - ``+test=valves`` (twin nodes at equal heads joined by a valve), bit-exact.
+   * - S14
+     - The joint step can take both heads below vapor head where the solution keeps one above it (t at
+       0.99 m ended the step at vapor head), and the clamp then holds for the step. Single updates
+       never did so in 1,477 random cases.
+     - serious
+     - A pair step that would take either head below vapor head falls back to both nodes' single-update
+       corrections under the single rules. The reviewer's example run through the model leaves t
+       unclamped at 0.976 m after one step (by hand, not a committed test).
+     - ``+test=pairs`` (the fallback is taken twice), ``make converge-check`` on ``pairs``.
+   * - S15
+     - Clamped-at-issue fallback and the cavity volume rules, with no port conflicts.
+     - confirmed
+     - None needed.
+     - ``+test=pairs``.
+   * - S16
+     - The pair's non-finite check covered only c and Hc, so det = inf froze both heads without an
+       error bit.
+     - serious
+     - F, D and det join the check of each node.
+     - ``+test=pairnan`` (NaN on a pair valve and an other port, an overflowing correction).
+   * - S17
+     - det is positive only with g, u and A_n non-negative, which was not stated; a negative valve
+       value steps the wrong way silently.
+     - minor
+     - The ranges are stated. Nothing clamps a negative valve value.
+     - Text only.
+   * - S18
+     - A chain of three stiff valves is not fixed by pairing and can converge worse than single updates
+       (median 8.8 m against 6.7 m over 300 random chains).
+     - serious
+     - Stated as a limit of the pair solve. No network of the project's cases has a stiff chain;
+       ``pairs`` has a chain with a soft middle valve.
+     - ``make converge-check`` on every judged case (``pairs`` 2.1e-5 m). Not covered for stiff chains.
+   * - S19
+     - The relative damping rule stops the square-root oscillation of the pair valve (within 1e-6 by
+       sweep 4).
+     - confirmed
+     - None needed.
+     - ``make converge-check``.
+   * - S20
+     - A node halved at its other port alone can still cross equal heads with its partner (118 of
+       32,000 random updates).
+     - minor
+     - The order of the rules is stated; the next sweep's pair rule damps the crossing.
+     - Text only.
+   * - S21
+     - The fixed point with SMUL and the seed equals that of single updates, to the last bit rather
+       than exactly.
+     - confirmed
+     - Wording corrected.
+     - ``make converge-check``.
+   * - S22
+     - The fixed point needs equal g and gchan on both pair ports; with 10 against 11 the pair stops
+       0.29 m away.
+     - serious
+     - C7 requires one valve on both pair ports, and the compiler checks it.
+     - ``model/test_compiler.py``, hand-made schedule with different valve channels.
+   * - S23
+     - The added arithmetic was not costed against the frozen outline.
+     - serious
+     - Measured: 142,879 cells after synthesis against 115,528, 71.7% utilization at the floorplan of
+       the frozen outline against 61.9%.
+     - Runs ``pair-synth`` and ``pair2``, ``runs/closure.rst``.
+   * - S24
+     - Gathers first in node order would put two gathers of a node 1 slot apart, against C2's 3.
+     - minor
+     - Text corrected: the gathers are taken in rounds, as the compiler does.
+     - Compiler rule C2 on every compiled case.

@@ -169,6 +169,25 @@ def mutations():
         rewrite(program, sweep[1], pair_role=1, pair_port=1)
         rewrite(program, sweep[2], pair_role=2, pair_port=0)
 
+    def case_pair_single(program):
+        # node 0 gets a single update of its own between two of its pair updates
+        first = slots_of(program, 0, NODE, 0)[-1]
+        for slot in slots_of(program, 0, SCATTER, 0):
+            move(program, 0, slot, free_slot(program, 0, 290, 320))
+        extra = free_slot(program, 0, first + 1 + compiler.LOOP, 290)
+        program["lane"][0]["slots"][extra] = program["lane"][0]["slots"][first]
+        rewrite(program, extra, pair_role=0, pair_port=0, last=0)
+
+    def case_pair_valve(program):
+        fields = compiler.decode(program["lane"][0]["slots"][sweep[1]])
+        port = fields["pair_port"]
+        kind, other, channel = fields["ports"][port]
+        ports = list(fields["ports"])
+        ports[port] = (kind, other, (channel + 1) % 16)
+        rewrite(program, sweep[1], ports=ports)
+
+    yield "C7", "paired node with a single update", paired, case_pair_single
+    yield "C7", "pair ports with different valve channels", paired, case_pair_valve
     yield "C7", "pair's second not directly after its first", paired, case_pair_apart
     yield "C7", "pair's second naming another node", paired, case_pair_partner
     yield "C7", "pair with different last flags", paired, case_pair_last
