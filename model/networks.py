@@ -372,7 +372,7 @@ def pairs(lanes):
     builder.valve(reader, pulled, channel=5)
     builder.valve(drained, boundary=3, channel=4, g=0.8 * ORIFICE)
     builder.valve(pulled, boundary=7, g=4.0 * ORIFICE)
-    for point, node in enumerate((drained, held, reader, pulled)):
+    for point, node in ((13, drained), (0, held), (14, reader), (1, pulled)):
         builder.sense_head(point, node)
     for point, (pipe, end) in enumerate(((0, "a"), (0, "b"), (1, "a"), (1, "b"))):
         builder.sense_flow(16 + point, pipes[pipe], end)
@@ -397,14 +397,16 @@ def pairnan(lanes):
     loose = builder.node(0, head=22.0, cs=STORAGE)
     driven = builder.node(0, head=20.0, cs=STORAGE)
     held = builder.node(0, head=18.0, cs=2.0 ** 32)
-    members = nodes + [anchored, loose, driven, held]
-    pipes = [builder.pipe(members[index], members[(index + 1) % 8], 2 + index % 3) for index in range(8)]
+    quiet = [builder.node(0, head=h, cs=STORAGE) for h in (34.0, 33.0)]
+    members = nodes + [anchored, loose, driven, held] + quiet
+    pipes = [builder.pipe(members[index], members[(index + 1) % 10], 2 + index % 3) for index in range(10)]
 
     # pair valves first, so that each pair takes its partner before the other valves are seen
     builder.valve(nodes[0], nodes[1], channel=2)
     builder.valve(nodes[2], nodes[3], channel=3)
     builder.valve(loose, anchored, channel=3)
     builder.valve(held, driven, channel=3)
+    builder.valve(quiet[0], quiet[1], channel=3)
     builder.valve(nodes[0], boundary=0, g=4.0 * ORIFICE)
     builder.valve(nodes[1], boundary=1, g=4.0 * ORIFICE)
     builder.valve(nodes[2], boundary=0, channel=4)
@@ -415,7 +417,8 @@ def pairnan(lanes):
     builder.valve(loose, boundary=8, channel=9, g=1.0)
     builder.valve(driven, boundary=8, channel=10, g=1.0)
 
-    for point, node in enumerate(members):
+    # firsts at points that no other case gives to a first
+    for point, node in zip((5, 0, 7, 1, 8, 2, 10, 3, 11, 4), members):
         builder.sense_head(point, node)
     for point, pipe in enumerate(pipes):
         builder.sense_flow(16 + point, pipe, "a")
@@ -434,6 +437,28 @@ def pairnan(lanes):
         frames.append([1, _bits(values)])
     initial = [SUPPLY, TANK, 0.6, 0.5, 0.7] + [0.5] * 3 + [2.0 ** 60, 0.0, 0.0] + [0.5] * 5
     return dict(network=builder.network(initial), steps=steps, frames=frames)
+
+
+def pairpoints(lanes):
+    """Sixteen valve-joined pairs whose firsts, captured at their seconds' write-back, fill sense points
+    16 to 31, and whose seconds fill points 0 to 15."""
+    builder = Builder(lanes, 9)
+    firsts = []
+    seconds = []
+    for index in range(16):
+        firsts.append(builder.node(0, head=30.0 + 0.5 * index))
+        seconds.append(builder.node(0, head=25.0 + 0.5 * index))
+    for index in range(16):
+        builder.pipe(firsts[index], seconds[(index + 1) % 16], 2 + index % 4)
+    for index in range(16):
+        builder.valve(firsts[index], seconds[index], channel=2 + index % 14)
+        builder.valve(firsts[index], boundary=0, g=(1.0 + 0.1 * index) * ORIFICE)
+        builder.valve(seconds[index], boundary=1, channel=2 + (index + 5) % 14)
+    for index in range(16):
+        builder.sense_head(16 + index, firsts[index])
+        builder.sense_head(index, seconds[index])
+    steps = 6
+    return dict(network=builder.network(initial_channels()), steps=steps, frames=spool_frames(steps, 15))
 
 
 def pairfirst(lanes):
@@ -473,6 +498,7 @@ CASES = {
     "errors": errors,
     "limits": limits,
     "pairs": pairs,
+    "pairpoints": pairpoints,
     "pairnan": pairnan,
     "pairfirst": pairfirst,
     "pairsecond": pairsecond,

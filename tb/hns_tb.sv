@@ -2135,7 +2135,14 @@ module hns_tb;
     case (test_name)
       "workload": test_workload();
       "basic": run_case(case_name, 1);
-      "xlane", "valves": run_case(case_name, 0);
+      "xlane": run_case(case_name, 0);
+      "valves": begin
+        run_case(case_name, 0);
+        if (!case_given) begin
+          reset_for_case();
+          run_case("pairpoints", 0);
+        end
+      end
       "cavity": begin
         run_case(case_name, 0);
         // pairs also reads a pair's first one slot before the pair's heads may be seen
