@@ -266,12 +266,13 @@ meets by many orders of magnitude.
 
 The eight sweeps of a step agree with the same sweeps computed in double precision within 0.2 mm,
 so the binary32 arithmetic and the seeds cost nothing that matters. Against a fully converged
-double-precision solution every case agrees within 0.04 mm at one lane (``workload`` 0.036 mm,
-``basic`` 0.023 mm, run ``converge-pair``). A node update reads its neighbours' heads as they were a
+double-precision solution every judged case agrees within 0.05 mm at one lane (``workload``
+0.036 mm, ``pairpoints`` 0.045 mm, ``basic`` 0.023 mm, run ``converge-pair``). A node update reads its neighbours' heads as they were a
 sweep earlier, which alone leaves valve-joined nodes up to 1.24 m apart from the solution after eight
 sweeps, and the pair solve removes that. ``model/converge.py`` reports both comparisons and fails on
-the second. It judges every case except ``errors`` (injected faults) and ``limits`` (see Zero,
-infinity and NaN).
+the second. It judges every case except those with injected faults (``errors``, ``pairnan``,
+``pairfirst``, ``pairsecond``, ``pairmatch``), whose results are flagged rather than converged, and
+``limits`` (see Zero, infinity and NaN).
 
 Zero, infinity and NaN
 ----------------------
