@@ -39,6 +39,8 @@ module hns_fpu (
   output logic [31:0] pair_second,
   output logic [31:0] pair_relative,
   output logic        residual_finite,
+  output logic        determinant_finite,
+  output logic [31:0] head_early,
   output logic [31:0] head_late,
   output logic [31:0] difference0,
   output logic [31:0] difference1,
@@ -659,6 +661,14 @@ module hns_fpu (
     .y (pair_half_t)
   );
 
+  logic finite_determinant [21:23];
+
+  always_ff @(posedge clk) begin
+    finite_determinant[21] <= determinant_20[30:23] != 8'hff;
+    finite_determinant[22] <= finite_determinant[21];
+    finite_determinant[23] <= finite_determinant[22];
+  end
+
   always_ff @(posedge clk) begin
     pair_reciprocal_21 <= pair_half_t;
     numerator_first_21 <= numerator_first_20;
@@ -691,6 +701,8 @@ module hns_fpu (
   assign residual = residual_held[21];
   assign correction = correction_23;
   assign residual_finite = finite[23];
+  assign determinant_finite = finite_determinant[23];
+  assign head_early = head[21];
   assign head_late = head[23];
   assign difference0 = diff0[23];
   assign difference1 = diff1[23];

@@ -21,6 +21,7 @@ module hns_newton (
   input  logic [31:0] pair_second,
   input  logic [31:0] pair_relative,
   input  logic        residual_finite,
+  input  logic        determinant_finite,
   input  logic [31:0] difference0,
   input  logic [31:0] difference1,
   input  logic        active0,
@@ -29,6 +30,7 @@ module hns_newton (
   // node state reads
   output logic [4:0]  volume_index,
   input  logic [31:0] volume,
+  input  logic [31:0] head_early,
   input  logic [31:0] head,
   output logic [4:0]  clamp_index,
   input  logic        clamp,
@@ -157,7 +159,6 @@ module hns_newton (
   );
 
   // stage 23: damping, a correction past a port's head difference is halved once
-  logic [31:0] node_correction;
   logic over0;
   logic over1;
   logic under0;
@@ -166,19 +167,17 @@ module hns_newton (
   logic rising1;
   logic falling0;
   logic falling1;
-  logic damp;
   logic [31:0] half_correction;
-
-  assign node_correction = pair[23] ? pair_second : correction;
+  logic [31:0] single_correction;
 
   hns_fp_less u_less_over0 (
     .a  (difference0),
-    .b  (node_correction),
+    .b  (correction),
     .lt (over0)
   );
 
   hns_fp_less u_less_under0 (
-    .a  (node_correction),
+    .a  (correction),
     .b  (difference0),
     .lt (under0)
   );
@@ -197,12 +196,12 @@ module hns_newton (
 
   hns_fp_less u_less_over1 (
     .a  (difference1),
-    .b  (node_correction),
+    .b  (correction),
     .lt (over1)
   );
 
   hns_fp_less u_less_under1 (
-    .a  (node_correction),
+    .a  (correction),
     .b  (difference1),
     .lt (under1)
   );
@@ -220,7 +219,7 @@ module hns_newton (
   );
 
   hns_fp_half u_half_correction (
-    .x (node_correction),
+    .x (correction),
     .y (half_correction)
   );
 
@@ -229,6 +228,7 @@ module hns_newton (
 
   assign past0 = active0 && ((rising0 && over0) || (falling0 && under0));
   assign past1 = active1 && ((rising1 && over1) || (falling1 && under1));
+  assign single_correction = past0 || past1 ? half_correction : correction;
 
   // pair valve, port 0 of a pair member: the relative correction against the second's
   // head difference
@@ -249,7 +249,31 @@ module hns_newton (
   );
 
   assign past_pair = active0 && ((rising0 && relative_over) || (falling0 && relative_under));
-  assign damp = past1 || (pair[23] ? past_pair : past0);
+
+  // second's pair correction against its other port
+  logic        second_over;
+  logic        second_under;
+  logic        second_damp;
+  logic [31:0] half_second;
+
+  hns_fp_less u_less_second_over (
+    .a  (difference1),
+    .b  (pair_second),
+    .lt (second_over)
+  );
+
+  hns_fp_less u_less_second_under (
+    .a  (pair_second),
+    .b  (difference1),
+    .lt (second_under)
+  );
+
+  hns_fp_half u_half_second (
+    .x (pair_second),
+    .y (half_second)
+  );
+
+  assign second_damp = past_pair || (active1 && ((rising1 && second_over) || (falling1 && second_under)));
 
   // other port of every update, held one cycle for the first of a pair
   logic [31:0] first_other_difference;
@@ -290,6 +314,66 @@ module hns_newton (
   assign first_damp = past_pair
                    || (first_other_active && ((first_other_rising && first_over) || (first_other_falling && first_under)));
 
+  // stage 21 to 23: vapor margin Hvap - H of every update, held one cycle for the first
+  logic [31:0] margin_23;
+  logic [31:0] first_margin;
+  logic        first_residual_finite;
+
+  hns_fp_add u_add_margin (
+    .clk (clk),
+    .a   (vapor_head),
+    .b   ({~head_early[31], head_early[30:0]}),
+    .y   (margin_23)
+  );
+
+  always_ff @(posedge clk) begin
+    first_margin <= margin_23;
+    first_residual_finite <= residual_finite;
+  end
+
+  // vapor fallback: a damped pair correction below its node's margin gives both nodes their
+  // single corrections. The halved and the whole correction are both compared to keep the
+  // damping decision off the compare path.
+  logic second_low;
+  logic second_half_low;
+  logic first_low;
+  logic first_half_low;
+  logic vapor;
+
+  hns_fp_less u_less_second_low (
+    .a  (pair_second),
+    .b  (margin_23),
+    .lt (second_low)
+  );
+
+  hns_fp_less u_less_second_half_low (
+    .a  (half_second),
+    .b  (margin_23),
+    .lt (second_half_low)
+  );
+
+  hns_fp_less u_less_first_low (
+    .a  (pair_first),
+    .b  (first_margin),
+    .lt (first_low)
+  );
+
+  hns_fp_less u_less_first_half_low (
+    .a  (half_first),
+    .b  (first_margin),
+    .lt (first_half_low)
+  );
+
+  assign vapor = (second_damp ? second_half_low : second_low) || (first_damp ? first_half_low : first_low);
+
+  // the second's single correction is formed in its own pass, the first's is still in
+  // correction_24 from the cycle before
+  logic joint;
+  logic single_finite;
+
+  assign joint = pair[23] && !vapor;
+  assign single_finite = residual_finite && correction[30:23] != 8'hff;
+
   logic [31:0] correction_24;
   logic [31:0] head_24;
   logic [31:0] old_head [25:27];
@@ -308,14 +392,23 @@ module hns_newton (
   );
 
   always_ff @(posedge clk) begin
-    correction_24 <= damp ? half_correction : node_correction;
+    if (joint) begin
+      correction_24 <= second_damp ? half_second : pair_second;
+    end else begin
+      correction_24 <= single_correction;
+    end
     head_24 <= head;
     old_head[25] <= head_24;
     old_head[26] <= old_head[25];
     old_head[27] <= old_head[26];
-    finite[24] <= (pair[23] || residual_finite) && node_correction[30:23] != 8'hff;
-    first_correction_24 <= first_damp ? half_first : pair_first;
-    first_finite[24] <= pair_first[30:23] != 8'hff;
+    finite[24] <= joint ? residual_finite && determinant_finite && pair_second[30:23] != 8'hff : single_finite;
+    if (joint) begin
+      first_correction_24 <= first_damp ? half_first : pair_first;
+      first_finite[24] <= first_residual_finite && determinant_finite && pair_first[30:23] != 8'hff;
+    end else begin
+      first_correction_24 <= correction_24;
+      first_finite[24] <= finite[24];
+    end
     first_finite[25] <= first_finite[24];
     first_finite[26] <= first_finite[25];
     finite[25] <= finite[24];
