@@ -75,14 +75,19 @@ module hns_fpu (
 
   logic node_5;
   logic node_7;
-  logic node_8;
+  logic [3:0] root_select;
   logic node_9;
   logic node_10;
   logic node_11;
 
   assign node_5 = op[5] == OP_NODE;
   assign node_7 = op[7] == OP_NODE;
-  assign node_8 = op[8] == OP_NODE;
+
+  // The root adders' operand selects each have a register of their own, decoded a
+  // stage early, because one select driving all 128 multiplexers missed the clock.
+  always_ff @(posedge clk) begin
+    root_select <= {4{op[7] == OP_NODE}};
+  end
   assign node_9 = op[9] == OP_NODE;
   assign node_10 = op[10] == OP_NODE;
   assign node_11 = op[11] == OP_NODE;
@@ -295,15 +300,15 @@ module hns_fpu (
 
   hns_fp_add u_add_root0 (
     .clk (clk),
-    .a   (node_8 ? seed_t1[0][8] : scatter_twice),
-    .b   (node_8 ? {~refine0_8[31], refine0_8[30:0]} : {~admittance[8][31], admittance[8][30:0]}),
+    .a   (root_select[0] ? seed_t1[0][8] : scatter_twice),
+    .b   (root_select[1] ? {~refine0_8[31], refine0_8[30:0]} : {~admittance[8][31], admittance[8][30:0]}),
     .y   (root0_10)
   );
 
   hns_fp_add u_add_root1 (
     .clk (clk),
-    .a   (node_8 ? seed_t1[1][8] : admittance[8]),
-    .b   (node_8 ? {~refine1_8[31], refine1_8[30:0]} : {~gain0[8][31], gain0[8][30:0]}),
+    .a   (root_select[2] ? seed_t1[1][8] : admittance[8]),
+    .b   (root_select[3] ? {~refine1_8[31], refine1_8[30:0]} : {~gain0[8][31], gain0[8][30:0]}),
     .y   (root1_10)
   );
 
