@@ -220,7 +220,8 @@ check or flow run that covers it. The flow runs marked as to come have not been 
      - A pair step that would take either head below vapor head falls back to both nodes' single-update
        corrections under the single rules. The reviewer's example run through the model leaves t
        unclamped at 0.976 m after one step (by hand, not a committed test).
-     - ``+test=pairs`` (the fallback is taken twice), ``make converge-check`` on ``pairs``.
+     - ``+test=pairfirst``, ``+test=pairsecond`` and ``+test=pairmatch``, whose frames differ with
+       and without the fallback; ``+test=pairs`` takes it twice with the same frames either way.
    * - S15
      - Clamped-at-issue fallback and the cavity volume rules, with no port conflicts.
      - confirmed
@@ -231,7 +232,9 @@ check or flow run that covers it. The flow runs marked as to come have not been 
        error bit.
      - serious
      - F, D and det join the check of each node.
-     - ``+test=pairnan`` (NaN on a pair valve and an other port, an overflowing correction).
+     - ``+test=pairnan`` runs NaN on a pair valve and an other port and an overflowing correction,
+       but gives the same frames without the F, D and det terms of the check, so no bench case
+       covers them.
    * - S17
      - det is positive only with g, u and A_n non-negative, which was not stated; a negative valve
        value steps the wrong way silently.

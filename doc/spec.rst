@@ -173,7 +173,10 @@ second's write-back.
 
 A non-finite F, D, det, correction or corrected head of a node keeps that node's old head and
 sets the error bit, as in a single update. A non-finite value in one node's terms reaches det and
-so both nodes' corrections, and both keep their heads.
+so both nodes' corrections, and both keep their heads. When the vapor fallback is taken, det plays
+no part, and the single update's check applies. A det of +0 gives an infinite seed and a
+correction of -inf or +inf, so the fallback may be taken and the nodes written with their finite
+single corrections and no error bit.
 
 If either node of the pair is clamped when the first update is issued, the two updates run as
 single updates, each writing its own head and capturing its own sense point at its own
@@ -578,10 +581,10 @@ port in one cycle.
      - 2
    * - Global constants
      -
-     - read delta, Hvap
+     - read delta, Hvap (Hvap also for the pair's vapor test)
      -
      -
-     - 2, 26
+     - 2, 21 and 26
    * - Injection FIFO
      -
      -
