@@ -84,10 +84,15 @@ if {$view eq "abstract"} {
 
   read_wire_rc
 
-  # The flow's extraction rules have one nominal model, so every corner's
-  # parasitics come from it.
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views_dir/${design}_$view.spef
+  # parasitics as sign-off takes them: the kit's nominal rules, capacitance scaled
+  # for the corner through the SPEF's unit
+  set scale [dict get {slow 1.12 typical 1 fast 0.88} $view]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_rc_rules
+  write_spef $views_dir/${design}_$view.nominal.spef
+  exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $views_dir/${design}_$view.nominal.spef \
+    > $views_dir/${design}_$view.spef
+  file delete $views_dir/${design}_$view.nominal.spef
   read_spef $views_dir/${design}_$view.spef
 
   set conditions [dict create \
