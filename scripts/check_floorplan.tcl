@@ -187,7 +187,13 @@ foreach rect $keepouts {
   set keepout_area [expr {$keepout_area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
 }
 set utilization [expr {$cell_area / ([um [$core dx]] * [um [$core dy]] - $keepout_area)}]
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && [llength $frozen_die] == 2} {
+  # The outline was fixed at RTL freeze with the 62% of the frozen netlist, and a later
+  # netlist keeps it, so the die is judged and the utilization only reported.
+  set frozen [expr {abs([um [$die dx]] - [lindex $frozen_die 0]) < 0.005 && abs([um [$die dy]] - [lindex $frozen_die 1]) < 0.005}]
+  result utilization $frozen [format "die %.2f x %.2f um as frozen; %.2f%% of the core less SRAMs and halos with this netlist" \
+    [um [$die dx]] [um [$die dy]] [expr {100 * $utilization}]]
+} elseif {$stage eq "floorplan"} {
   result utilization [expr {abs($utilization - [dict get $target utilization]) <= [dict get $target utilization_tolerance]}] \
     [format "%.2f%% of the core less SRAMs and halos" [expr {100 * $utilization}]]
 } else {
