@@ -191,8 +191,8 @@ if {$stage eq "floorplan" && [llength $frozen_die] == 2} {
   # The outline was fixed at RTL freeze with the 62% of the frozen netlist, and a later
   # netlist keeps it, so the die is judged and the utilization only reported.
   set frozen [expr {abs([um [$die dx]] - [lindex $frozen_die 0]) < 0.005 && abs([um [$die dy]] - [lindex $frozen_die 1]) < 0.005}]
-  result utilization $frozen [format "die %.2f x %.2f um as frozen; %.2f%% of the core less SRAMs and halos with this netlist" \
-    [um [$die dx]] [um [$die dy]] [expr {100 * $utilization}]]
+  result utilization $frozen [format "die %.2f x %.2f um against the frozen %.2f x %.2f um; %.2f%% of the core less SRAMs and halos with this netlist" \
+    [um [$die dx]] [um [$die dy]] {*}$frozen_die [expr {100 * $utilization}]]
 } elseif {$stage eq "floorplan"} {
   result utilization [expr {abs($utilization - [dict get $target utilization]) <= [dict get $target utilization_tolerance]}] \
     [format "%.2f%% of the core less SRAMs and halos" [expr {100 * $utilization}]]
