@@ -113,6 +113,82 @@ its clamp flag c_n is set. While clamped, the last node update of the step subtr
 at Hvap from the cavity volume V_n (a net outflow grows the cavity). The node leaves the clamp only
 when its cavity volume has integrated back to zero or below, and V_n is then set to +0.
 
+Valve-joined pairs
+~~~~~~~~~~~~~~~~~~
+
+A valve between two nodes of a lane is usually much stiffer than the nodes' own admittances, and a
+node update sees its neighbour's head only as it was one sweep earlier. Updated one at a time, two
+such nodes move towards each other by only about A / (A + s) of their difference in a sweep. The
+compiler therefore pairs nodes that are joined by a valve, and the second update of a pair solves
+both heads from the 2 x 2 Newton system of the two nodes.
+
+The compiler pairs nodes in node order. A node that has no partner yet takes the first node named
+by one of its kind-1 ports, in port order, that has none either. The first of a pair is the one that
+comes earlier in the compiler's sweep order. Each node has at most one partner, and the pair
+port is the port of kind 1 that names the partner. For
+each node of a pair, with o its other port (flow and slope zero when the port is unused), the update
+forms its rest slope and rest residual, which leave the pair valve out::
+
+    a = A_n + s_o
+    R = S_n - A_n * H + Q_o
+
+With f the first node of the pair, t the second, and s the pair valve's slope as the second reads
+it, the corrections are::
+
+    det = a_f * a_t + s * (a_f + a_t)
+    c_f = (F_f * a_t + s * (R_f + R_t)) / det
+    c_t = (F_t * a_f + s * (R_f + R_t)) / det
+
+This form has no cancellation. With the loaded admittances positive and every conductance g and
+valve value u at zero or above, det is a sum of positive terms, and the pair valve's flow, which
+enters F_f and F_t with opposite signs, drops out of R_f + R_t. Every product of the pair solve is
+a short product (SMUL, see Arithmetic) and the division uses the reciprocal seed alone, without
+its refinement. An error in these factors changes only the rate at which the sweeps converge, not
+the solution, since the corrections vanish where F_f and F_t do (to the last bit in binary32,
+where a pair can also end in a one-bit two-cycle). This needs both pair ports to carry one valve,
+with equal g and gchan (C7). The seed alone keeps the pair solve inside the loop of a single
+update.
+
+Only two nodes are solved together. In a chain of three or more valve-joined nodes the compiler
+pairs two of them, and a valve from the pair to the rest is an ordinary port read a sweep late.
+Where that valve is stiff, the pair moves as one unit against a stale neighbour and can converge
+no better than single updates, or worse. The test networks have isolated pairs and one chain with a
+soft middle valve (``pairs``), and the convergence check judges them all.
+
+The damping rule applies to the pair valve in relative terms. The relative correction
+r = c_t - c_f, formed before any halving, is compared with the second's head difference
+d = H_f - H_t across the pair valve as a single update compares its correction. If it would carry
+the pair past equal heads, both corrections are halved. Each node also applies the rule at its
+other port to its own unhalved correction, and a correction is halved once at most. A node halved
+at its other port alone can still cross equal heads with its partner, which the next sweep's pair
+rule then damps.
+
+The joint step can overshoot below vapor head where the solution does not cavitate, and a clamp,
+once set, holds for the rest of the step. A pair step that would take either head below vapor head
+(c < Hvap - H after damping) is therefore not used. Both nodes then take the corrections of their
+own single updates, which their passes have formed anyway, and the single update's rules apply to
+their write-back, the vapor clamp included. Otherwise both heads are formed, clamped at vapor head
+and written back at the second update's write-back. In both cases both heads are written at the
+second's write-back.
+
+A non-finite F, D, det, correction or corrected head of a node keeps that node's old head and
+sets the error bit, as in a single update. A non-finite value in one node's terms reaches det and
+so both nodes' corrections, and both keep their heads. When the vapor fallback is taken, det plays
+no part, and the single update's check applies. A det of +0 gives an infinite seed and a
+correction of -inf or +inf, so the fallback may be taken and the nodes written with their finite
+single corrections and no error bit.
+
+If either node of the pair is clamped when the first update is issued, the two updates run as
+single updates, each writing its own head and capturing its own sense point at its own
+write-back, the first one cycle before the second. A clamped node keeps its head at vapor head
+and a solve that moved it would be wrong. A valve whose conductance is zero gives s = 0, and the
+pair solve then gives each node its single-update correction F / D to the accuracy of the seed and
+the short products (2.5e-3), except where the pair's relative damping halves both corrections and
+a single update's damping would not.
+
+A second whose slot does not directly follow a first naming it as partner runs as a single update
+and sets the loop hazard error bit.
+
 Every head, flow and constant is an FP32 value. Heads are in metres throughout the model.
 
 
@@ -132,7 +208,12 @@ Every operation is IEEE-754 binary32 with round to nearest even and the followin
 * An exact zero sum is +0, except (-0) + (-0) = -0. The sign of a product is the XOR of the
   operands' signs, for zeros too.
 
-MUL, ADD and SUB (a + (-b)) are pipelined units of two cycles. HALF and TWICE adjust the exponent
+SMUL is a short product for the pair solve. Its operands' fraction bits [11:0] are cleared, and
+the product of the shortened operands, which is exact in binary32, follows the rules of MUL:
+SMUL(a, b) = MUL(a & 0xFFFFF000, b & 0xFFFFF000). Its operands are results of other operations,
+whose only NaN is the canonical one, which the mask keeps a NaN.
+
+MUL, SMUL, ADD and SUB (a + (-b)) are pipelined units of two cycles. HALF and TWICE adjust the exponent
 field, ABS clears the sign and LESS is the IEEE comparison a < b. The reference model forms a product
 or sum in double precision from the flushed inputs, applies the tininess test to that value and
 rounds it to binary32, which gives the same results, since a product is exact and the double
@@ -188,14 +269,13 @@ meets by many orders of magnitude.
 
 The eight sweeps of a step agree with the same sweeps computed in double precision within 0.2 mm,
 so the binary32 arithmetic and the seeds cost nothing that matters. Against a fully converged
-double-precision solution the picture is worse. A node update reads the heads of its port
-neighbours as they were one sweep earlier (the 25-cycle loop), so two nodes joined by a stiff valve
-converge only by about s / (A + s) per sweep, where s is the valve's slope and A the node's
-admittance. With one lane, networks whose valves lead only to boundary heads agree within 0.03 mm,
-while those with valves between nodes differ by up to 0.64 m (``basic``) and 1.24 m (``workload``)
-after eight sweeps. ``model/converge.py`` reports both comparisons and fails on the second. This
-is an open weakness of the node solve, not of the arithmetic; solving a valve-joined pair of nodes
-as one update would remove it.
+double-precision solution every judged case agrees within 0.05 mm at one lane (``workload``
+0.036 mm, ``pairpoints`` 0.045 mm, ``basic`` 0.023 mm, run ``converge-pair``). A node update reads its neighbours' heads as they were a
+sweep earlier, which alone leaves valve-joined nodes up to 1.24 m apart from the solution after eight
+sweeps, and the pair solve removes that. ``model/converge.py`` reports both comparisons and fails on
+the second. It judges every case except those with injected faults (``errors``, ``pairnan``,
+``pairfirst``, ``pairsecond``, ``pairmatch``), whose results are flagged rather than converged, and
+``limits`` (see Zero, infinity and NaN).
 
 Zero, infinity and NaN
 ----------------------
@@ -260,6 +340,12 @@ The linear region keeps the reciprocal square root away from zero, so a non-fini
 node update only from bad loaded data or a runaway solution. The node update then keeps the old head
 (see below), so a non-finite value never enters the head file.
 
+For heads far outside the physical range (the ``limits`` case holds nodes near 2^98 m and pipes with
+Y * H near 2^64), the solver promises a bounded result, not a converged one. Every head it writes
+is finite, the update follows the operations above bit for bit, and the error bits stay clear
+unless an operation gives a non-finite value. The testbench asserts exactly this for ``limits``,
+and the convergence check leaves the case out.
+
 
 The update set
 ==============
@@ -309,6 +395,47 @@ NODE update of node n, with the flag ``last`` and ports 0 and 1. H is the node's
     else if Hc < Hvap: head = Hvap, c_n = 1       (no integration in this update)
     else: head = Hc
 
+NODE pair update. The first f, issued at slot time x, and the second t, issued at x + 1, each form
+the values of a single update from their own reads (above, up to F and D), and with o the port that
+is not the pair port::
+
+    B    = SUB(S_n, MUL(A_n, H))                   shared with F
+    a    = ADD(A_n, s_o)                           an unused port gives s_o = Q_o = +0
+    R    = ADD(B, Q_o)
+
+The second's pass then forms, with s the slope of its own pair port and d its head difference
+across the pair valve (d = SUB(H_f, H_t), both heads as the second read them)::
+
+    P    = SMUL(a_f, a_t)      Sa  = ADD(a_f, a_t)      Sr  = ADD(R_f, R_t)
+    sA   = SMUL(s, Sa)         sR  = SMUL(s, Sr)
+    Pf   = SMUL(F_f, a_t)      Pt  = SMUL(F_t, a_f)
+    det  = ADD(P, sA)          N_f = ADD(Pf, sR)        N_t = ADD(Pt, sR)     E = SUB(Pt, Pf)
+    y    = HALF(T), (T, T2) the reciprocal seed of det
+    c_f  = SMUL(N_f, y)        c_t = SMUL(N_t, y)       r   = SMUL(E, y)
+    both c halved if (d > 0 and r > d) or (d < 0 and r < d)
+    each c halved if its node's other port, active with d_o != 0, has (d_o > 0 and c > d_o) or
+        (d_o < 0 and c < d_o), on the unhalved c; a c is halved once at most
+    vapor = (c_f < SUB(Hvap, H_f)) or (c_t < SUB(Hvap, H_t)), on the damped corrections
+    if vapor: each c is that node's single-update correction (refined reciprocal, own damping)
+    Hc   = ADD(H, c) for each node
+
+    for each node: if F, D, c or Hc (and det unless vapor) is not finite:
+        head and c_n unchanged, nonfinite error set
+    else if Hc < Hvap: head = Hvap, c_n = 1
+    else: head = Hc
+
+Both nodes were unclamped when the first was issued, so the pair update never integrates a cavity
+volume. Both heads and clamp flags are written as by an update issued at x + 1. The first reads
+both clamp flags in stage 2, as written by updates issued at x - 25 or earlier. If either is set,
+the first and the second each run as a complete single update at their own slots, and the second
+takes the first's decision without reading the flags again.
+
+A second runs as a pair's second only if the slot word at x is a NODE word of role 1 whose pair port
+names it, and its own pair port names that node. Otherwise it runs as a complete single update and
+sets the loop hazard bit. A first that is not directly followed by its second writes nothing (no
+head, flag or sense capture) and sets the loop hazard bit. A word of pair role 3 runs as a single
+update.
+
 SCATTER of end e at node n to line p of lane L, with the constant Y::
 
     YC   = end record e
@@ -317,8 +444,8 @@ SCATTER of end e at node n to line p of lane L, with the constant Y::
     qout = SUB(YC, YH)
     write (Wout, qout) to line p of lane L
 
-A NODE update with a valid sense field captures the head it wrote, or the head it kept. A SCATTER
-with a valid sense field captures qout.
+A NODE update with a valid sense field captures the head it wrote, or the head it kept. A pair's
+first captures at its second's write-back. A SCATTER with a valid sense field captures qout.
 
 Ports and files per update
 --------------------------
@@ -398,6 +525,12 @@ port in one cycle.
      -
      -
      - 26
+   * - Head file, pair write
+     -
+     - a pair's second writes the first's head
+     -
+     -
+     - 26
    * - Step sum file
      - read S_n, write S_n
      - read S_n
@@ -416,6 +549,12 @@ port in one cycle.
      -
      -
      - 26
+   * - Clamp flag file, pair ports
+     -
+     - a pair's first reads both flags, its second writes the first's flag
+     -
+     -
+     - 2, 26
    * - Node constants
      - read Cs_n
      - read A_n, g0_n, g1_n
@@ -442,10 +581,10 @@ port in one cycle.
      - 2
    * - Global constants
      -
-     - read delta, Hvap
+     - read delta, Hvap (Hvap also for the pair's vapor test)
      -
      -
-     - 2, 26
+     - 2, 21 and 26
    * - Injection FIFO
      -
      -
@@ -458,6 +597,12 @@ port in one cycle.
      - qout
      -
      - 26
+   * - Sense capture, pair
+     -
+     - a pair's second captures the first's head
+     -
+     -
+     - 26
 
 The load port writes the SRAMs and files only while the solver is stopped, and the BIST engines use
 the macros' BIST ports only in memory BIST, so neither appears in the table.
@@ -465,7 +610,8 @@ the macros' BIST ports only in memory BIST, so neither appears in the table.
 The stage figures must keep these relations, which the compiler rules below rely on:
 
 * The head write (stage 26) lies 24 cycles after the head reads (stage 2) and the file does not
-  forward a write to a read in the same cycle, which gives the visibility rule of 25 cycles.
+  forward a write to a read in the same cycle, which gives the visibility rule of 25 cycles. A
+  pair's heads are written at its second's stage 26, one cycle after the first's.
 * A GATHER reads the step sum in stage 11 and writes it in stage 14, with a bypass from the write to
   the read in one cycle, so two gathers of one node can follow three slots apart (C2).
 * A NODE update reads the step sum in stage 8, well inside the 16 slots of C2.
@@ -517,7 +663,9 @@ Bits     NODE (op 2)
 [37:36]  port 1 kind
 [35:31]  port 1 other
 [30:26]  port 1 gchan
-[25:0]   0
+[25:24]  pair role: 0 single, 1 first of a pair, 2 second of a pair
+[23]     pair port: the port (0 or 1) of kind 1 that names the partner
+[22:0]   0
 =======  ==========================================================================================
 
 =======  ==========================================================================================
@@ -540,12 +688,13 @@ each line's base, tau and phase) are held in files loaded with the model.
 Head visibility and the Newton loop
 -----------------------------------
 
-The head file has three read ports at decode (the node's own head and two port heads) and one write
-port at the loop's write-back. The head read at decode is carried down the pipeline to the corrected
+The head file has three read ports at decode (the node's own head and two port heads) and two write
+ports at the loop's write-back, the second for a pair's first. The head read at decode is carried down the pipeline to the corrected
 head's adder, so the whole update uses one value of H. Slot time t = 320 * step + slot runs on through a run.
 
   A NODE update issued at slot time t sees, in the head file, the write of every NODE update issued
-  at t - 25 or earlier, and of none issued later.
+  at t - 25 or earlier, and of none issued later. Both heads of a pair are written as by an update
+  issued at the pair's second slot.
 
 The loop from a head's read to its corrected head's write is therefore 25 cycles, inside the
 Statement of Work's bound of 30. The longest chain of the update holds ten two-cycle operations
@@ -553,15 +702,44 @@ Statement of Work's bound of 30. The longest chain of the update holds ten two-c
 refinement, the correction and Hc),
 with the seed lookups, the damping and clamp selects and the operand registers around them.
 
+The pair solve takes the same ten operations on its longest chain. Its products and sums
+replace the reciprocal's refinement, and the seed of det is looked up in stage 20 instead of the
+derivative's in stage 16. Every NODE update forms a and R in stages 12 to 14. In the second's
+pass the first's values are one stage ahead and are taken from the pipeline registers.
+
+================  ====================================================================
+Stages            Pair solve, in the second's pass
+================  ====================================================================
+12 to 14          a = A_n + s_o and R = (S_n - A_n * H) + Q_o, in every NODE update
+14 to 16          SMUL(a_f, a_t), a_f + a_t, R_f + R_t
+16 to 18          SMUL of s with both sums, SMUL(F_f, a_t), SMUL(F_t, a_f)
+18 to 20          det, both numerators, and E = SMUL(F_t, a_f) - SMUL(F_f, a_t)
+20                reciprocal seed of det, y = HALF(T)
+21 to 23          c_f = SMUL(N_f, y), c_t = SMUL(N_t, y), r = SMUL(E, y)
+23                damping of both corrections
+24 to 26          both corrected heads, vapor clamp, both writes
+================  ====================================================================
+
+The loop of the pair's second is therefore 25 cycles, and that of its first, whose head is read one
+cycle earlier, 26 cycles, inside the bound of 30. The compiler places a pair's two updates in
+adjacent slots and sweeps with a period of at least 26 slots in a lane that has a pair.
+
 A node can be updated again only after its write-back, so a sweep fills its slots only if the lane
 owns at least as many nodes as the loop has cycles. At the peak workload a lane owns 25 or 26
 nodes. A lane of N nodes that sweeps them in a fixed order meets each node again after exactly N
 slots, so with N = 25 or 26 every slot of the sweeps is used and C1 holds. Eight sweeps take 200 or
 208 slots, which leaves 120 or 112 slots, one GATHER and one SCATTER for each of 60 or 56 pipe ends.
-With the gathers first in node order, then the sweeps in the same order, then the scatters, the last
-node's first NODE update comes N slots after its last gather (C2 asks 16) and the first node's first
-scatter N slots after its last NODE update (C3 asks 25). A 30-cycle loop would leave five to eleven
+With the gathers first, taken in rounds (every node's first end, then every node's second end and
+so on, which keeps two gathers of one node at least 3 slots apart for C2), then the sweeps in node
+order, then the scatters, the last node's first NODE update comes N slots after its last gather
+(C2 asks 16) and the first node's first scatter N slots after its last NODE update (C3 asks 25). A 30-cycle loop would leave five to eleven
 slots of every lane empty (design review R1).
+
+A pair's first is read again only 26 slots after its last read, so a lane with a pair sweeps with a
+period of 26. With 26 nodes that changes nothing, and the built block's peak workload (one lane of
+26 nodes) fills 320 of 320 slots. A lane of 25 nodes with a pair leaves one slot of each sweep empty,
+which no GATHER or SCATTER may take, so at two to six lanes the workload gives such lanes 56 pipe
+ends and they fill 312 of 320 slots.
 
 Compiler rules
 --------------
@@ -577,13 +755,13 @@ loaded. Slot distances are in slot time, across step boundaries.
      - Requirement
      - Reason
    * - C1
-     - Two NODE updates of one node are at least 25 slots apart.
+     - Two NODE updates of one node are at least 25 slots apart. After a pair's first, the distance is counted from the pair's second.
      - The second must see the first one's head. The lane flags a loop hazard if this is broken, and the update still follows the visibility rule, so the lane and the model agree.
    * - C2
      - A GATHER of node n is at least 3 slots after the previous GATHER of n. A NODE update of n is at least 16 slots after n's last GATHER.
      - The step sum is read, added to and written back over three cycles, and a NODE update must see the complete sum.
    * - C3
-     - A SCATTER of n, and the first GATHER of n in the next step, are at least 25 slots after n's last NODE update.
+     - A SCATTER of n, and the first GATHER of n in the next step, are at least 25 slots after n's last NODE update, counted from the pair's second for a pair's first.
      - Both read H_n, which must be the head of the last sweep.
    * - C4
      - A local history word is read at least 16 slots after it is written.
@@ -595,11 +773,11 @@ loaded. Slot distances are in slot time, across step boundaries.
      - Each sense point is written by at most one update per step. ``first`` is set on exactly the first GATHER and ``last`` on exactly the last NODE update of each node. Every node has at least one GATHER and one NODE update.
      - The sense frame must be unambiguous. The step sum is started once per step, and a node without a GATHER would carry the previous step's sum.
    * - C7
-     - Lines do not overlap and base + tau <= 511. A port of kind 1 names another node of the same lane. A node has at most two ports. Every line that is read has exactly one writer. Reserved bits and port kind 3 are not used.
+     - Lines do not overlap and base + tau <= 511. A port of kind 1 names another node of the same lane. A node has at most two ports. Every line that is read has exactly one writer. Reserved bits and port kind 3 are not used. A pair's second directly follows its first in the same step (no first in slot 319), the pair ports of both name each other with equal gchan and g, both carry the same last flag, a node belongs to one pair at most, and every NODE update of a paired node is an update of its pair.
      - Each line owns its tau + 1 words. A lane reads only its own head file. Fields outside their range have no defined meaning.
    * - C8
      - The compiler reports the number of non-NOP slots of each lane.
-     - The workload must give 320 in every lane, the throughput target.
+     - The workload must give 320 in every lane of 26 nodes, the throughput target, and 312 in a lane of 25 nodes with a pair.
 
 Since the ring's timing does not depend on data, the compiler replays the exchange ring and the
 receive FIFOs of every schedule cycle by cycle. The replay starts from an empty ring at the start of
@@ -1013,7 +1191,9 @@ lanes, 532,913 at five). Three lanes would also exceed what the sign-off command
 block's machine, about 150,000 cells at 130 nm. The count therefore goes below the range, to
 LANES = 1 at 116,266 cells (``runs/trial_synthesis.rst``). With one lane the exchange ring has no
 other stop: its queues and hop registers are not built, and a SCATTER to any other lane sets the
-ring error bit. The peak workload is 26 nodes in the one lane, eight sweeps a step, all 320 slots
+ring error bit. The synthesized netlist keeps two registers of the ring at one lane, the route error
+bit and the idle flag, and no other cell (run ``rc1``). Both stay because the lane's error word and
+its idle flag read them at every lane count. The peak workload is 26 nodes in the one lane, eight sweeps a step, all 320 slots
 filled. The 1.8 mm2 of cells and 2.3 mm2 of SRAMs of the Statement of Work's estimate become
 2.23 mm2 of cells (with scan) and 0.55 mm2 of SRAMs.
 

@@ -50,6 +50,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # floorplan
 set aspect_ratio 1.5
 set target_utilization 0.62
+
+# outline frozen with the RTL at 62%; later RTL keeps it and raises the utilization
+set frozen_die {2551.68 1701.00}
 set core_margin 10.08
 set macro_halo 10.0
 set macro_halo_pins 20.0
@@ -77,6 +80,22 @@ set pin_layer_hor Metal3
 set pin_layer_ver Metal2
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set rc_file $platform/setRC.tcl
+
+# Timing as sign-off reads it: the kit's extraction rules with the LEF's via
+# resistances, the capacitance taken 1.12 times at the slow corner and 0.88 times
+# at the fast one through the SPEF's capacitance unit.
+set kit_rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+proc extract_signoff_corners {dir} {
+  global kit_rc_rules
+  file mkdir $dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_rc_rules
+  write_spef $dir/nominal.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $dir/nominal.spef > $dir/$corner.spef
+    read_spef -corner $corner $dir/$corner.spef
+  }
+}
 
 # The platform's RC settings put every via at a tenth of the technology LEF's
 # resistance, which sign-off's extraction uses, so the cut layers take the LEF's.
@@ -127,7 +146,7 @@ set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set scan_enable_fanout 8
 
 # placement
-set place_density 0.70
+set place_density 0.78
 
 proc read_libraries {corner} {
   global slow_libs fast_libs

@@ -35,7 +35,12 @@ module hns_fpu (
   output logic [31:0] step_sum,
   output logic [31:0] residual,
   output logic [31:0] correction,
+  output logic [31:0] pair_first,
+  output logic [31:0] pair_second,
+  output logic [31:0] pair_relative,
   output logic        residual_finite,
+  output logic        determinant_finite,
+  output logic [31:0] head_early,
   output logic [31:0] head_late,
   output logic [31:0] difference0,
   output logic [31:0] difference1,
@@ -48,8 +53,8 @@ module hns_fpu (
   localparam logic [31:0] POSITIVE_ZERO = 32'h00000000;
 
   // control pipeline
-  logic [1:0]  op [3:12];
-  logic        first [3:12];
+  logic [1:0]  op [3:11];
+  logic        first [3:11];
   logic        active_0 [3:23];
   logic        active_1 [3:23];
 
@@ -58,7 +63,7 @@ module hns_fpu (
     first[3] <= decode_first;
     active_0[3] <= decode_active0;
     active_1[3] <= decode_active1;
-    for (int stage = 4; stage <= 12; stage++) begin
+    for (int stage = 4; stage <= 11; stage++) begin
       op[stage] <= op[stage - 1];
       first[stage] <= first[stage - 1];
     end
@@ -70,17 +75,22 @@ module hns_fpu (
 
   logic node_5;
   logic node_7;
-  logic node_8;
+  logic [3:0] root_select;
   logic node_9;
   logic node_10;
-  logic node_12;
+  logic node_11;
 
   assign node_5 = op[5] == OP_NODE;
   assign node_7 = op[7] == OP_NODE;
-  assign node_8 = op[8] == OP_NODE;
+
+  // The root adders' operand selects each have a register of their own, decoded a
+  // stage early, because one select driving all 128 multiplexers missed the clock.
+  always_ff @(posedge clk) begin
+    root_select <= {4{op[7] == OP_NODE}};
+  end
   assign node_9 = op[9] == OP_NODE;
   assign node_10 = op[10] == OP_NODE;
-  assign node_12 = op[12] == OP_NODE;
+  assign node_11 = op[11] == OP_NODE;
 
   // decode operands
   logic [31:0] head [3:23];
@@ -290,15 +300,15 @@ module hns_fpu (
 
   hns_fp_add u_add_root0 (
     .clk (clk),
-    .a   (node_8 ? seed_t1[0][8] : scatter_twice),
-    .b   (node_8 ? {~refine0_8[31], refine0_8[30:0]} : {~admittance[8][31], admittance[8][30:0]}),
+    .a   (root_select[0] ? seed_t1[0][8] : scatter_twice),
+    .b   (root_select[1] ? {~refine0_8[31], refine0_8[30:0]} : {~admittance[8][31], admittance[8][30:0]}),
     .y   (root0_10)
   );
 
   hns_fp_add u_add_root1 (
     .clk (clk),
-    .a   (node_8 ? seed_t1[1][8] : admittance[8]),
-    .b   (node_8 ? {~refine1_8[31], refine1_8[30:0]} : {~gain0[8][31], gain0[8][30:0]}),
+    .a   (root_select[2] ? seed_t1[1][8] : admittance[8]),
+    .b   (root_select[3] ? {~refine1_8[31], refine1_8[30:0]} : {~gain0[8][31], gain0[8][30:0]}),
     .y   (root1_10)
   );
 
@@ -356,15 +366,23 @@ module hns_fpu (
     .y   (slope1_12)
   );
 
-  // stage 11
+  // stage 11: operand selects of the port flow sum are registered ahead of the adder
   logic [31:0] balance [12:14];
   logic [31:0] sum_12;
+  logic        take_flow0;
+  logic        take_sum;
+  logic        take_balance;
+  logic        take_flow1;
 
   always_ff @(posedge clk) begin
     balance[12] <= balance_11;
     balance[13] <= balance[12];
     balance[14] <= balance[13];
     sum_12 <= sum_gather;
+    take_flow0 <= node_11 ? active_0[11] : first[11];
+    take_sum <= !node_11 && !first[11];
+    take_balance <= !node_11;
+    take_flow1 <= node_11 && active_1[11];
   end
 
   // stage 12: port sums, or the gather's step sum
@@ -372,7 +390,6 @@ module hns_fpu (
   logic [31:0] half_slope1;
   logic [31:0] slope0;
   logic [31:0] slope1;
-  logic        take_flow0;
   logic [31:0] flows_a;
   logic [31:0] flows_b;
   logic [31:0] flows_14;
@@ -391,9 +408,8 @@ module hns_fpu (
   assign slope0 = !active_0[12] ? POSITIVE_ZERO : linear[0][12] ? slope0_12 : half_slope0;
   assign slope1 = !active_1[12] ? POSITIVE_ZERO : linear[1][12] ? slope1_12 : half_slope1;
 
-  assign take_flow0 = node_12 ? active_0[12] : first[12];
-  assign flows_a = take_flow0 ? flow0_12 : node_12 ? POSITIVE_ZERO : sum_12;
-  assign flows_b = !node_12 ? balance[12] : active_1[12] ? flow1_12 : POSITIVE_ZERO;
+  assign flows_a = take_flow0 ? flow0_12 : take_sum ? sum_12 : POSITIVE_ZERO;
+  assign flows_b = take_balance ? balance[12] : take_flow1 ? flow1_12 : POSITIVE_ZERO;
 
   hns_fp_add u_add_flows (
     .clk (clk),
@@ -486,9 +502,212 @@ module hns_fpu (
     .y   (correction_23)
   );
 
+  // stage 12: rest slope and rest residual, without the pair port, which is port 0
+  logic [31:0] other_flow;
+  logic [31:0] rest_slope_14;
+  logic [31:0] rest_14;
+
+  assign other_flow = active_1[12] ? flow1_12 : POSITIVE_ZERO;
+
+  hns_fp_add u_add_rest_slope (
+    .clk (clk),
+    .a   (admittance[12]),
+    .b   (slope1),
+    .y   (rest_slope_14)
+  );
+
+  hns_fp_add u_add_rest (
+    .clk (clk),
+    .a   (balance[12]),
+    .b   (other_flow),
+    .y   (rest_14)
+  );
+
+  // the pair valve's slope, as the second reads it
+  logic [31:0] pair_slope [13:16];
+
+  always_ff @(posedge clk) begin
+    pair_slope[13] <= slope0;
+    for (int stage = 14; stage <= 16; stage++) begin
+      pair_slope[stage] <= pair_slope[stage - 1];
+    end
+  end
+
+  // pair solve, in the second's pass the first is one stage ahead
+  // its products are short products: both operands lose fraction bits [11:0], which leaves
+  // 12 by 12 bit significand products
+  logic [31:0] rest_slope [15:17];
+  logic [31:0] rest_15;
+
+  always_ff @(posedge clk) begin
+    rest_slope[15] <= rest_slope_14;
+    rest_slope[16] <= rest_slope[15];
+    rest_slope[17] <= rest_slope[16];
+    rest_15 <= rest_14;
+  end
+
+  // stage 14: slope product and sums of both nodes
+  logic [31:0] slope_product_16;
+  logic [31:0] slope_sum_16;
+  logic [31:0] rest_sum_16;
+
+  hns_fp_mul u_smul_slopes (
+    .clk (clk),
+    .a   ({rest_slope[15][31:12], 12'd0}),
+    .b   ({rest_slope_14[31:12], 12'd0}),
+    .y   (slope_product_16)
+  );
+
+  hns_fp_add u_add_slope_sum (
+    .clk (clk),
+    .a   (rest_slope[15]),
+    .b   (rest_slope_14),
+    .y   (slope_sum_16)
+  );
+
+  hns_fp_add u_add_rest_sum (
+    .clk (clk),
+    .a   (rest_15),
+    .b   (rest_14),
+    .y   (rest_sum_16)
+  );
+
+  // stage 16: valve terms and cross products
+  logic [31:0] valve_slope_18;
+  logic [31:0] valve_rest_18;
+  logic [31:0] cross_first_18;
+  logic [31:0] cross_second_18;
+  logic [31:0] slope_product [17:18];
+
+  always_ff @(posedge clk) begin
+    slope_product[17] <= slope_product_16;
+    slope_product[18] <= slope_product[17];
+  end
+
+  hns_fp_mul u_smul_valve_slope (
+    .clk (clk),
+    .a   ({pair_slope[16][31:12], 12'd0}),
+    .b   ({slope_sum_16[31:12], 12'd0}),
+    .y   (valve_slope_18)
+  );
+
+  hns_fp_mul u_smul_valve_rest (
+    .clk (clk),
+    .a   ({pair_slope[16][31:12], 12'd0}),
+    .b   ({rest_sum_16[31:12], 12'd0}),
+    .y   (valve_rest_18)
+  );
+
+  hns_fp_mul u_smul_cross_first (
+    .clk (clk),
+    .a   ({residual_held[17][31:12], 12'd0}),
+    .b   ({rest_slope[16][31:12], 12'd0}),
+    .y   (cross_first_18)
+  );
+
+  hns_fp_mul u_smul_cross_second (
+    .clk (clk),
+    .a   ({residual_16[31:12], 12'd0}),
+    .b   ({rest_slope[17][31:12], 12'd0}),
+    .y   (cross_second_18)
+  );
+
+  // stage 18: determinant, numerators and their difference
+  logic [31:0] determinant_20;
+  logic [31:0] numerator_first_20;
+  logic [31:0] numerator_second_20;
+  logic [31:0] numerator_difference_20;
+
+  hns_fp_add u_add_determinant (
+    .clk (clk),
+    .a   (slope_product[18]),
+    .b   (valve_slope_18),
+    .y   (determinant_20)
+  );
+
+  hns_fp_add u_add_numerator_first (
+    .clk (clk),
+    .a   (cross_first_18),
+    .b   (valve_rest_18),
+    .y   (numerator_first_20)
+  );
+
+  hns_fp_add u_add_numerator_second (
+    .clk (clk),
+    .a   (cross_second_18),
+    .b   (valve_rest_18),
+    .y   (numerator_second_20)
+  );
+
+  hns_fp_add u_add_numerator_difference (
+    .clk (clk),
+    .a   (cross_second_18),
+    .b   ({~cross_first_18[31], cross_first_18[30:0]}),
+    .y   (numerator_difference_20)
+  );
+
+  // stage 20: reciprocal seed of the determinant, y0 = T / 2, without refinement
+  logic [31:0] pair_t;
+  logic [31:0] pair_t2;
+  logic [31:0] pair_half_t;
+  logic [31:0] pair_reciprocal_21;
+  logic [31:0] numerator_first_21;
+  logic [31:0] numerator_second_21;
+  logic [31:0] numerator_difference_21;
+
+  hns_recip_seed u_pair_seed (
+    .x  (determinant_20),
+    .t  (pair_t),
+    .t2 (pair_t2)
+  );
+
+  hns_fp_half u_pair_half (
+    .x (pair_t),
+    .y (pair_half_t)
+  );
+
+  logic finite_determinant [21:23];
+
+  always_ff @(posedge clk) begin
+    finite_determinant[21] <= determinant_20[30:23] != 8'hff;
+    finite_determinant[22] <= finite_determinant[21];
+    finite_determinant[23] <= finite_determinant[22];
+  end
+
+  always_ff @(posedge clk) begin
+    pair_reciprocal_21 <= pair_half_t;
+    numerator_first_21 <= numerator_first_20;
+    numerator_second_21 <= numerator_second_20;
+    numerator_difference_21 <= numerator_difference_20;
+  end
+
+  // stage 21: both corrections and the relative correction
+  hns_fp_mul u_smul_pair_first (
+    .clk (clk),
+    .a   ({numerator_first_21[31:12], 12'd0}),
+    .b   ({pair_reciprocal_21[31:12], 12'd0}),
+    .y   (pair_first)
+  );
+
+  hns_fp_mul u_smul_pair_second (
+    .clk (clk),
+    .a   ({numerator_second_21[31:12], 12'd0}),
+    .b   ({pair_reciprocal_21[31:12], 12'd0}),
+    .y   (pair_second)
+  );
+
+  hns_fp_mul u_smul_pair_relative (
+    .clk (clk),
+    .a   ({numerator_difference_21[31:12], 12'd0}),
+    .b   ({pair_reciprocal_21[31:12], 12'd0}),
+    .y   (pair_relative)
+  );
+
   assign residual = residual_held[21];
   assign correction = correction_23;
   assign residual_finite = finite[23];
+  assign determinant_finite = finite_determinant[23];
+  assign head_early = head[21];
   assign head_late = head[23];
   assign difference0 = diff0[23];
   assign difference1 = diff1[23];
