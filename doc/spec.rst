@@ -1158,23 +1158,32 @@ The die is the 3:2 rectangle whose core, inside an edge margin of 10.08 um, hold
 once rounded to whole rows and sites. The figures come from the floorplan stage of run
 ``rc1``, which rebuilt the frozen RTL from synthesis (``build/hns/logs/floorplan.log``).
 
+Change after freeze
+-------------------
+
+The RTL changed after freeze for one reason, the failing convergence check: valve-joined node pairs
+stood up to 1.24 m from the converged solution after eight sweeps. The pair solve (see Valve-joined
+pairs), the changes from its review (design review S6 to S24) and a register for the root adders'
+operand selects, which the larger netlist needed to meet the clock, are the only RTL changes since
+1cae6fc. The outline stays as frozen. The floorplan takes it from the flow settings, and the
+utilization at the floorplan rises from 61.90% to 72.33% (``runs/closure.rst``).
+
 Final figures
 -------------
 
-The figures below come from the placement of commit f0ed4e4 (run ``int-place``), on the same RTL
-as the freeze.
+The figures below come from layout ``pair3`` (``runs/closure.rst``), on the RTL with the pair solve.
 
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
 LANES                         1 (trial synthesis, see below)
-Cells after synthesis         116,266
-Instances after placement     127,830 (scan, scan_en tree and repair)
-Standard-cell area            1.92 mm2, 2.23 mm2 with scan flip-flops
+Cells after synthesis         144,858
+Instances after routing       166,336 without fill (scan, trees, repair)
+Standard-cell area            2.27 mm2, 2.60 mm2 with scan flip-flops
 Outline (um)                  2,551.68 x 1,701.00 (4.34 mm2)
-Utilization at floorplan      61.9% (architecture's definition)
-Lane column width (um)        2,004.5, channel 1,533.4
-Hub column width (um)         527.0
+Utilization at floorplan      72.33% (architecture's definition)
+Lane column width (um)        2,043.4, channel 1,572.3
+Hub column width (um)         488.2
 Middle band height (um)       146.6
 ============================  ==========================================
 
@@ -1192,10 +1201,10 @@ block's machine, about 150,000 cells at 130 nm. The count therefore goes below t
 LANES = 1 at 116,266 cells (``runs/trial_synthesis.rst``). With one lane the exchange ring has no
 other stop: its queues and hop registers are not built, and a SCATTER to any other lane sets the
 ring error bit. The synthesized netlist keeps two registers of the ring at one lane, the route error
-bit and the idle flag, and no other cell (run ``rc1``). Both stay because the lane's error word and
+bit and the idle flag, and no other cell (runs ``rc1`` and ``pair3``). Both stay because the lane's error word and
 its idle flag read them at every lane count. The peak workload is 26 nodes in the one lane, eight sweeps a step, all 320 slots
 filled. The 1.8 mm2 of cells and 2.3 mm2 of SRAMs of the Statement of Work's estimate become
-2.23 mm2 of cells (with scan) and 0.55 mm2 of SRAMs.
+2.23 mm2 of cells with scan at freeze (2.60 mm2 with the pair solve) and 0.55 mm2 of SRAMs.
 
 
 Power grid

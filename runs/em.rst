@@ -75,3 +75,32 @@ the grid was kept.
 
 Not done: the stand-in's own model still joins each SRAM's supply pin rectangles through 1 mOhm
 connections, which matches the macros' own internal grid only roughly.
+
+Tap model
+---------
+
+Sign-off's power sources model each tap as three TopMetal1 points. The LEF abstract (``views/hns.lef``,
+``make views``) gives each tap one port of three 20 x 20 um TopMetal1 rectangles, one on each strap of
+the tap's group, and each of the 36 points lies at the centre of exactly one rectangle, which holds
+no other point (``make views-check``). The model therefore matches the pins, and IR and the stand-in
+were not rerun with one point a tap.
+
+Layout with the pair solve
+--------------------------
+
+The tool row was tried again with the sign-off command at version 1.6d. On the currents of run
+``so-ir`` (layout ``rc1``) it gives the same figures as before (Metal1 pin segments 1.723). On layout
+``pair3``, whose workload power is 165.8 mW, ``make em-check-signoff`` on the currents of run
+``signoff-pair3`` gives Metal1 rails 1.607 and pin segments 2.720, again at places where less than
+half of a segment's current passes on at one end. The stand-in (``make em-check``) on the same
+instance powers passes:
+
+==========================  =========================  ==========================
+Figure (``pair3``)          sign-off run's currents    stand-in (rail pins only)
+==========================  =========================  ==========================
+Metal1 rails                1.607                      0.400
+Metal1 pin segments         2.720                      none (pins on the rail)
+Metal5                      0.514                      0.521
+Vias, worst                 0.233                      0.148
+Static IR drop, worst net   0.32%                      0.37%
+==========================  =========================  ==========================

@@ -125,6 +125,27 @@ model (the model is optimistic for setup at the top), and at fast it is earlier 
 hold). The remaining gap lies in the extraction itself, since sign-off's three SPEF files have the
 same totals. It stays open.
 
+Parasitics as sign-off takes them
+---------------------------------
+
+``flow/views.tcl`` now extracts with the kit's rules and scales the capacitance 1.12, 1 and 0.88
+times for the slow, typical and fast models through the SPEF's unit, as sign-off does. The models
+of layout ``pair3`` were read back by hand against the block timed on the SPEF files of run
+``signoff-pair3`` (``VIEWS_SPEF`` set for ``scripts/views_timing.tcl``).
+
+=====================================  ==========  ======================================
+Largest difference, model minus        ns          figure
+block on sign-off parasitics
+=====================================  ==========  ======================================
+slow                                   +0.042      scan_out[0] clock-to-output, min fall
+typical                                -0.034      load_tvalid hold, rise
+fast                                   -0.035      load_tvalid hold, rise
+=====================================  ==========  ======================================
+
+Against its own parasitics every model agrees within 5 ps (``make views-check``). Against sign-off's
+the read-back fails at the 5 ps bar, by at most 0.042 ns, which the integration notes give as the
+models' accuracy.
+
 Not run and open
 ----------------
 

@@ -145,7 +145,11 @@ foreach lib [dict get $libs $corner] {
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $build_dir/views_sdc/$corner/[file tail $sdc_file]
-read_spef $views_dir/${design}_$corner.spef
+set spef $views_dir/${design}_$corner.spef
+if {[info exists ::env(VIEWS_SPEF)]} {
+  set spef [file normalize $::env(VIEWS_SPEF)]
+}
+read_spef $spef
 
 # The model's setup and hold keep the derates for on-chip variation, while its
 # delay arcs leave them to the next level, which derates the model's delays
