@@ -4,8 +4,8 @@ Sapote-HNS integration notes
 
 ``hns`` is a flat hard block of 2,551.68 x 1,701.00 um in IHP SG13G2, with one solver lane and four
 kit SRAMs. It uses Metal1 to TopMetal1. TopMetal2 is left to the chip grid, and the block has no
-shape on it. The figures below come from layout ``rc1`` and its whole sign-off run ``signoff-rc2``
-(``runs/signoff_rc.rst``).
+shape on it. The figures below come from layout ``pair3`` and its whole sign-off run
+``signoff-rel1`` (``runs/release.rst``), unless a figure names another run.
 
 Views
 =====
@@ -42,14 +42,14 @@ Note that a reset pin is modelled as a setup check against a full period of its 
 block's port. The block's own constraints bound the release of each reset to 7.8 ns without clock
 latency, and the top must keep that bound. At the slow corner the model alone allows the release
 1.36 ns later than the bound for core_rst_n, and 32.5 ns later for ring_rst_n (run ``views-rc1``,
-``runs/views.rst``).
+``runs/views.rst``; not measured again on ``pair3``).
 
-The GDS holds no metal density fill. The parasitics of every corner come from the flow's one
-nominal set of extraction rules, with the via resistances of the technology LEF. Timed on the
-parasitics of the sign-off run instead, the block's north outputs switch up to 0.20 ns later than
-the slow model gives and 0.06 ns earlier than the fast model gives (0.03 ns at the typical corner),
-so the slow model is optimistic for setup and the fast one for hold by about those amounts (run
-``views-rc1``). The written constraints
+The GDS holds no metal density fill. The parasitics of every model come from the kit's nominal
+extraction rules with the via resistances of the technology LEF, and their capacitance is scaled
+1.12 times for the slow model and 0.88 times for the fast one, as sign-off scales it. Timed on the
+sign-off run's own parasitics, the block differs from the models by at most 0.042 ns (slow,
+a scan output) and 0.035 ns (typical and fast, the hold of load_tvalid), so a top should keep that
+much margin on the block's ports (``runs/views.rst``). The written constraints
 resolve each port budget against one register clock pin (``-reference_pin``) whose arrival lies
 nearest the mean at the slow corner.
 
@@ -69,19 +69,34 @@ core_clk, core_rst_n, scan_en, test_mode                 south        near x = 1
 Every stream port is registered beside its pin, so the east ports can meet the neighbour's
 unregistered ports. Ports are specified in ``interface.rst``.
 
+=================================  ===========================  ===========================
+Ports                              func and mbist               shift
+=================================  ===========================  ===========================
+valve_*, sense_*, step_strobe      5.1 ns of 7.8125 ns          5.1 ns of 40 ns
+load_*                             3.5 ns of 7.8125 ns          3.5 ns of 40 ns
+ring_*, mbist_done, mbist_fail     16 ns of 40 ns (ring_clk)    16 ns of 40 ns
+scan_in*, scan_out*                not timed (static)           16 ns of 40 ns (core_clk)
+=================================  ===========================  ===========================
+
+Each figure is the external delay that the block leaves to the neighbour on both input and output,
+with a sg13g2_buf_4 driver and 20 fF of load at every port. The resets are timed by their
+set_max_delay of 7.8 ns alone (see Views).
+
 Clocks
 ======
 
 =========  ===========================  ==================================  ===========================
 Clock      Period                       Insertion delay, slow / typ / fast  Note
 =========  ===========================  ==================================  ===========================
-core_clk   7.8125 ns (func, mbist)      1.86 / 1.18 / 0.79 ns               skew 0.28 ns at slow
+core_clk   7.8125 ns (func, mbist)      1.97 / 1.23 / 0.82 ns               skew 0.23 ns at slow
 core_clk   40 ns (shift)                as above                            scan shift at 25 MHz
-ring_clk   40 ns                        0.48 / 0.31 / 0.21 ns               asynchronous to core_clk
+ring_clk   40 ns                        0.50 / 0.32 / 0.22 ns               asynchronous to core_clk
 =========  ===========================  ==================================  ===========================
 
-The insertion delays are the sign-off run's mean clock arrivals at the registers. A top that
-balances its own flops to the block should allow for them.
+The insertion delays are the sign-off run's mean clock arrivals at the registers (run
+``signoff-pair3``). The latest core_clk register sits 2.05 ns behind the pin at the slow corner and
+the earliest 1.74 ns (``make clock-check``), so a top that balances its own flops to the block
+should aim at the mean and allow for 0.31 ns of spread.
 
 Resets and modes
 ================
@@ -102,7 +117,8 @@ Scan
 ====
 
 Sixteen chains run from scan_in[k] to scan_out[k]. Chains 0 to 14 hold the core_clk flip-flops,
-1,379 or 1,380 each, and chain 15 holds the 172 ring_clk flip-flops. No chain inverts. In shift,
+1,503 or 1,504 each, and chain 15 holds the 172 ring_clk flip-flops (``make scan-check``, layout
+``pair3``). No chain inverts. In shift,
 both clocks run at 25 MHz, and the SRAM enables are held low. ``make scan-check`` traces and shifts
 every chain of a netlist.
 
@@ -130,9 +146,28 @@ VSS     1,229.64, 1,291.24, 1,352.84           W/2, north and south
 VSS     2,080.20, 2,141.80, 2,203.40           5W/6, north and south
 ======  =====================================  =====================================
 
-The workload draws 140.3 mW at the typical corner, 117 mA a rail and about 19.5 mA a tap on
-average; a single tap strap carries up to 9.5 mA. The block's own static drop at that power is
-0.28% of 1.2 V in the sign-off run and 0.38% in the electromigration stand-in, whose rails keep
-their resistance. The 2% limit at 1.25 times peak power is shared with the chip grid, since the
-drops add: the block takes at most 0.38% x 1.25 = 0.48%, which leaves 1.5% of 1.2 V (18 mV) for the
-chip grid up to the taps.
+The workload draws 165.8 mW at the typical corner, 138 mA a rail and about 23 mA a tap on average
+(173 mA a rail and 29 mA a tap at 1.25 times); a single tap strap carries up to 11.2 mA in the
+stand-in's solution. The block's own static drop at that power is 0.32% of 1.2 V in the sign-off
+run and 0.37% in the electromigration stand-in, whose rails keep their resistance. The
+Statement of Work's 2% at 1.25 times peak power is shared with the chip grid, since the drops add,
+and the block's limit is 1.6%: the block takes at most 0.37% x 1.25 = 0.46%, which leaves 1.54%
+of 1.2 V (18 mV) for the chip grid up to the taps.
+
+Keep-outs
+=========
+
+The block has no keep-out for the chip. TopMetal2 is free over the whole block and belongs to the
+chip grid, which must land on the twelve tap ports on TopMetal1. The LEF obstructs Metal1 to
+TopMetal1 over the die, so a top routes over the block on TopMetal2 alone.
+
+What was run
+============
+
+On layout ``pair3`` (commit 3284cba of the RTL) the whole sign-off run ``signoff-rel1`` passed,
+and the own checks of the floorplan, clock tree, typical-corner timing, views, scan shift,
+four-state reset, gate-level BIST with stuck bits, equivalence of the routed netlist and
+convergence were run (``runs/release.rst``). The electromigration judgement on the sign-off run's
+own currents fails for its solver's pin model (``runs/em.rst``), and its stand-in passes. Not run:
+any simulation of the block inside a top, a top's flat timing with these views, the kit's extra DRC
+rules and density (``[decks] extra_rules = false``), and the reset arcs' read-back on ``pair3``.
