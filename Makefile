@@ -30,7 +30,7 @@ include tools/sim_checks.mk
 include tools/faults.mk
 
 .PHONY: all synth synthesis floorplan pdn place cts route eco finish views copy-views signoff early equivalence clean FORCE
-.PHONY: picture check-floorplan clock-check ci converge-check typical-timing
+.PHONY: picture readme-picture check-floorplan clock-check ci converge-check typical-timing
 .DELETE_ON_ERROR:
 
 all: finish
@@ -241,6 +241,10 @@ PICTURE_STAGE ?= route
 
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	$(call run_picture,$(PICTURE_STAGE))
+
+# the README's picture, the routed layout at 800 pixels and 32 colours
+readme-picture: picture
+	convert $(BUILD)/$(PICTURE_STAGE).png -resize 800x -colors 32 PNG8:runs/route.png
 
 equivalence: $(BUILD)/synth.v
 	$(run_equivalence)
