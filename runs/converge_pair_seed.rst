@@ -2,8 +2,8 @@ Node solve attempt 3: pair solve with the reciprocal seed
 =========================================================
 
 Runs ``attempt-pair-seed`` (commit 7d058a5, ``python3 model/attempts.py --method pair-seed``,
-double precision) and ``converge-pair`` (commit on this record's branch, ``make converge-check``,
-the bit-exact binary32 model against the converged solution), one lane, eight sweeps.
+double precision) and ``converge-pair`` (commit 3284cba, ``make converge-check``, the bit-exact
+binary32 model against the converged solution), one lane, eight sweeps.
 
 The pair solve of attempt 2 is kept, with two changes that bring the loop back to 25 cycles. The
 products of det and the numerators are short products (SMUL, 12-bit significands, exact in
@@ -35,4 +35,6 @@ A lane of 25 nodes with a pair leaves one slot of each sweep empty and fills 312
 touches only two to six lanes, not the built block. The limits case holds heads near 2^98 m; the
 specification promises only finite heads and clear error bits there, so the check leaves it out.
 
-The attempt is taken into the RTL.
+The attempt is taken into the RTL. The vapor fallback and the checks that its review added leave
+these figures as they are, and the cases added for the pair's special paths pass too (``pairs``
+2.1e-5 m, ``pairpoints`` 4.5e-5 m, run ``converge-pair``).

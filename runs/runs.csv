@@ -23,3 +23,12 @@ attempt-order,7d058a5,node solve model,1,,,,,,,,"sweep order: workload 1.238 m f
 attempt-pair-refined,7d058a5,node solve model,1,,,,,,,,"pair solve with refined reciprocal: 1.4e-14 m but a 30-cycle loop leaves 32 slots unplaced"
 attempt-pair-seed,7d058a5,node solve model,1,,,,,,,,"pair solve with short products and reciprocal seed: 2.9e-12 m in double precision, loop 25/26"
 views-rc1,7e80a2d,hand-off views of rc1,1,,,,,,,,"LEF pins equal the layout, supply shapes on all 36 sign-off tap points; Liberty read back within 2.4 ps at every corner; within 0.20 ns of the block on sign-off parasitics after the via resistance fix (0.39 before)"
+pair,8615e79,synthesis to GDS,1,,0.1206,0,0.0749,,0,4917400 die,"pair solve RTL; die grown by the utilization rule to 4.92 mm2"
+signoff-pair,8615e79,sign-off layout checks,1,142879,0.0552,0,0.0834,,,4917400 die,"goals fail: die area 4.917e6 over the locked 4.341e6; every layout check run passes"
+pair2,83d0ad5,synthesis to GDS,1,142879,0.1000,0,0.0668,776 tracks on 607 edges,0,4340408 die,"frozen outline, 71.74% at the floorplan, 76.8% after routing"
+signoff-pair2,83d0ad5,sign-off layout checks,1,142879,-0.0221,-0.0221,0.0834,,0,4340408 die,"FAIL slack (slot decode net, nor2_1 into 172 fF) and slew (9 clock-gate test enables); the flow's own view saw neither"
+eco-pair2,423d957,ECO stage on pair2 route,1,,-0.0162,,0.0660,,0,,"sign-off's extraction and free mode pins: 15 cells added, 21 resized; setup -0.288 to -0.016 ns in that view"
+pair3,3284cba,synthesis to GDS with the ECO stage,1,144858,0.0063,0,0.0621,1229 tracks on 843 edges,0,4340408 die,"72.33% at the floorplan, 78.0% after routing; ECO added 27 cells and resized 19; flow figures in sign-off's extraction"
+signoff-pair3,3284cba,sign-off layout checks,1,144858,0.2356,0,0.0759,,0,4340408 die,"every layout check passes; power 165.8 mW, IR 0.32%, DRC 0, LVS 12 of 12"
+converge-pair,3284cba,convergence check,1,,,,,,,,"every judged case within 0.05 mm of the converged solution (workload 3.6e-5 m)"
+views-pair3,171580a,hand-off views,1,,,,,,,,"views-check passes at every corner; against sign-off's parasitics within 0.042 ns"
