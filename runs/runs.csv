@@ -32,3 +32,6 @@ pair3,3284cba,synthesis to GDS with the ECO stage,1,144858,0.0063,0,0.0621,1229 
 signoff-pair3,3284cba,sign-off layout checks,1,144858,0.2356,0,0.0759,,0,4340408 die,"every layout check passes; power 165.8 mW, IR 0.32%, DRC 0, LVS 12 of 12"
 converge-pair,3284cba,convergence check,1,,,,,,,,"every judged case within 0.05 mm of the converged solution (workload 3.6e-5 m)"
 views-pair3,171580a,hand-off views,1,,,,,,,,"views-check passes at every corner; against sign-off's parasitics within 0.042 ns"
+signoff-rel1,452ba8c,whole sign-off with --record,1,166336,0.2356,0,0.0759,,0,4340408 die,"SIGNOFF PASS: 31 passed; runs/signoff.csv written; coverage 97.30/97.34%, mutants 26 of 30 and 19 of 20"
+signoff-release,fedaac4,make signoff from a clean clone with an empty HOME,1,166336,0.2356,0,0.0759,,0,4340408 die,"SIGNOFF PASS: 32 passed, record 21 of 21; own checks all pass but em-check-signoff (tool item); layout equal to pair3"
+ci-rel,fedaac4,.ci/run from a clean clone with an empty HOME,1,,,,,,,,"passed in 1288 s"

@@ -14,16 +14,18 @@ register ring on the south edge controls it. The block has one solver lane (LANE
 Routed layout of run `pair3`: the lane's four SRAMs in two strips, the lane's logic in the channel
 between them and the hub column at the east edge.
 
-**The block is signed off by the sign-off command:** the whole run `signoff-rel1` on layout `pair3`
-gives SIGNOFF PASS (31 checks, every planted fault caught) and wrote `runs/signoff.csv`. One own
-check stays open as a tool item, electromigration on the sign-off run's own currents, whose solver
-shorts the cell rails; its stand-in passes. Release 1.0 is this state; its run from a clean checkout
-is recorded in `runs/release.rst`.
+**Release 1.0 is commit fedaac4 (tag `release-1.0`), and the block is signed off at it.**
+`make signoff` in a clean checkout of that commit with an empty HOME (run `signoff-release`) rebuilt
+the same layout and gave SIGNOFF PASS: 32 checks, every planted fault caught, and every recorded
+figure within 2% of `runs/signoff.csv` (`runs/release.rst`). Every own check passes but one, which
+stands in `signoff/pending` as a tool item: electromigration judged on the sign-off run's own
+currents, whose solver shorts the cell rails. Its stand-in passes. Later commits change only
+documents and run records.
 
 ## Targets and results
 
-Figures from the whole sign-off run `signoff-rel1` (layout `pair3`) unless the last column names
-another run.
+Figures from the whole sign-off run `signoff-rel1` (layout `pair3`, commit fedaac4 less its last
+record) unless the last column names another run. The release run `signoff-release` repeated them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
