@@ -24,8 +24,8 @@ documents and run records.
 
 ## Targets and results
 
-Figures from the whole sign-off run `signoff-rel1` (layout `pair3`, commit fedaac4 less its last
-record) unless the last column names another run. The release run `signoff-release` repeated them.
+Figures from the whole sign-off run `signoff-rel1` (layout `pair3`, commit 452ba8c) unless the
+last column names another run. The release run `signoff-release` repeated them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
