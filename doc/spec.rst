@@ -267,15 +267,15 @@ Outside those ranges the refinement term underflows or overflows (see the table 
 must be at least 2^-85 and the slope D should stay within 2^-64 to 2^63, which a physical network
 meets by many orders of magnitude.
 
-The eight sweeps of a step agree with the same sweeps computed in double precision within 0.2 mm,
-so the binary32 arithmetic and the seeds cost nothing that matters. Against a fully converged
-double-precision solution every judged case agrees within 0.05 mm at one lane (``workload``
-0.036 mm, ``pairpoints`` 0.045 mm, ``basic`` 0.023 mm, run ``converge-pair``). A node update reads its neighbours' heads as they were a
-sweep earlier, which alone leaves valve-joined nodes up to 1.24 m apart from the solution after eight
-sweeps, and the pair solve removes that. ``model/converge.py`` reports both comparisons and fails on
-the second. It judges every case except those with injected faults (``errors``, ``pairnan``,
-``pairfirst``, ``pairsecond``, ``pairmatch``), whose results are flagged rather than converged, and
-``limits`` (see Zero, infinity and NaN).
+The eight sweeps of a step agree with the same sweeps computed in double precision within 0.2 mm, so
+the binary32 arithmetic and the seeds cost nothing that matters. Against a fully converged
+double-precision solution every judged case agrees within 0.05 mm at one lane (``workload`` 0.036
+mm, ``pairpoints`` 0.045 mm, ``basic`` 0.023 mm, run ``converge-pair``). A node update reads its
+neighbours' heads as they were a sweep earlier, which alone leaves valve-joined nodes up to 1.24 m
+apart from the solution after eight sweeps, and the pair solve removes that. ``model/converge.py``
+reports both comparisons and fails on the second. It judges every case except those with injected
+faults (``errors``, ``pairnan``, ``pairfirst``, ``pairsecond``, ``pairmatch``), whose results are
+flagged rather than converged, and ``limits`` (see Zero, infinity and NaN).
 
 Zero, infinity and NaN
 ----------------------
@@ -1197,14 +1197,15 @@ R8). The peak workload keeps 25 or 26 nodes per lane at any lane count.
 A lane synthesizes to about 96,000 cells, of which the 13 multipliers and 12 adders of its FP32
 pipeline are about 54,000, so every count in the range is far above the plan (324,642 cells at three
 lanes, 532,913 at five). Three lanes would also exceed what the sign-off command can run on the
-block's machine, about 150,000 cells at 130 nm. The count therefore goes below the range, to
-LANES = 1 at 116,266 cells (``runs/trial_synthesis.rst``). With one lane the exchange ring has no
-other stop: its queues and hop registers are not built, and a SCATTER to any other lane sets the
-ring error bit. The synthesized netlist keeps two registers of the ring at one lane, the route error
-bit and the idle flag, and no other cell (runs ``rc1`` and ``pair3``). Both stay because the lane's error word and
-its idle flag read them at every lane count. The peak workload is 26 nodes in the one lane, eight sweeps a step, all 320 slots
-filled. The 1.8 mm2 of cells and 2.3 mm2 of SRAMs of the Statement of Work's estimate become
-2.23 mm2 of cells with scan at freeze (2.60 mm2 with the pair solve) and 0.55 mm2 of SRAMs.
+block's machine, about 150,000 cells at 130 nm. The count therefore goes below the range, to LANES =
+1 at 116,266 cells (``runs/trial_synthesis.rst``). With one lane the exchange ring has no other
+stop: its queues and hop registers are not built, and a SCATTER to any other lane sets the ring
+error bit. The synthesized netlist keeps two registers of the ring at one lane, the route error bit
+and the idle flag, and no other cell (runs ``rc1`` and ``pair3``). Both stay because the lane's
+error word and its idle flag read them at every lane count. The peak workload is 26 nodes in the one
+lane, eight sweeps a step, all 320 slots filled. The 1.8 mm2 of cells and 2.3 mm2 of SRAMs of the
+Statement of Work's estimate become 2.23 mm2 of cells with scan at freeze (2.60 mm2 with the pair
+solve) and 0.55 mm2 of SRAMs.
 
 
 Power grid
