@@ -52,6 +52,16 @@ Every own check passes except ``em-check-signoff``, the electromigration judgeme
 run's own current files, which fails for that solver's pin model (``signoff/pending``: em, a tool
 item; ``runs/em.rst``). The make target therefore ends with exit 2 after SIGNOFF PASS.
 
-Not run in this release run: the kit's extra DRC rules and density, and the sign-off command's
-release bars (``--release``), which a separate run on the same build checks (``runs/runs.csv``,
-``signoff-release-bars``).
+Release bars
+------------
+
+Run ``signoff-release-bars``: ``signoff run signoff/hns.toml --release`` on the same clean clone and
+build after ``make signoff``, with an empty HOME. It gives SIGNOFF PASS, with all six faults
+planted and caught (the electromigration stand-in's included) and the record check at 21 of 21::
+
+  PASS  faults       6 of 6 items passed
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS
+
+Not run: the kit's extra DRC rules and density, which the sign-off configuration leaves out for a
+design of over 10,000 cells.

@@ -35,3 +35,4 @@ views-pair3,171580a,hand-off views,1,,,,,,,,"views-check passes at every corner;
 signoff-rel1,452ba8c,whole sign-off with --record,1,166336,0.2356,0,0.0759,,0,4340408 die,"SIGNOFF PASS: 31 passed; runs/signoff.csv written; coverage 97.30/97.34%, mutants 26 of 30 and 19 of 20"
 signoff-release,fedaac4,make signoff from a clean clone with an empty HOME,1,166336,0.2356,0,0.0759,,0,4340408 die,"SIGNOFF PASS: 32 passed, record 21 of 21; own checks all pass but em-check-signoff (tool item); layout equal to pair3"
 ci-rel,fedaac4,.ci/run from a clean clone with an empty HOME,1,,,,,,,,"passed in 1288 s"
+signoff-release-bars,fedaac4,signoff run --release on the release build,1,166336,0.2356,0,0.0759,,0,4340408 die,"SIGNOFF PASS at the release bars: faults 6 of 6, record 21 of 21"

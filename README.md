@@ -17,7 +17,8 @@ between them and the hub column at the east edge.
 **Release 1.0 is commit fedaac4 (tag `release-1.0`), and the block is signed off at it.**
 `make signoff` in a clean checkout of that commit with an empty HOME (run `signoff-release`) rebuilt
 the same layout and gave SIGNOFF PASS: 32 checks, every planted fault caught, and every recorded
-figure within 2% of `runs/signoff.csv` (`runs/release.rst`). Every own check passes but one, which
+figure within 2% of `runs/signoff.csv`; the sign-off command's release bars (`--release`) pass on
+the same build too (`runs/release.rst`). Every own check passes but one, which
 stands in `signoff/pending` as a tool item: electromigration judged on the sign-off run's own
 currents, whose solver shorts the cell rails. Its stand-in passes. Later commits change only
 documents and run records.
