@@ -14,7 +14,7 @@ register ring on the south edge controls it. The block has one solver lane (LANE
 Routed layout of run `pair3`: the lane's four SRAMs in two strips, the lane's logic in the channel
 between them and the hub column at the east edge.
 
-**Release 1.0 is commit fedaac4 (tag `release-1.0`), and the block is signed off at it.**
+**Release 1.0 is commit fedaac4, and the block is signed off at it.**
 `make signoff` in a clean checkout of that commit with an empty HOME (run `signoff-release`) rebuilt
 the same layout and gave SIGNOFF PASS: 32 checks, every planted fault caught, and every recorded
 figure within 2% of `runs/signoff.csv`; the sign-off command's release bars (`--release`) pass on
