@@ -4,5 +4,6 @@
 `define HNS_TB_CASES "tests/cases3"
 `define HNS_TB_CASE_COPIES 3
 `define HNS_TB_COUNT_CHECKS 1
+`define HNS_TB_RESET_EDGE
 
 `include "hns_tb.sv"

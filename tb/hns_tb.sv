@@ -61,8 +61,22 @@ module `HNS_TB_TOP;
 
   logic core_clk = 0;
   logic ring_clk = 0;
+`ifdef HNS_TB_RESET_EDGE
+  // The hardened levels keep RTL assertions beside netlists. A reset that is low from time 0
+  // has no edge, so registers from a random start would wait for a clock edge to clear, and
+  // the resets start high and fall 1 ns in, clear of both clocks.
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
+
+  initial begin
+    #1.0;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+  end
+`else
   logic core_rst_n = 0;
   logic ring_rst_n = 0;
+`endif
   logic [63:0] valve_tdata = '0;
   logic valve_tvalid = 0;
   logic valve_tlast = 0;
