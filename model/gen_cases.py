@@ -8,6 +8,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import compiler  # noqa: E402
+import fp32  # noqa: E402
 import networks  # noqa: E402
 import simulate  # noqa: E402
 
@@ -22,6 +23,94 @@ SPACE_CONSTANTS = 5
 SPACE_LINES = 6
 SPACE_GLOBALS = 7
 SPACE_CHANNELS = 8
+
+
+# Directed cases of the three-lane derivative, each driving rare operands through the lanes. Those that
+# sit in lane 0 are also written moved to the other lanes.
+
+def ringwide(lanes):
+    """The xlane network with every pipe between lanes at 256 times or 1/256 of the usual admittance, so
+    that the characteristics on the ring have exponent fields of 0x60 to 0x65 and 0x73 to 0x74, where
+    those of the other cases lie mostly within 0x68 to 0x6d and so keep bit 3 of the field set."""
+    case = networks.xlane(lanes)
+    network = case["network"]
+    lane_of = [node["lane"] for node in network["nodes"]]
+    remote = [pipe for pipe in network["pipes"] if lane_of[pipe["a"]] != lane_of[pipe["b"]]]
+    for index, pipe in enumerate(remote):
+        pipe["y"] *= 256.0 if index % 2 == 0 else 1.0 / 256.0
+    return case
+
+
+def pairsink(lanes):
+    """The pairnan network with its far boundary at -2^60 m and vapor head at -2048 m. The spool opened in
+    step 7 drives a pair's second, and the one opened in step 9 a pair's first, towards minus infinity.
+    That correction passes its node's own port difference, so it is halved, and only the halved value lies
+    below the vapor margin, since the partner's correction of some hundreds of metres stays above its
+    own. The pair then falls back to single updates, which clamp the driven node at vapor head."""
+    case = networks.pairnan(lanes)
+    sink = fp32.from_float(-2.0 ** 60)
+    case["network"]["valve_init"][8] = -2.0 ** 60
+    case["network"]["hvap"] = -2048.0
+    for _, values in case["frames"]:
+        values[8] = sink
+    return case
+
+
+# 0.3 rounds to 0x3e99999a, whose bit 11 is set, and 1.25 * 2^-24 times it is an exact tie
+EDGE_HEAD = 0.3
+EDGE_HVAP = fp32.to_float(fp32.from_float(EDGE_HEAD) - 1)
+EDGE_ADMITTANCE = 1.25 * 2.0 ** -24
+
+
+def vaporedge(lanes):
+    """Two nodes at rest one unit in the last place above vapor head, joined by a pipe whose admittance
+    times their head lies exactly halfway between two binary32 values, beside the basic network. Every
+    scatter of that pipe rounds the tie to even, and every update of the two nodes compares a head that
+    differs from vapor head only in its last bit."""
+    case = networks.basic(lanes)
+    network = case["network"]
+    first = len(network["nodes"])
+    for _ in range(2):
+        network["nodes"].append(dict(lane=0, cs=networks.STORAGE, head=EDGE_HEAD))
+    network["pipes"].append(dict(a=first, b=first + 1, y=EDGE_ADMITTANCE, r=networks.FRICTION, tau=2, flow=0.0))
+    network["sense"].append(dict(point=7, node=first))
+    network["sense"].append(dict(point=8, node=first + 1))
+    network["sense"].append(dict(point=23, pipe=len(network["pipes"]) - 1, end="a"))
+    network["sense"].append(dict(point=24, pipe=len(network["pipes"]) - 1, end="b"))
+    network["hvap"] = EDGE_HVAP
+    return case
+
+
+def manylines(lanes):
+    """Sixteen nodes in a ring with a chord from every node to the fifth one on, 32 pipes whose 64 ends
+    take every line of the lane's delay-line file, at two sweeps."""
+    builder = networks.Builder(lanes, 10)
+    nodes = [builder.node(0, head=30.0 + 0.5 * index) for index in range(16)]
+    pipes = [builder.pipe(nodes[index], nodes[(index + 1) % 16], 2 + index % 3) for index in range(16)]
+    pipes += [builder.pipe(nodes[index], nodes[(index + 5) % 16], 2 + index % 4) for index in range(16)]
+    builder.valve(nodes[0], boundary=0, channel=2)
+    builder.valve(nodes[8], boundary=1, channel=3)
+    for point in range(16):
+        builder.sense_head(point, nodes[point])
+        builder.sense_flow(16 + point, pipes[16 + point], "b")
+    steps = 10
+    network = builder.network(networks.initial_channels())
+    network["sweeps"] = 2
+    return dict(network=network, steps=steps, frames=networks.spool_frames(steps, 16))
+
+
+DIRECTED = {"ringwide": ringwide, "pairsink": pairsink, "vaporedge": vaporedge, "manylines": manylines}
+DIRECTED_MOVED = ("pairsink", "vaporedge", "manylines")
+
+
+def case_set(derivative):
+    if not derivative:
+        return networks.case_set(False)
+    cases = dict(networks.case_set(True), **DIRECTED)
+    for name in DIRECTED_MOVED:
+        for shift in range(1, networks.DERIVATIVE_LANES):
+            cases["%s_lane%d" % (name, shift)] = networks.rotated(DIRECTED[name], shift)
+    return cases
 
 
 def header(space, lane, start, count):
@@ -114,7 +203,7 @@ def frame_words(values):
 
 
 def generate(name, lanes, out_root, dump_root, verify, derivative=False):
-    case = networks.case_set(derivative)[name](lanes)
+    case = case_set(derivative)[name](lanes)
     program = networks.compile_case(case)
     steps = case["steps"]
     frames = case["frames"][:steps]
@@ -157,7 +246,7 @@ def main():
         "slot listing of every lane, then one line per update (step, slot, lane, op, node, then its inputs and "
         "results as binary32 patterns in hex).")
     parser.add_argument("--lanes", type=int, required=True, help="lane count, 1 to 6")
-    parser.add_argument("--case", action="append", choices=sorted(networks.DERIVATIVE_CASES),
+    parser.add_argument("--case", action="append", choices=sorted(case_set(True)),
                         help="case to write, may be repeated (default: all)")
     parser.add_argument("--derivative", action="store_true",
                         help="the three-lane derivative's cases, whose workload has 26 nodes in every lane "
@@ -171,14 +260,14 @@ def main():
         parser.error("--lanes must be 1 to 6")
     if args.derivative and args.lanes != networks.DERIVATIVE_LANES:
         parser.error("--derivative needs --lanes %d" % networks.DERIVATIVE_LANES)
-    unknown = [name for name in args.case or [] if name not in networks.case_set(args.derivative)]
+    unknown = [name for name in args.case or [] if name not in case_set(args.derivative)]
     if unknown:
         parser.error("no case %s without --derivative" % ", ".join(unknown))
     out = args.out or os.path.join(ROOT, "tests", "cases3" if args.derivative else "cases")
     dump = args.dump or os.path.join(ROOT, "build", "model3" if args.derivative else "model")
 
     began = time.time()
-    for name in args.case or list(networks.case_set(args.derivative)):
+    for name in args.case or list(case_set(args.derivative)):
         result, load_words, updates = generate(name, args.lanes, out, dump, not args.no_verify, args.derivative)
         errors = " ".join("%02x" % value for value in result["lane_errors"])
         print("%-8s lanes %d: %2d steps, %4d updates per step, %5d load words, lane errors %s, underruns %d"

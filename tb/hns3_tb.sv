@@ -5,5 +5,6 @@
 `define HNS_TB_CASE_COPIES 3
 `define HNS_TB_COUNT_CHECKS 1
 `define HNS_TB_RESET_EDGE
+`define HNS_TB_DIRECTED
 
 `include "hns_tb.sv"

@@ -2216,9 +2216,25 @@ module `HNS_TB_TOP;
         for (int shift = 0; shift < copies; shift++) begin
           if (shift > 0) reset_for_case();
           run_case(moved(case_name, shift), 1);
+`ifdef HNS_TB_DIRECTED
+          // every line of the delay-line file
+          if (!case_given) begin
+            reset_for_case();
+            run_case(moved("manylines", shift), 1);
+          end
+`endif
         end
       end
-      "xlane": run_case(case_name, 0);
+      "xlane": begin
+        run_case(case_name, 0);
+`ifdef HNS_TB_DIRECTED
+        // characteristics on the exchange ring with exponents that no other case sends
+        if (!case_given) begin
+          reset_for_case();
+          run_case("ringwide", 0);
+        end
+`endif
+      end
       "valves": begin
         for (int shift = 0; shift < copies; shift++) begin
           if (shift > 0) reset_for_case();
@@ -2237,6 +2253,14 @@ module `HNS_TB_TOP;
           if (!case_given) begin
             reset_for_case();
             run_case(moved("pairs", shift), 0);
+`ifdef HNS_TB_DIRECTED
+            // a pair correction of minus infinity that falls back to single updates, and nodes at rest
+            // one unit in the last place above vapor head, joined by a pipe whose scatter product is a tie
+            reset_for_case();
+            run_case(moved("pairsink", shift), 0);
+            reset_for_case();
+            run_case(moved("vaporedge", shift), 0);
+`endif
           end
         end
       end
