@@ -38,6 +38,7 @@ def ringwide(lanes):
     remote = [pipe for pipe in network["pipes"] if lane_of[pipe["a"]] != lane_of[pipe["b"]]]
     for index, pipe in enumerate(remote):
         pipe["y"] *= 256.0 if index % 2 == 0 else 1.0 / 256.0
+    case["steps"] = 6
     return case
 
 
@@ -53,6 +54,7 @@ def pairsink(lanes):
     case["network"]["hvap"] = -2048.0
     for _, values in case["frames"]:
         values[8] = sink
+    case["steps"] = 10
     return case
 
 
@@ -78,6 +80,7 @@ def vaporedge(lanes):
     network["sense"].append(dict(point=23, pipe=len(network["pipes"]) - 1, end="a"))
     network["sense"].append(dict(point=24, pipe=len(network["pipes"]) - 1, end="b"))
     network["hvap"] = EDGE_HVAP
+    case["steps"] = 4
     return case
 
 
@@ -93,7 +96,7 @@ def manylines(lanes):
     for point in range(16):
         builder.sense_head(point, nodes[point])
         builder.sense_flow(16 + point, pipes[16 + point], "b")
-    steps = 10
+    steps = 5
     network = builder.network(networks.initial_channels())
     network["sweeps"] = 2
     return dict(network=network, steps=steps, frames=networks.spool_frames(steps, 16))

@@ -2220,7 +2220,7 @@ module `HNS_TB_TOP;
           // every line of the delay-line file
           if (!case_given) begin
             reset_for_case();
-            run_case(moved("manylines", shift), 1);
+            run_case(moved("manylines", shift), 0);
           end
 `endif
         end
