@@ -207,3 +207,136 @@ The mutant bar over all modules (24 of 30 against 26) is not met. Survivors 2 an
 operand cases, and 97 and 102 need a case that fills the ring FIFOs. The cases in
 ``tests/cases/lanes3/`` still hold the released three-lane workload of 77 nodes, which
 ``model/gen_cases.py --lanes 3`` writes as before. No bench reads them.
+
+Directed tests for the mutant survivors
+---------------------------------------
+
+The last mutant runs caught 25 of 30 at ``hns3_lane`` and 24 of 30 at ``hns3``
+(``build/signoff/hns3_lane/mutants/mutants.csv`` and ``build/signoff/hns3/mutants/mutants.csv``).
+Each survivor below was reproduced on a copy of the RTL in ``build/mut3/<mutant>/`` with that one
+change made by hand, limited to the instances that the draw names (every lane for the lane level),
+and run in the simulator (four states) with the bench run that now catches it. The same runs pass on
+the RTL as committed. The mutants check itself was not run again.
+
+Four cases, built in ``model/gen_cases.py`` itself and written with the other derivative cases, drive
+the operands that the survivors need. They run inside existing runs, because the bench may have twelve
+runs at most, and each is cut to the steps that its mutants need (ringwide 6, pairsink 10,
+vaporedge 4 and manylines 5):
+
+============  =========================  ====================================================
+Case          Run                        Operands
+============  =========================  ====================================================
+ringwide      xlane, after xlane         pipes between lanes at 256 times or 1/256 of the usual
+                                         admittance
+pairsink      cavity, in every lane      pairnan with its far boundary at -2^60 m and vapor
+                                         head at -2048 m
+vaporedge     cavity, in every lane      basic, with two nodes at rest at 0x3e99999a, one unit
+                                         in the last place above vapor head, joined by a pipe
+                                         of admittance 1.25 * 2^-24
+manylines     basic, in every lane       16 nodes and 32 pipes, whose 64 ends take every line
+                                         of the delay-line file
+============  =========================  ====================================================
+
+Lane 12, bit 58 of send queue entry 5 stuck at 1. The queue's pointers wrap, so every sixth remote
+scatter of a lane passes entry 5, and xlane and the workload write it 18 and 30 times over the
+three lanes. No deep fill is needed. Bit 58 is bit 26 of the characteristic, bit 3 of its exponent
+field. The characteristics are about Y * H, with Y near 7.5e-8 and H of 20 to 60 m, so their
+exponent fields lie mostly in 0x68 to 0x6d, and every word that passed entry 5 had that bit set
+already. In ringwide the characteristics on the ring have exponent fields 0x60 to 0x65 and 0x73 to
+0x74, and the mutant breaks the frames from step 3 on::
+
+  error: sense frame of step 3 word 1 is 4603dc43421ad897, expected 4208aa25421ad897
+
+Lane 25, bit 11 of the corrected head inverted in the vapor comparison. The result differs only for
+a head within 2048 units in the last place of vapor head. Vapor head was 0.25 (0x3e800000, fraction
+zero) or 0 in every case, and no head in that window has the bit that matters. vaporedge sets vapor
+head to 0x3e999999 and keeps two nodes at rest at 0x3e99999a, whose bit 11 is set, so the mutant
+clamps them one unit low::
+
+  error: sense frame of step 0 word 4 is 3e99999941b0a704, expected 3e99999a41b0a704
+
+Top 2, the sticky bit of lane 1's gain multiplier inverted. It changes a product only at an exact
+tie. In a SCATTER that multiplier forms Y * H, and 1.25 * 2^-24 times 0x3e99999a is halfway
+between two binary32 values, so the resting pipe of vaporedge rounds the tie down to 0x32c00000 and
+reports a flow of exactly zero at sense points 23 and 24. Rounded up, the flow is one unit in the
+last place of Y * H::
+
+  error: sense frame of step 0 word 12 is a7000000359b4a88, expected 00000000359b4a88
+
+Lane 35 and top 28, the NaN tests of the halved first and second pair corrections. Both change only
+an infinite correction into NaN, and only minus infinity, halved, decides the vapor fallback. In
+pairnan the overflowing corrections are plus infinity. In pairsink the spool opened in step 7 drives
+a second and the one opened in step 9 a first towards -2^60 m, the correction is halved against the
+node's own port, and the partner's correction of some hundreds of metres stays above its margin
+against a vapor head of -2048 m. The pair then falls back to single updates and the driven node is
+clamped. With either mutant the pair takes its joint step instead, and the frames differ from that
+step on (the partner's head for 35, the driven node's for 28)::
+
+  error: sense frame of step 9 word 2 is c1f20b0ac5000000, expected 41900000c5000000   (35)
+  error: sense frame of step 7 word 2 is 4190000041beb6c5, expected 41900000c5000000   (28)
+
+Lane 14, the phase clock gate of delay line 61 always enabled. That line's phase would then move in
+every cycle, but no case had more than 56 ends in a lane, so no run read lines 56 to 63. manylines
+uses all 64::
+
+  error: sense frame of step 1 word 8 is 4211b6e842118db3, expected 421007e542118db3
+
+==========  ======  =====================================  ==========  ===========  ==========
+Mutant      Level   Change                                 Run         Clean RTL    Mutant
+==========  ======  =====================================  ==========  ===========  ==========
+12          lane    send entry 5 bit 58 stuck at 1         xlane       pass         3 errors
+14          lane    line 61 phase gate enable stuck at 1   basic       pass         12 errors
+25          lane    vapor compare, a_magnitude[11]         cavity      pass         12 errors
+35          lane    first half low, NaN test inverted      cavity      pass         3 errors
+2           top     lane 1 gain0 sticky inverted           cavity      pass         4 errors
+28          top     lane 2 half second, x[20] inverted     cavity      pass         3 errors
+==========  ======  =====================================  ==========  ===========  ==========
+
+The errors are wrong sense frames in the directed cases only. The same mutants, switched on by a
+plusarg in one copy of the RTL and built with the sign-off bench's Verilator options in
+``build/mut3/vl``, fail the same runs, and the clean build passes them.
+
+If the next mutant runs draw the same mutants, the lane level should catch 29 of 30 and the top 26
+of 30, against a bar of 26.
+
+``signoff run signoff/hns3.toml --only lock,design,bench --out build/signoff/mut3-bench -j 4`` passes
+with the new cases, with the same figures (960 updates a step, 3 lanes, 320 cycles). The three runs
+that hold them take longer in Verilator, and the twelve runs stay under the 40 s that gate-level and
+mutant runs allow for:
+
+==============  ===============  ===============
+Run             before (s)       after (s)
+==============  ===============  ===============
+basic           1.08             1.78
+xlane           0.30             0.57
+cavity          2.62             4.25
+all twelve      26.5             28.8
+==============  ===============  ===============
+
+Open
+~~~~
+
+Lane 20 (bit 8 of the coefficient macro's BIST address inverted) and top 7 (the node March's
+element 3 address test stuck at 1) change only the order in which the March visits the words. With
+the kit's fault-free models nothing at the ports shows it: every word is still written before it is
+read, the macro ends in the same pattern, and the 512-word history engines set the time of
+mbist_done. A checker bound to the three macro modules, which followed every BIST port through
+March C- (each element from an end, in its direction, with its operations), caught both in the
+simulator and passed on the clean RTL. The first version of this change, with that checker and with
+the cases in a run of their own, failed the sign-off design check::
+
+  fail bench/runs: 13 runs (at most 12)
+  fail bench/inside: 5 places where the bench reaches inside the design: tb/hns_march_check.sv:118 bind RM_IHPSG13_2P_512x32_c2_bm_bist, ...
+
+The checker is therefore not in the bench. A March order check would have to sit in the macros'
+simulation model. A stuck bit alone would not show either mutant, since the reordered or shortened
+March still detects every stuck-at fault.
+
+Top 5 (lane 0 leaves reset one cycle early while its inputs are quiet), top 11 (the coefficient
+macro's BIST enable without its test_mode gate, which matters only if test_mode rises during a BIST
+run, against the rule that test_mode changes only in reset) and top 31 (a ring synchronizer stage
+without reset, which the first core clock edge of the reset clears) were left as they are.
+
+The released bench is unchanged: the new code is under ``HNS_TB_DIRECTED``, which only
+``tb/hns3_tb.sv`` defines, and the basic, xlane and cavity runs of ``hns`` print the same lines as
+before.
