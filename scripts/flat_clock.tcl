@@ -25,7 +25,8 @@ proc literal {name} {
 
 # Trunks of the top, from the root to every lane's clock pin: each net at double
 # width and spacing by its rule, and its wires at least double width but for the tapers
-# into the pins of its own cells. A copy without the rule on one trunk fails.
+# into the pins of its own cells and the landings of its via stacks. A copy without the
+# rule on one trunk fails.
 if {[info exists ::env(FLAT_TRUNK_DB)]} {
   read_db $::env(FLAT_TRUNK_DB)
   set block [ord::get_db_block]
@@ -117,8 +118,10 @@ if {[info exists ::env(FLAT_TRUNK_DB)]} {
           break
         }
       }
-      if {!$at_pin} {
-        set narrow [expr {$narrow + max([$shape getDX], [$shape getDY]) / double($::dbu)}]
+      # a landing of a via stack, at most 1 um long, carries no current along the trunk
+      set run [expr {max([$shape getDX], [$shape getDY]) / double($::dbu)}]
+      if {!$at_pin && $run > 1.0} {
+        set narrow [expr {$narrow + $run}]
       }
     }
     return $narrow

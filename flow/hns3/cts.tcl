@@ -159,16 +159,31 @@ estimate_parasitics -placement
 unset_dont_touch [get_cells $trunk_cells]
 unset_dont_touch [get_nets $trunk_nets]
 
-# Equal trunks: the nearer lanes get a padding buffer ahead of their own until the
-# three arrivals at slow come within the smallest step of each other.
+# Equal trunks: the nearer lanes get a padding buffer ahead of their own, or a smaller
+# buffer of their own, until the three arrivals at slow come within the smallest step
+# of each other. A padding buffer alone is a step of about 60 ps.
 set padding 0
+set resized 0
 for {set round 0} {$round < 6} {incr round} {
   set arrivals [lane_arrivals slow]
   set latest [tcl::mathfunc::max {*}$arrivals]
   set best ""
   foreach pin $lane_clock_pins lane {0 1 2} time $arrivals {
-    if {$latest - $time < 0.03} {
+    if {$latest - $time < 0.01} {
       continue
+    }
+    set own [$block findInst [lindex $lane_buffers $lane]]
+    set own_master [[$own getMaster] getName]
+    set smaller [lrange {sg13g2_buf_8 sg13g2_buf_4} [expr {[lsearch -exact {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} $own_master]}] end]
+    foreach cell $smaller {
+      $own swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set gain [spread [lane_arrivals slow]]
+      if {$best eq "" || $gain < [lindex $best 0]} {
+        set best [list $gain $lane $cell resize]
+      }
+      $own swapMaster [[ord::get_db] findMaster $own_master]
+      estimate_parasitics -placement
     }
     foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
       set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lindex $lane_buffers $lane]/A] \
@@ -180,7 +195,7 @@ for {set round 0} {$round < 6} {incr round} {
       estimate_parasitics -placement
       set gain [spread [lane_arrivals slow]]
       if {$best eq "" || $gain < [lindex $best 0]} {
-        set best [list $gain $lane $cell]
+        set best [list $gain $lane $cell pad]
       }
       undo_buffer [get_full_name $buffer]
       estimate_parasitics -placement
@@ -189,7 +204,13 @@ for {set round 0} {$round < 6} {incr round} {
   if {$best eq "" || [lindex $best 0] >= [spread $arrivals]} {
     break
   }
-  lassign $best gain lane cell
+  lassign $best gain lane cell kind
+  if {$kind eq "resize"} {
+    [$block findInst [lindex $lane_buffers $lane]] swapMaster [[ord::get_db] findMaster $cell]
+    incr resized
+    estimate_parasitics -placement
+    continue
+  }
   set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lindex $lane_buffers $lane]/A] \
     -location [list [expr {$hub_x0 + 30}] [lindex $lane_clock_points $lane 1]] \
     -buffer_name clock_pad -net_name clock_pad]
@@ -201,7 +222,7 @@ for {set round 0} {$round < 6} {incr round} {
   incr padding
   estimate_parasitics -placement
 }
-puts [format "clock trunk: %d padding buffers, lane pins at %s ns (slow)" $padding \
+puts [format "clock trunk: %d padding buffers, %d lane buffers resized, lane pins at %s ns (slow)" $padding $resized \
   [join [lmap time [lane_arrivals slow] {format %.3f $time}] ", "]]
 if {[tcl::mathfunc::max {*}[lane_arrivals slow]] > $lane_pin_limit} {
   error "a lane's clock pin lies beyond the trunk's share of $lane_pin_limit ns at slow"
