@@ -96,6 +96,108 @@ if {$needed} {
   extract_signoff_corners $build_dir/eco_parasitics
 }
 
+# A capacitance repair buffer can stay over its limit on the extracted routes, which
+# repair saw only as estimates. Where the design asks for it, each driver still over
+# takes the next drive strength of its kind and its nets are routed again.
+proc capacitance_violators {} {
+  global mode_ports build_dir
+  foreach port $mode_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set count [sta::max_capacitance_violation_count]
+  report_check_types -max_capacitance -violators > $build_dir/logs/eco_capacitance.rpt
+  foreach port $mode_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+  set names {}
+  set report [open $build_dir/logs/eco_capacitance.rpt]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*(\S+)/\S+\s.*\(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $report
+  set names [lsort -unique $names]
+  if {[llength $names] > $count || ($count > 0 && ![llength $names])} {
+    error "eco: [llength $names] capacitance violators read from the report, $count counted"
+  }
+  return $names
+}
+
+# Setup repair strings weak inverters and buffers along long nets, and on the extracted
+# routes some of those paths still miss. Where the design asks for it, every buffer or
+# inverter of the two weakest sizes on the worst failing paths at slow takes four times
+# its drive.
+proc weak_cells_on_failing_paths {margin} {
+  set names {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$margin * 1e-9}] \
+    -group_path_count 50 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv)_[12]$} [get_property $cell ref_name]]} {
+        lappend names [get_full_name $cell]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+set upsized {}
+set violators {}
+if {[info exists eco_upsize_capacitance] && $eco_upsize_capacitance} {
+  foreach name [capacitance_violators] {
+    dict set violators $name {2 4 8}
+  }
+}
+if {[info exists eco_upsize_setup_margin]} {
+  foreach name [weak_cells_on_failing_paths $eco_upsize_setup_margin] {
+    if {![dict exists $violators $name]} {
+      dict set violators $name {4 2}
+    }
+  }
+}
+if {[dict size $violators]} {
+  remove_fillers
+  global_route -start_incremental
+  dict for {name steps} $violators {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
+      error "eco: $name ($master) has no drive strength in its name"
+    }
+    set bigger NULL
+    foreach step $steps {
+      set bigger [[ord::get_db] findMaster $stem[expr {$strength * $step}]]
+      if {$bigger ne "NULL"} {
+        break
+      }
+    }
+    if {$bigger eq "NULL"} {
+      error "eco: no larger cell for $name ($master)"
+    }
+    $inst swapMaster $bigger
+    lappend upsized "$name $master [$bigger getName]"
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -verbose 0
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  extract_signoff_corners $build_dir/eco_parasitics
+  set needed 1
+}
+foreach line $upsized {
+  puts "eco: upsized $line"
+}
+
 # what the stage changed
 set after [eco_figures]
 set cells_after [eco_cells]

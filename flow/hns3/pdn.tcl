@@ -89,103 +89,89 @@ add_pdn_stripe -grid hub -layer TopMetal1 -width $strap_width -pitch $strap_pitc
 add_pdn_connect -grid hub -layers {Metal1 TopMetal1} -max_columns 4
 pdngen -dont_add_pins
 
-# Via arrays between two supply layers, with the enclosures of the via rule and of
-# the cut layer's own rules
+# TopVia1 arrays, with the enclosures of the via rule and of the cut layer's own rules
+set top_via_layer [$tech findLayer TopVia1]
+set top_via_rule {}
+foreach rule [$tech getViaGenerateRules] {
+  for {set index 0} {$index < [$rule getViaLayerRuleCount]} {incr index} {
+    if {[[$rule getViaLayerRule $index] getLayer] eq $top_via_layer} {
+      set top_via_rule $rule
+    }
+  }
+}
+if {$top_via_rule eq ""} {
+  error "no via rule for TopVia1"
+}
+foreach {name value} {cut 0 m5_enclosure 0 tm1_enclosure 0} {
+  set $name $value
+}
+for {set index 0} {$index < [$top_via_rule getViaLayerRuleCount]} {incr index} {
+  set layer_rule [$top_via_rule getViaLayerRule $index]
+  set layer [$layer_rule getLayer]
+  if {$layer eq $top_via_layer} {
+    set cut [[$layer_rule getRect] dx]
+    set cut_pitch [lindex [$layer_rule getSpacing] 0]
+    set cut_space [expr {$cut_pitch - $cut}]
+  } elseif {[$layer_rule hasEnclosure]} {
+    set enclosure [tcl::mathfunc::max {*}[$layer_rule getEnclosure]]
+    if {$layer eq $m5} {
+      set m5_enclosure $enclosure
+    } else {
+      set tm1_enclosure $enclosure
+    }
+  }
+}
+foreach rule [$top_via_layer getTechLayerCutEnclosureRules] {
+  set enclosure [expr {max([$rule getFirstOverhang], [$rule getSecondOverhang])}]
+  if {[$rule isBelow]} {
+    set m5_enclosure [expr {max($m5_enclosure, $enclosure)}]
+  } elseif {[$rule isAbove]} {
+    set tm1_enclosure [expr {max($tm1_enclosure, $enclosure)}]
+  }
+}
 set grid [expr {max(1, round([$tech getManufacturingGrid]))}]
 
-proc via_kind {name bottom_name cut_name top_name} {
-  global tech
-  set bottom [$tech findLayer $bottom_name]
-  set cut_layer [$tech findLayer $cut_name]
-  set top [$tech findLayer $top_name]
-  set via_rule {}
-  foreach rule [$tech getViaGenerateRules] {
-    for {set index 0} {$index < [$rule getViaLayerRuleCount]} {incr index} {
-      if {[[$rule getViaLayerRule $index] getLayer] eq $cut_layer} {
-        set via_rule $rule
-      }
-    }
-  }
-  if {$via_rule eq ""} {
-    error "no via rule for $cut_name"
-  }
-  set bottom_enclosure 0
-  set top_enclosure 0
-  for {set index 0} {$index < [$via_rule getViaLayerRuleCount]} {incr index} {
-    set layer_rule [$via_rule getViaLayerRule $index]
-    set layer [$layer_rule getLayer]
-    if {$layer eq $cut_layer} {
-      set cut [[$layer_rule getRect] dx]
-      set cut_pitch [lindex [$layer_rule getSpacing] 0]
-    } elseif {[$layer_rule hasEnclosure]} {
-      set enclosure [tcl::mathfunc::max {*}[$layer_rule getEnclosure]]
-      if {$layer eq $bottom} {
-        set bottom_enclosure $enclosure
-      } else {
-        set top_enclosure $enclosure
-      }
-    }
-  }
-  foreach rule [$cut_layer getTechLayerCutEnclosureRules] {
-    set enclosure [expr {max([$rule getFirstOverhang], [$rule getSecondOverhang])}]
-    if {[$rule isBelow]} {
-      set bottom_enclosure [expr {max($bottom_enclosure, $enclosure)}]
-    } elseif {[$rule isAbove]} {
-      set top_enclosure [expr {max($top_enclosure, $enclosure)}]
-    }
-  }
-  return [dict create name $name rule $via_rule bottom $bottom cut_layer $cut_layer top $top \
-    cut $cut cut_pitch $cut_pitch bottom_enclosure $bottom_enclosure top_enclosure $top_enclosure]
-}
-
-set supply_vias [dict create]
-proc supply_via {kind rows columns} {
-  global block supply_vias
-  set key [dict get $kind name]_${rows}x$columns
-  if {![dict exists $supply_vias $key]} {
-    set cut [dict get $kind cut]
-    set cut_space [expr {[dict get $kind cut_pitch] - $cut}]
+set top_vias [dict create]
+proc top_via {rows columns} {
+  global block top_via_rule m5 tm1 top_via_layer cut cut_space m5_enclosure tm1_enclosure top_vias
+  set key ${rows}x$columns
+  if {![dict exists $top_vias $key]} {
     set params [odb::dbViaParams]
-    $params setBottomLayer [dict get $kind bottom]
-    $params setCutLayer [dict get $kind cut_layer]
-    $params setTopLayer [dict get $kind top]
+    $params setBottomLayer $m5
+    $params setCutLayer $top_via_layer
+    $params setTopLayer $tm1
     $params setXCutSize $cut
     $params setYCutSize $cut
     $params setXCutSpacing $cut_space
     $params setYCutSpacing $cut_space
-    $params setXBottomEnclosure [dict get $kind bottom_enclosure]
-    $params setYBottomEnclosure [dict get $kind bottom_enclosure]
-    $params setXTopEnclosure [dict get $kind top_enclosure]
-    $params setYTopEnclosure [dict get $kind top_enclosure]
+    $params setXBottomEnclosure $m5_enclosure
+    $params setYBottomEnclosure $m5_enclosure
+    $params setXTopEnclosure $tm1_enclosure
+    $params setYTopEnclosure $tm1_enclosure
     $params setNumCutRows $rows
     $params setNumCutCols $columns
-    set via [odb::dbVia_create $block "supply_$key"]
-    $via setViaGenerateRule [dict get $kind rule]
+    set via [odb::dbVia_create $block "supply_top_via_$key"]
+    $via setViaGenerateRule $top_via_rule
     $via setViaParams $params
-    dict set supply_vias $key $via
+    dict set top_vias $key $via
   }
-  return [dict get $supply_vias $key]
+  return [dict get $top_vias $key]
 }
 
-# a via array filling the overlap of two supply boxes, in dbu
-proc via_array {kind swire x0 y0 x1 y1} {
-  global grid
-  set cut [dict get $kind cut]
-  set cut_pitch [dict get $kind cut_pitch]
-  set enclosure [expr {max([dict get $kind bottom_enclosure], [dict get $kind top_enclosure])}]
+# a via array filling the overlap of a Metal5 and a TopMetal1 box, in dbu
+proc via_array {swire x0 y0 x1 y1} {
+  global cut cut_pitch m5_enclosure tm1_enclosure grid
+  set enclosure [expr {max($m5_enclosure, $tm1_enclosure)}]
   set columns [expr {($x1 - $x0 - 2 * $enclosure - $cut - 2 * $grid) / $cut_pitch + 1}]
   set rows [expr {($y1 - $y0 - 2 * $enclosure - $cut - 2 * $grid) / $cut_pitch + 1}]
   if {$rows < 1 || $columns < 1} {
-    error "no room for a [dict get $kind name] array in [list $x0 $y0 $x1 $y1]"
+    error "no room for a TopVia1 array in [list $x0 $y0 $x1 $y1]"
   }
   set x [expr {($x0 + $x1) / 2 / $grid * $grid}]
   set y [expr {($y0 + $y1) / 2 / $grid * $grid}]
-  odb::dbSBox_create $swire [supply_via $kind $rows $columns] $x $y STRIPE
+  odb::dbSBox_create $swire [top_via $rows $columns] $x $y STRIPE
   return [expr {$rows * $columns}]
 }
-
-set top_via [via_kind top_via Metal5 TopVia1 TopMetal1]
-set mesh_via [via_kind mesh_via TopMetal1 TopVia2 TopMetal2]
 
 # Edge ring and straps, mirrored between the south and north strips. Each strip's
 # bars run the core's width; a VSS strap runs into its bar, a VDD strap ends the
@@ -227,9 +213,9 @@ foreach edge {south north} {
     odb::dbSBox_create $swire $tm1 $x0 $stub_y0 $x1 $stub_y1 STRIPE
     lassign [mirrored $edge [expr {$vdd_low + 1.0}] $bridge_high] y0 y1
     odb::dbSBox_create $swire $m5 $x0 $y0 $x1 $y1 STRIPE
-    incr ring_cuts [via_array $top_via $swire $x0 $stub_y0 $x1 $stub_y1]
+    incr ring_cuts [via_array $swire $x0 $stub_y0 $x1 $stub_y1]
     lassign [mirrored $edge [expr {$vdd_low + 1.0}] [expr {$vdd_high - 1.0}]] y0 y1
-    incr ring_cuts [via_array $top_via $swire $x0 $y0 $x1 $y1]
+    incr ring_cuts [via_array $swire $x0 $y0 $x1 $y1]
   }
 }
 
@@ -243,35 +229,6 @@ foreach net_name {VDD VSS} low [list $stub_low $vss_low] {
 }
 puts [format "pdn: %d TopMetal1 straps a net at %.2f um, edge ring with %d bridges and %d TopVia1 cuts" \
   $pairs $strap_pitch [expr {2 * $pairs}] $ring_cuts]
-
-# TopMetal2 mesh east to west over the whole core, joined to every TopMetal1 strap of
-# its net. The hub column's straps are fed from their ends alone otherwise, and its
-# rails then drop twice the top's share at the strip farther from the taps.
-set tm2 [$tech findLayer TopMetal2]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
-set half_mesh [expr {$mesh_width / 2}]
-set mesh_straps 0
-set mesh_cuts 0
-foreach net_name {VDD VSS} shift [list 0 [expr {$mesh_pitch / 2}]] low [list $stub_low $vss_low] {
-  set swire [dict get $swires $net_name]
-  for {set centre [expr {$core_y0 + $mesh_offset + $shift}]} {$centre + $half_mesh < $core_y1} \
-    {set centre [expr {$centre + $mesh_pitch}]} {
-    if {$centre - $half_mesh < $low || $centre + $half_mesh > $die_height - $low} {
-      error [format "%s mesh strap at y = %.2f um is off its TopMetal1 straps" $net_name $centre]
-    }
-    set y0 [um [expr {$centre - $half_mesh}]]
-    set y1 [um [expr {$centre + $half_mesh}]]
-    odb::dbSBox_create $swire $tm2 [um $core_x0] $y0 [um $core_x1] $y1 STRIPE
-    incr mesh_straps
-    foreach strap [dict get $strap_x $net_name] {
-      incr mesh_cuts [via_array $mesh_via $swire [um [expr {$strap - $half_width}]] $y0 \
-        [um [expr {$strap + $half_width}]] $y1]
-    }
-  }
-}
-puts [format "pdn: %d TopMetal2 mesh straps of %.2f um at %.2f um a net, %d TopVia2 cuts" \
-  $mesh_straps $mesh_width $mesh_pitch $mesh_cuts]
 
 # taps: a pin on its bar at each of the three tap centres of both edges, six a rail
 foreach net_name {VDD VSS} bar [list $ring_vdd_bar $ring_vss_bar] {

@@ -55,11 +55,10 @@ set tap_centres {0.1666667 0.5 0.8333333}
 # a tap pair: VDD's landing west of the tap's centre on its bar, VSS's east of it on its own
 set tap_width 60.0
 set rail_width 0.44
-# TopMetal2 mesh over the core, VDD and VSS straps alternating at half the pitch; the
-# pitch is two TopMetal1 strap pitches
-set mesh_width 10.0
-set mesh_pitch 161.28
-set mesh_offset 40.32
+# capacitance repair buffers still over their limit after the ECO take the next size
+set eco_upsize_capacitance 1
+# weak buffers and inverters on paths that miss setup by the ECO's extraction take more drive
+set eco_upsize_setup_margin 0.0
 
 # scan: five core chains of the hub on scan bits 39 to 43, the ring clock chain on bit 44
 set scan_core_chains $hub_chains
