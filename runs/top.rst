@@ -87,3 +87,64 @@ What failed or was not run
 - The edge ring is sized by hand from about 80 mA a tap and is not yet judged. The bars carry
   SHAPE RING in the DEF. Their place and the bridges' width are ``ring_vdd_bar``,
   ``ring_vss_bar``, ``ring_bridge_width`` and ``ring_stub_gap`` in the top's settings.
+
+Second round: grid, clock balance, reset bound and ECO
+------------------------------------------------------
+
+The first whole sign-off run of the top (``signoff-hns3`` in ``runs/signoff.csv``) failed its
+IR drop at 2.20% on VDD and 2.28% on VSS against the top's 1.1%, and its flat checks failed at the
+lane pins' clock spread, the hub's input hold and the shift reset bound. This round rebuilt the top
+from the floorplan in ``build/hns3``, with the lane and its views unchanged.
+
+**IR drop at the hub column.** The drop rises along the hub column's east edge and is worst beside
+the clock root at the middle band. The hub draws about 32 mA a rail, and its straps reach the taps
+only through the edge rings, whose nearest taps (5W/6) stand 440 um west of the column. A TopMetal2
+mesh joined to every TopMetal1 strap (10 um straps at 161.28 um a net) brought the drop to 0.913%
+(``signoff run signoff/hns3.toml --only ...,ir`` in ``build/signoff/top-ir``), but the routing check
+failed on supply wires above TopMetal1, and the Statement of Work gives TopMetal2 to the chip grid.
+The mesh was taken out. ``scripts/hub_ir_variants.tcl`` solves the top's grid with the lanes as
+abstracts and the instance powers of a sign-off run, and can draw the hub column's straps wider in
+a copy (``IR_VARIANT=wideN``). On the layout of the first whole run, with that run's powers:
+
+==================================  =============  =================
+Hub column's TopMetal1 straps       Worst VDD      Where
+==================================  =============  =================
+10 um, as drawn                     2.74%          east edge, middle band
+20 um                               2.57%          same
+40 um                               2.45%          same
+70 um                               2.39%          same
+==================================  =============  =================
+
+The estimate reads higher than sign-off (2.74% against 2.20%), but the trend holds: the straps are
+not the lever. Cells at the hub's west edge already lose 0.7 to 0.85% on the rings, and the east
+edge adds its rails and the clock root. An extra VDD strap along the core's east edge was tried and
+dropped, since the grid generator refuses a strap that close to the core's edge. Within Metal1 to
+TopMetal1 the top's share cannot be met with the taps at W/6, W/2 and 5W/6 alone. A tap pair at the
+hub column, or the chip grid's TopMetal2 feeding the block's straps along their length, is a
+question for the chip's grid plan, and the item stays open in ``signoff/pending``.
+
+**Clock.** The padding step of about 60 ps left the middle lane's pin 63 ps late once routed. The
+trunk loop now also tries a smaller trunk buffer for an early lane, which took the three pins to
+within 7 ps at placement and 10 ps flat once routed. The flat trunk check no longer counts via
+stack landings of at most 1 um as narrow wire, which were the 2.1 um it reported.
+
+**Reset bound in shift.** In shift the resets drive every flip-flop directly and the tester
+releases them under the 40 ns shift clock. The top bounds them at 16 ns there (40% of the shift
+clock, as the scan ports), of which each lane's own constraints keep 7.8 ns from its pin.
+
+**ECO stage.** Capacitance repair buffers still over their limit on the extracted routes, and weak
+buffers and inverters on paths that still miss setup, now take a larger size in the ECO stage
+(``eco_upsize_capacitance`` and ``eco_upsize_setup_margin`` in the top's settings). In the final
+layout that upsized three cells on the one failing path, a hub valve register to lane 2.
+
+===============================  ===================  ===================
+Figure                           First whole run      This round
+===============================  ===================  ===================
+Setup, slow, sign-off (ns)       +0.208               +0.182 (top-slack4)
+Hold, fast, sign-off (ns)        +0.079               +0.077
+Capacitance pins over            3                    0
+Flat setup / hold (ns)           -0.255 / -0.174      +0.007 / +0.021
+Flat lane pin spread (ps)        56                   10
+Flat insertion, skew (ns)        2.642, 0.404         2.652, 0.382
+Router markers                   0                    0
+===============================  ===================  ===================
