@@ -1378,6 +1378,13 @@ The longest wire is the ring hop from lane 0 to lane 2, about 2.1 mm, which take
 repeaters at the slow corner and fits the 2.5 ns. Budgets count from the mean clock arrival at the
 lane's registers, as at the top.
 
+The reset pins are bounded like crossings, from the top's port to every flip-flop. In func and
+mbist the bound is one core period (7.8 ns) at the top, and the lane's own constraints hold
+core_rst_n to 7.8 ns from its pin, through its reset synchronizer. In shift the resets bypass the
+synchronizers and drive every flip-flop directly, and the tester releases them under the 40 ns
+shift clock. The top's bound is then 16 ns (40% of the shift clock, as for the scan ports), of which
+the lane keeps its 7.8 ns and the top's wire to the lane's pin gets the rest.
+
 Outline
 -------
 
@@ -1451,6 +1458,12 @@ on the same pitch and offset over the whole die, coincident with the lanes' pins
 stand at the same x, so every lane's pins fall on the top's straps. A ring on TopMetal1 and Metal5
 in the north and south edge strips spreads each tap's current over every strap, so that the lanes'
 Metal5 carries only their own cells' current. TopMetal1 carries no signal over a lane.
+
+The hub column's straps reach the taps only through the edge rings, from the 5W/6 taps about
+440 um west of it, so the hub's rails take the largest share of the top's drop. With TopMetal1
+straps of any width in the column the drop there stays near twice the top's share
+(``runs/top.rst``), which only a tap pair at the hub column or a feed from the chip grid's
+TopMetal2 along the straps would meet. That belongs to the chip's grid plan and is open.
 
 The static IR limit, 2% at 1.25 times peak power and therefore 1.6% at the workload, is shared
 between the levels, whose drops add: 1.1% in the top, from the taps along the straps to the lanes'
