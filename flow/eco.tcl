@@ -97,31 +97,55 @@ if {$needed} {
 }
 
 # A capacitance repair buffer can stay over its limit on the extracted routes, which
-# repair saw only as estimates. Where the design asks for it, each driver still over
-# takes the next drive strength of its kind and its nets are routed again.
-proc capacitance_violators {} {
+# repair saw only as estimates, and sign-off's extraction reads a few percent more. Where
+# the design asks for it, limits tightened by eco_limit_margin pick out the drivers of
+# pins over them, each takes the next drive strength of its kind, and its nets are
+# routed again.
+proc limit_violators {margin} {
   global mode_ports build_dir
   foreach port $mode_ports {
     unset_case_analysis [get_ports $port]
   }
-  set count [sta::max_capacitance_violation_count]
-  report_check_types -max_capacitance -violators > $build_dir/logs/eco_capacitance.rpt
+  set design [current_design]
+  set_max_transition [expr {2.5 * (1.0 - $margin)}] $design
+  report_check_types -max_slew -violators -digits 4 > $build_dir/logs/eco_slew.rpt
+  set_max_transition 10.0 $design
+  set_max_capacitance [expr {0.3 * (1.0 - $margin)}] $design
+  report_check_types -max_capacitance -violators -digits 4 > $build_dir/logs/eco_capacitance.rpt
+  set_max_capacitance 10.0 $design
   foreach port $mode_ports {
     set_case_analysis 0 [get_ports $port]
   }
-  set names {}
-  set report [open $build_dir/logs/eco_capacitance.rpt]
-  foreach line [split [read $report] \n] {
-    if {[regexp {^\s*(\S+)/\S+\s.*\(VIOLATED\)} $line -> name]} {
-      lappend names $name
+
+  # the kit's capacitance limit is 0.3 pF times the drive strength in the cell's name
+  set drivers {}
+  foreach kind {slew capacitance} {
+    set report [open $build_dir/logs/eco_$kind.rpt]
+    foreach line [split [read $report] \n] {
+      if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit value]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {![llength $pin]} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {$kind eq "capacitance"} {
+          if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> strength] ||
+              $value < 0.3 * $strength * (1.0 - $margin)} {
+            continue
+          }
+        }
+        lappend drivers [$inst getName]
+      }
     }
+    close $report
   }
-  close $report
-  set names [lsort -unique $names]
-  if {[llength $names] > $count || ($count > 0 && ![llength $names])} {
-    error "eco: [llength $names] capacitance violators read from the report, $count counted"
-  }
-  return $names
+  return [lsort -unique $drivers]
 }
 
 # Setup repair strings weak inverters and buffers along long nets, and on the extracted
@@ -151,8 +175,8 @@ proc weak_cells_on_failing_paths {margin} {
 
 set upsized {}
 set violators {}
-if {[info exists eco_upsize_capacitance] && $eco_upsize_capacitance} {
-  foreach name [capacitance_violators] {
+if {[info exists eco_limit_margin]} {
+  foreach name [limit_violators $eco_limit_margin] {
     dict set violators $name {2 4 8}
   }
 }

@@ -10,8 +10,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Both resets are asserted asynchronously and released through reset synchronizers, the
-# hub's and each lane's own (directly in test_mode), so their pins are bounded like a crossing,
-# by reset_bound of the mode. A lane's own constraints keep 7.8 ns of it from the lane's pin.
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# hub's and each lane's own (directly in test_mode), so their pins are bounded like a crossing.
+set_max_delay 7.8 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # a reset pin has no hold relation to either clock; the bound above stays
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -9,6 +9,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_mode]
 
 source [file join [file dirname [info script]] ports.sdc]
-set reset_bound 7.8
 source [file join [file dirname [info script]] crossings.sdc]
 source [file join [file dirname [info script]] scan_paths.sdc]

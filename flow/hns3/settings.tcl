@@ -55,8 +55,8 @@ set tap_centres {0.1666667 0.5 0.8333333}
 # a tap pair: VDD's landing west of the tap's centre on its bar, VSS's east of it on its own
 set tap_width 60.0
 set rail_width 0.44
-# capacitance repair buffers still over their limit after the ECO take the next size
-set eco_upsize_capacitance 1
+# drivers over 97% of the capacitance and slew limits after the ECO take the next size
+set eco_limit_margin 0.03
 # weak buffers and inverters on paths that miss setup by the ECO's extraction take more drive
 set eco_upsize_setup_margin 0.0
 
