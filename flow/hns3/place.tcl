@@ -58,6 +58,22 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Timing repair after the tree may take a port's buffer out again, which left ring_rst_n
+# on reset pins directly. Every buffer alone on a port's net is held.
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {core_clk ring_clk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    incr held
+  }
+}
+puts "place: $held port buffers held"
+
 # supply pins of the cells added since the grid
 global_connect
 
