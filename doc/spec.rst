@@ -1378,12 +1378,13 @@ The longest wire is the ring hop from lane 0 to lane 2, about 2.1 mm, which take
 repeaters at the slow corner and fits the 2.5 ns. Budgets count from the mean clock arrival at the
 lane's registers, as at the top.
 
-The reset pins are bounded like crossings, from the top's port to every flip-flop. In func and
-mbist the bound is one core period (7.8 ns) at the top, and the lane's own constraints hold
-core_rst_n to 7.8 ns from its pin, through its reset synchronizer. In shift the resets bypass the
-synchronizers and drive every flip-flop directly, and the tester releases them under the 40 ns
-shift clock. The top's bound is then 16 ns (40% of the shift clock, as for the scan ports), of which
-the lane keeps its 7.8 ns and the top's wire to the lane's pin gets the rest.
+The reset pins are bounded like crossings, from the top's port to every flip-flop, by one core
+period (7.8 ns, the locked limit of a max delay) at the top, and the lane's own constraints hold
+core_rst_n to 7.8 ns from its pin. In func and mbist each lane releases the reset through its own
+synchronizer, so the two bounds meet at the synchronizer. In shift the resets bypass the
+synchronizers and drive every flip-flop directly, so flat the path takes both shares (about 10 ns).
+A split that meets 7.8 ns flat needs a smaller bound in the lane's constraints and a new lane
+layout, and is open.
 
 Outline
 -------

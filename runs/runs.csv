@@ -36,3 +36,6 @@ signoff-rel1,452ba8c,whole sign-off with --record,1,166336,0.2356,0,0.0759,,0,43
 signoff-release,fedaac4,make signoff from a clean clone with an empty HOME,1,166336,0.2356,0,0.0759,,0,4340408 die,"SIGNOFF PASS: 32 passed, record 21 of 21; own checks all pass but em-check-signoff (tool item); layout equal to pair3"
 ci-rel,fedaac4,.ci/run from a clean clone with an empty HOME,1,,,,,,,,"passed in 1288 s"
 signoff-release-bars,fedaac4,signoff run --release on the release build,1,166336,0.2356,0,0.0759,,0,4340408 die,"SIGNOFF PASS at the release bars: faults 6 of 6, record 21 of 21"
+signoff-hns3_lane,72dbb1e,signoff run --record on build/hns3_lane,3,126556,0.1389,0,0.1156,,0,4089500 die,"SIGNOFF PASS: 29 passed; mutants 29 of 30"
+signoff-hns3,4b82d1b,signoff run --record on build/hns3,3,26551,0.1321,0,0.0790,,0,13716864 die,"SIGNOFF FAIL: 28 passed, antenna failed (1 net), ir open at 2.63%"
+ci-hns3-2,53f841f,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2400 s"

@@ -125,26 +125,34 @@ question for the chip's grid plan, and the item stays open in ``signoff/pending`
 
 **Clock.** The padding step of about 60 ps left the middle lane's pin 63 ps late once routed. The
 trunk loop now also tries a smaller trunk buffer for an early lane, which took the three pins to
-within 7 ps at placement and 10 ps flat once routed. The flat trunk check no longer counts via
+within 7 ps at placement and 10 to 30 ps flat once routed. The flat trunk check no longer counts via
 stack landings of at most 1 um as narrow wire, which were the 2.1 um it reported.
 
-**Reset bound in shift.** In shift the resets drive every flip-flop directly and the tester
-releases them under the 40 ns shift clock. The top bounds them at 16 ns there (40% of the shift
-clock, as the scan ports), of which each lane's own constraints keep 7.8 ns from its pin.
+**Reset bound in shift.** The top first bounded the resets at 16 ns in shift (40% of the shift
+clock), of which each lane's constraints keep 7.8 ns, and flat timing then passed in every mode.
+The sign-off command's constraint check refuses a max delay above the locked 7.8 ns, so the bound
+went back to 7.8 ns. Flat shift setup is open at -1.090 ns until the lane's own bound shrinks.
 
 **ECO stage.** Capacitance repair buffers still over their limit on the extracted routes, and weak
 buffers and inverters on paths that still miss setup, now take a larger size in the ECO stage
-(``eco_upsize_capacitance`` and ``eco_upsize_setup_margin`` in the top's settings). In the final
+(``eco_upsize_capacitance`` and ``eco_upsize_setup_margin`` in the top's settings). In the layout of
 layout that upsized three cells on the one failing path, a hub valve register to lane 2.
 
 ===============================  ===================  ===================
-Figure                           First whole run      This round
+Figure                           First whole run      signoff-hns3
 ===============================  ===================  ===================
-Setup, slow, sign-off (ns)       +0.208               +0.182 (top-slack4)
-Hold, fast, sign-off (ns)        +0.079               +0.077
-Capacitance pins over            3                    0
-Flat setup / hold (ns)           -0.255 / -0.174      +0.007 / +0.021
-Flat lane pin spread (ps)        56                   10
-Flat insertion, skew (ns)        2.642, 0.404         2.652, 0.382
+Setup, slow, sign-off (ns)       +0.208               +0.132
+Hold, fast, sign-off (ns)        +0.079               +0.079
+Capacitance and slew pins over   3                    0
+Flat setup, func / shift (ns)    -0.255 / -1.369      +0.007 / -1.090
+Flat hold (ns)                   -0.174               +0.022
+Flat lane pin spread (ps)        56                   30
+Flat insertion, skew (ns)        2.642, 0.404         2.629, 0.405
 Router markers                   0                    0
+Antenna nets over                0                    1 (ld_data[6] into lane 1)
 ===============================  ===================  ===================
+
+The ECO stage's upsizing was extended after ``top-slack4`` to the drivers of pins over 97% of the
+kit's slew and capacitance limits, and the placement now holds each port's buffer, which repair
+after the tree had taken out of ring_rst_n. The antenna net changes from layout to layout
+(``runs/signoff_hns3.rst``).

@@ -1,0 +1,74 @@
+Whole sign-off runs of the three-lane derivative
+================================================
+
+Both levels were judged by whole runs of the sign-off command with ``--record``, the lane first,
+since the top's levels and LVS checks read the lane's own passing run. The figures are in
+``runs/signoff.csv``.
+
+=================  ===========  =======================  ==========================================
+Run                Commit       Build                    Verdict
+=================  ===========  =======================  ==========================================
+signoff-hns3_lane  72dbb1e      ``build/hns3_lane``      SIGNOFF PASS, 29 checks
+signoff-hns3       4b82d1b      ``build/hns3``           SIGNOFF FAIL, 28 passed, antenna failed, ir
+                                                         open under its pending row
+=================  ===========  =======================  ==========================================
+
+The lane's layout is the one of the first whole runs. What changed before these runs was the
+bench: both resets now start high and fall 1 ns in, so that the hub's and lanes' RTL assertions
+beside a netlist see every register cleared, and directed cases catch the survivors that the
+first runs left (``runs/bench3.rst``). An earlier whole run of the lane at commit 8336e53 passed
+every check but mutants, which then passed too and failed only because its pending row was still
+listed; the row was taken out and the lane run again.
+
+Lane, ``signoff run signoff/hns3_lane.toml --record``::
+
+  PASS  mutants      ... 96.667 % (at least 85), 29 of 30 caught
+  PASS  gatesim      24 of 24 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          12 of 12 items passed
+  figures: ... setup_slack_ns=0.13888 hold_slack_ns=0.11555 ...
+  SIGNOFF PASS hns3_lane: 29 passed; not applicable: frozen, levels, goals, faults, record
+
+Top, ``signoff run signoff/hns3.toml --record``::
+
+  FAIL  antenna      0 of 1 items passed
+        fail nets: 1 nets break an antenna rule: net1425 on Metal3 at
+        u_hns.gen_hard_lane[1].u_lane/ld_data[6] (ratio 276.08, at most 200.00)
+  PASS  crossings    14 of 14 items passed
+  PASS  electrical   ...
+  OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 2.495 % (at most 1.1), 29.9 mV at _28102_ (4524.48, 233.94)
+        fail drop/VSS: 2.6337 % (at most 1.1), 31.6 mV at _42227_ (4221.35, 208.163)
+  PASS  lvs          10 of 10 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed (26 of 30, control 17 of 20)
+  PASS  levels       1 of 1 items passed
+  figures: ... setup_slack_ns=0.1321 hold_slack_ns=0.079048 ...
+  SIGNOFF FAIL hns3 (not signed off): 28 passed; failed: antenna; open: ir
+
+The top's recorded power is now 425.2 mW where the first run gave 38.7 mW, because the lanes'
+power is counted once their own run has passed. The drop is measured on the top's grid alone, with
+the lanes as abstracts.
+
+Runs between the whole runs
+---------------------------
+
+=================  ===============================================================================
+Run                What it showed
+=================  ===============================================================================
+gs-lane, gs-top    ``--only gatesim`` at both levels with the bench's reset edge: every test passes
+                   from every start state
+top-ir             ``--only slack,electrical,ir,crossings,grid,routing`` on the layout with a
+                   TopMetal2 mesh: ir 0.913%, crossings and electrical pass, routing fails on
+                   supply wires above TopMetal1
+top-drc            ``--only drc`` on the same layout: pass in 594 s, run alone
+top-slack4         setup +0.182 ns after the ECO's upsizing of weak drivers on the failing path
+top-q5             antenna (valve_u[322], 240) and a port without its buffer (ring_rst_n), which the
+                   placement now holds
+=================  ===============================================================================
+
+A whole run of the top at commit b0dfec7 was stopped after its layout checks had failed on
+antenna, electrical (slew and capacitance a few percent over) and the constraints' limit on a max
+delay (the shift reset bound of 16 ns, above the locked 7.8 ns); each was mended for the run above
+but the antenna.

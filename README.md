@@ -13,7 +13,7 @@ The same sources build two products:
 | Product | Levels | Lanes, updates a step | State |
 |---|---|---|---|
 | `hns`, release 1.0 | one flat level | 1, 320 (`runs/trial_synthesis.rst`) | signed off |
-| `hns3`, three-lane derivative | `hns3_lane` hardened once, `hns3` top with three copies | 3, 960 | routed to GDS at both levels, RTL frozen, not signed off |
+| `hns3`, three-lane derivative | `hns3_lane` hardened once, `hns3` top with three copies | 3, 960 | RTL frozen; lane level signed off, top routed to GDS, not signed off |
 
 ![routed layout](runs/route.png)
 
@@ -121,45 +121,53 @@ in bands of 4,193.28 x 975.24 um and a hub column 322.56 um wide (`runs/trial_sy
 That is far above the Statement of Work's estimate of under 6 mm2, because the lane is about seven
 times its planned size.
 
-Figures of layouts `hns3_lane` (final of 10:15, commit 590ad9b with edd6f71) and `hns3` (final of
-11:49 on the lane views of dca4736), with the runs that made them:
+Figures of the lane's layout (final of 10:15, commit 590ad9b with edd6f71, unchanged since) and of
+the top's second-round layout (commit 4b82d1b, build `hns3`, on the lane views of dca4736), with
+the runs that made them:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Updates a step, a lane, step length | 960, 320, 320 cycles | 960, 320, 320 | bench `build/so-hns3-bench-2` (`runs/bench3.rst`) |
+| Updates a step, a lane, step length | 960, 320, 320 cycles | 960, 320, 320 | bench of both whole runs below |
 | Compiler fill at three lanes | 320 of 320 a lane | 320 of 320 in each | `python3 model/compiler.py --lanes 3 --derivative` |
-| Lane cells | 250,000 | 127,637 after synthesis, 146,608 placed | `hns3_lane` |
-| Top cells (hub) | 60,000 | 26,554 after synthesis | `hns3` |
-| Lane setup and hold, alone, every mode | 0 ns | setup +0.139 ns slow, hold +0.116 ns fast | `build/so-lane-slack` |
-| Top setup and hold on the lane views, every mode | 0 ns | setup +0.208 ns, hold +0.079 ns | `build/so-top-slack2` |
-| Flat setup, every mode, slow (own check) | 0 ns | -0.255 ns inside lane 2 (func, mbist); -1.369 ns in shift, core_rst_n to the lanes | `make flat-timing DESIGN=hns3` |
-| Flat hold, slow and fast (own check) | 0 ns | -0.174 ns at the hub's valve_tdata inputs | `make flat-timing DESIGN=hns3` |
-| Flat clock, root to each lane pin, slow | 0.7 ns, equal | 0.565, 0.621, 0.579 ns (56 ps apart) | `make flat-clock DESIGN=hns3` |
-| Flat clock, lane pin to farthest register, slow | 2.2 ns | 2.028 ns | `make flat-clock DESIGN=hns3` |
-| Flat insertion and skew, slow | 3.0 ns, 0.6 ns | 2.642 ns, 0.404 ns | `make flat-clock DESIGN=hns3` |
-| Typical timing, each level and flat (own check) | 0 ns | lane +0.638/+0.185, flat +1.231/+0.117 ns (func) | `make typical-timing3 DESIGN=hns3` |
-| Flat IR, top share / lane share (own check) | 1.1% / 0.5% | 1.147% at the hub's rails (stand-in power), lanes 0.27% | `make flat-em` (`runs/em3.rst`) |
-| Flat electromigration at 1.25 x peak (own check) | 35% of DC limits | 0.635 (Metal5 bridge at the 5W/6 tap) | `make flat-em` (`runs/em3.rst`) |
-| Scan shift through every chain (own check) | every chain | 45 chains, 62,294 flip-flops, lanes' chains 1,458 or 1,459 | `make scan-check3` (`runs/sim3.rst`) |
-| Four-state reset, gate-level BIST (own checks) | no X, fault flagged | pass; a stuck bit in each of the 12 SRAMs caught on its lane | `make x-check3 bist-fault3` |
-| Floorplan check, both levels (own check) | bands, pins, straps, chains | 100 of 100 items pass | `make check-floorplan3` |
+| Lane cells | 250,000 | 126,556 after synthesis | `signoff-hns3_lane` |
+| Top cells (hub) | 60,000 | 26,551 after synthesis | `signoff-hns3` |
+| Lane setup and hold, alone, every mode | 0 ns | setup +0.139 ns slow, hold +0.116 ns fast | `signoff-hns3_lane` |
+| Top setup and hold on the lane views, every mode | 0 ns | setup +0.132 ns slow, hold +0.079 ns fast | `signoff-hns3` |
+| Mutants, lane level / top | 26 of 30 | 29 of 30 / 26 of 30 (control 17 of 20) | `signoff-hns3_lane` / `signoff-hns3` |
+| Coverage at the top | 90% | 97.64% lines, 97.56% branches | `signoff-hns3` |
+| Static IR, top's share | 1.1% | 2.50% VDD, 2.63% VSS at the hub column, open | `signoff-hns3` |
+| Flat setup / hold, every mode (own check) | 0 ns | func and mbist setup +0.007 ns (inside a lane), hold +0.022 ns; shift setup -1.090 ns, core_rst_n to lane 0, open | `make flat-timing DESIGN=hns3` |
+| Flat clock, root to each lane pin, slow | 0.7 ns, equal within 50 ps | 0.568, 0.576, 0.545 ns (30 ps apart) | `make flat-clock DESIGN=hns3` |
+| Flat insertion and skew, slow | 3.0 ns, 0.6 ns | 2.629 ns, 0.405 ns | `make flat-clock DESIGN=hns3` |
+| Typical timing, each level and flat (own check) | 0 ns | func: lane +0.638/+0.185, top +1.284/+0.127, flat +1.257/+0.097 ns | `make typical-timing3 DESIGN=hns3` |
+| Flat IR and electromigration (own check) | 1.1% / 0.5%, 35% of DC limits | 1.147% at the hub's rails, lanes 0.27%, EM 0.635, on the first layouts with stand-in power; not run on this layout | `make flat-em` (`runs/em3.rst`) |
+| Scan shift, four-state reset, gate-level BIST (own checks) | every chain, no X, fault flagged | 45 chains, 0 mismatches; no unknown control output; a stuck bit in each of the 12 SRAMs flagged | `make scan-check3 x-check3 bist-fault3` |
+| Floorplan check, both levels (own check) | bands, pins, straps, chains | 100 of 100 items pass (first layouts; the floorplan is unchanged) | `make check-floorplan3` |
 | Convergence at three lanes | 1 mm | 4.8e-5 m on the 78-node workload | `make converge-check DESIGN=hns3` |
-| Coverage at the top | 90% | 97.64% lines, 97.56% branches | `build/so-hns3-bench-2` |
-| Mutants at the top | 26 of 30, 14 of 20 | 24 of 30, 16 of 20 | `build/so-hns3-bench-2` |
 
 Each own check of the derivative has a `-bad` target that plants its bad input in a copy and
 passes only when the check fails there; every one was seen to fail on it.
 
-**Sign-off of the derivative is open.** Whole runs on the layouts above:
-`signoff run signoff/hns3_lane.toml --record` gave SIGNOFF FAIL, 27 passed, failed mutants (25 of
-30) and gatesim; every layout, timing, power, IR (0.12%), DRC and LVS check of the lane passed.
-`signoff run signoff/hns3.toml --record` gave SIGNOFF FAIL, 22 passed, failed mutants, gatesim,
-crossings, ir (2.20% against the top's 1.1%), drc, lvs, electrical (three capacitance pins) and
-levels. Each failure is a row of `signoff/pending`. Own checks failing: flat timing (setup inside
-lane 2, hold at the hub's inputs, the shift reset bound spent at both levels), flat clock (lane pin
-spread 56 ps against 50 ps, 8.6 um of trunk under double width) and flat IR at the hub. CI
-(`.ci/run` from a clean clone with an empty HOME) passed with the derivative's flows through the
-ECO stage and their early runs.
+**The lane level `hns3_lane` is signed off:** `signoff run signoff/hns3_lane.toml --record` at
+commit 72dbb1e (run `signoff-hns3_lane`, `build/signoff/hns3_lane`) gave SIGNOFF PASS, 29 checks,
+with the directed bench cases (`runs/bench3.rst`) and the bench's reset edge; excerpts in
+`runs/signoff_hns3.rst`.
+
+**The top `hns3` is not signed off.** `signoff run signoff/hns3.toml --record` at commit 4b82d1b (run `signoff-hns3`, `build/signoff/hns3`) gave SIGNOFF FAIL with 28 checks passed: antenna failed on one net and ir stays open under its pending row. The gate-level runs, mutants (26 of 30), crossings, electrical, DRC, LVS inside and at the lanes, and levels now pass; they failed in the first whole run of the session before (`runs/signoff_hns3.rst`).
+
+Open at the derivative (`signoff/pending` and `runs/top.rst`):
+- The top's static IR drop at the hub column. Its straps reach the taps only through the edge
+  rings from the 5W/6 taps 440 um away, and no width of hub strap meets the 1.1% share. A TopMetal2
+  mesh met it at 0.913% but TopMetal2 belongs to the chip grid. A tap pair at the hub column, or a
+  TopMetal2 feed from the chip grid, is a question for the chip's grid plan.
+- Antenna at the lanes' inputs: one top net into a lane input breaks the Metal3 ratio in each layout (ld_data[6] into lane 1 at 276 against 200 in `signoff-hns3`; valve_u[322] at 240 in the layout before). The lane's abstract carries no gate area, so the flow's own antenna check and repair do not see these nets, and the diode placed beside each lane input does not cover them. A run-time copy of the lane's LEF with the gate areas of its input cells would let the router repair them.
+- Flat timing in shift: the top and the lane each bound core_rst_n at 7.8 ns, the locked limit of
+  a max delay, and flat the path takes both shares. Splitting the bound needs a smaller bound in the
+  lane's constraints and a new lane layout.
+- The flat IR and electromigration check has not run on this layout with the sign-off powers.
+- Mutant survivors at the top: the March address order (7), a reset synchronizer stage (5, 31) and
+  the coefficient SRAM's test_mode gate (11), which the bench cannot see at the ports
+  (`runs/bench3.rst`).
 
 ## Use
 
