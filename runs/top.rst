@@ -135,8 +135,8 @@ went back to 7.8 ns. Flat shift setup is open at -1.090 ns until the lane's own 
 
 **ECO stage.** Capacitance repair buffers still over their limit on the extracted routes, and weak
 buffers and inverters on paths that still miss setup, now take a larger size in the ECO stage
-(``eco_upsize_capacitance`` and ``eco_upsize_setup_margin`` in the top's settings). In the layout of
-layout that upsized three cells on the one failing path, a hub valve register to lane 2.
+(``eco_limit_margin`` and ``eco_upsize_setup_margin`` in the top's settings). In the layout of
+``top-slack4`` that upsized three cells on the one failing path, a hub valve register to lane 2.
 
 ===============================  ===================  ===================
 Figure                           First whole run      signoff-hns3
