@@ -169,3 +169,19 @@ Not done
   is refused rather than handled. All three lanes stand in N.
 - The check's width of a wire in a crossing is that of the widest shape that holds it, so the
   short pieces where a strap crosses a bar are judged at the strap's width.
+
+Sign-off powers, final layouts
+------------------------------
+
+``make flat-em DESIGN=hns3`` on the top of commit 4b82d1b and the lane's layout, with the instance
+powers of the runs ``signoff-hns3`` and ``signoff-hns3_lane`` (38.6 mW in the top, 128.9 mW a lane,
+425.2 mW in all)::
+
+  VDD  top, taps to lane pins              10.81  0.901     1.10    1.126
+  VDD  top, taps to hub rails              15.60  1.300     1.10    1.625  clock_root5433 at (4518.0, 1527.1)  OVER
+  VSS  top, taps to hub rails              15.26  1.272     1.10    1.590  clock_root5433 at (4518.0, 1530.9)  OVER
+  worst ratio 0.590: PASS
+
+The top's share fails at the hub's rails beside the clock root, as the sign-off run's own drop of the
+top does (2.63% there, with the lanes as abstracts). The worst cell of the die is at 15.6 mV, 1.30%
+of the whole 1.6%, and every lane's own share stays under 0.38%.

@@ -140,7 +140,7 @@ the runs that made them:
 | Flat clock, root to each lane pin, slow | 0.7 ns, equal within 50 ps | 0.568, 0.576, 0.545 ns (30 ps apart) | `make flat-clock DESIGN=hns3` |
 | Flat insertion and skew, slow | 3.0 ns, 0.6 ns | 2.629 ns, 0.405 ns | `make flat-clock DESIGN=hns3` |
 | Typical timing, each level and flat (own check) | 0 ns | func: lane +0.638/+0.185, top +1.284/+0.127, flat +1.257/+0.097 ns | `make typical-timing3 DESIGN=hns3` |
-| Flat IR and electromigration (own check) | 1.1% / 0.5%, 35% of DC limits | 1.147% at the hub's rails, lanes 0.27%, EM 0.635, on the first layouts with stand-in power; not run on this layout | `make flat-em` (`runs/em3.rst`) |
+| Flat IR and electromigration at the sign-off powers (own check) | top 1.1%, lane 0.5%, all 1.6%; 35% of DC limits | top share 1.300% at the hub's clock root (fails), 0.932% to the lanes' pins; lanes 0.38% at most; worst cell 1.30% of the whole 1.6%; EM 0.590 | `make flat-em DESIGN=hns3` |
 | Scan shift, four-state reset, gate-level BIST (own checks) | every chain, no X, fault flagged | 45 chains, 0 mismatches; no unknown control output; a stuck bit in each of the 12 SRAMs flagged | `make scan-check3 x-check3 bist-fault3` |
 | Floorplan check, both levels (own check) | bands, pins, straps, chains | 100 of 100 items pass (first layouts; the floorplan is unchanged) | `make check-floorplan3` |
 | Convergence at three lanes | 1 mm | 4.8e-5 m on the 78-node workload | `make converge-check DESIGN=hns3` |
@@ -164,7 +164,7 @@ Open at the derivative (`signoff/pending` and `runs/top.rst`):
 - Flat timing in shift: the top and the lane each bound core_rst_n at 7.8 ns, the locked limit of
   a max delay, and flat the path takes both shares. Splitting the bound needs a smaller bound in the
   lane's constraints and a new lane layout.
-- The flat IR and electromigration check has not run on this layout with the sign-off powers.
+- The flat IR check (`make flat-em`, every level's grid with the sign-off powers of 425.2 mW) fails the top's share at the hub's rails (1.300% against 1.1%), while the worst cell stays within the whole limit (1.30% of 1.6%) and electromigration passes at 0.590.
 - Mutant survivors at the top: the March address order (7), a reset synchronizer stage (5, 31) and
   the coefficient SRAM's test_mode gate (11), which the bench cannot see at the ports
   (`runs/bench3.rst`).
