@@ -39,4 +39,4 @@ signoff-release-bars,fedaac4,signoff run --release on the release build,1,166336
 signoff-hns3_lane,72dbb1e,signoff run --record on build/hns3_lane,3,126556,0.1389,0,0.1156,,0,4089500 die,"SIGNOFF PASS: 29 passed; mutants 29 of 30"
 signoff-hns3,4b82d1b,signoff run --record on build/hns3,3,26551,0.1321,0,0.0790,,0,13716864 die,"SIGNOFF FAIL: 28 passed, antenna failed (1 net), ir open at 2.63%"
 ci-hns3-2,53f841f,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2400 s"
-ci-hns3-3,dd88b49,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2401 s"
+ci-hns3-3,dd88b49,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2304 s"
