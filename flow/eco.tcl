@@ -222,6 +222,31 @@ foreach line $upsized {
   puts "eco: upsized $line"
 }
 
+# The routes that the rounds above redrew were not checked for antennas. Nets over a
+# ratio get diodes from the repair and are routed again, a round at a time, as in the
+# route stage.
+set antenna_rounds 0
+if {$needed} {
+  set antenna_nets [check_antennas]
+  while {$antenna_nets > 0} {
+    if {$antenna_rounds == 3} {
+      error "eco: $antenna_nets nets still break an antenna rule after $antenna_rounds rounds"
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp
+    check_placement -verbose
+    detailed_route -verbose 0
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    incr antenna_rounds
+    set antenna_nets [check_antennas]
+  }
+  if {$antenna_rounds} {
+    extract_signoff_corners $build_dir/eco_parasitics
+  }
+}
+puts "eco: $antenna_rounds antenna repair rounds"
+
 # what the stage changed
 set after [eco_figures]
 set cells_after [eco_cells]
@@ -250,6 +275,7 @@ puts $summary "repaired $needed"
 puts $summary "cells_added $added"
 puts $summary "cells_resized $resized"
 puts $summary "cells_removed $removed"
+puts $summary "antenna_rounds $antenna_rounds"
 foreach key [dict keys $before] {
   puts $summary [format "%s_before %s" $key [dict get $before $key]]
   puts $summary [format "%s_after %s" $key [dict get $after $key]]

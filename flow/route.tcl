@@ -14,6 +14,36 @@ read_wire_rc
 set_dont_use $dont_use
 set_routing_layers -signal $route_layer_min-$route_layer_max
 
+# A hardened block's input pin meets wires of the level above that this layout cannot
+# see. Where the settings ask for it, each signal input gets a diode in the row beside
+# its pin, so that the pin's net has diffusion close to the edge and the abstract states
+# it for the level above.
+if {[info exists input_pin_diodes] && $input_pin_diodes} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diode_width [$diode_master getWidth]
+  set diode_height [$diode_master getHeight]
+  set pin_diodes 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $diode_width)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $diode_height)}]
+    set diode [odb::dbInst_create $block $diode_master "pin_antenna_$pin_diodes"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr pin_diodes
+  }
+  detailed_placement
+  global_connect
+  puts "route: $pin_diodes antenna diodes beside the input pins"
+}
+
 # Metal2 and Metal3 carry most pin access, so their global capacity is cut
 # hardest to leave the detailed router room.
 foreach {layer adjustment} $route_adjustments {

@@ -36,5 +36,8 @@ set scan_core_chains $lane_chains
 set scan_ring_chain {}
 set scan_chain_axis y
 
+# routing: a diode beside each input pin, which the abstract then states for the top
+set input_pin_diodes 1
+
 # views: TopMetal1 holds only the supply pins, which the top's straps cover
 set abstract_pin_layers {TopMetal1}
