@@ -14,9 +14,13 @@ read_wire_rc
 set_dont_use $dont_use
 set_routing_layers -signal $route_layer_min-$route_layer_max
 
-# margins in ns; a run may ask for more to exercise the repair
+# margins in ns, from the design's settings where it has them; a run may ask for more
+# to exercise the repair
 set setup_margin 0.0
 set hold_margin 0.0
+if {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
+}
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
@@ -101,6 +105,16 @@ if {$needed} {
 # the design asks for it, limits tightened by eco_limit_margin pick out the drivers of
 # pins over them, each takes the next drive strength of its kind, and its nets are
 # routed again.
+proc drives_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc limit_violators {margin} {
   global mode_ports build_dir
   foreach port $mode_ports {
@@ -131,7 +145,11 @@ proc limit_violators {margin} {
       }
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        # a held cell keeps its place and size, but a held port buffer may take a larger size
+        if {[$inst isDoNotTouch] && ![drives_port $inst]} {
           continue
         }
         if {$kind eq "capacitance"} {
@@ -206,7 +224,10 @@ if {[dict size $violators]} {
     if {$bigger eq "NULL"} {
       error "eco: no larger cell for $name ($master)"
     }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster $bigger
+    $inst setDoNotTouch $held
     lappend upsized "$name $master [$bigger getName]"
   }
   detailed_placement

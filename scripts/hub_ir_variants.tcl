@@ -1,51 +1,103 @@
-# drop of the top with the lanes as abstracts, at the instance powers of a sign-off run;
-# IR_VARIANT wideN draws the hub column's TopMetal1 straps N um wide over the drawn ones
-set db_file $::env(IR_DB)
-set variant $::env(IR_VARIANT)
+# Static drop of the top with the lanes as abstracts, at the instance powers of a sign-off
+# run, solved by OpenROAD's analyze_power_grid as the sign-off run solves it, so that a grid
+# change can be judged before the layout is rebuilt. Run in openroad on a database that it
+# has read from the layout's DEF:
+#   IR_DB          the database
+#   IR_NET         VDD or VSS
+#   IR_POWER       power/instances.tsv of a sign-off run
+#   IR_SOURCES     source boxes on TopMetal1, "x0,y0,x1,y1" in um, separated by spaces
+#   IR_OUT         the voltage file written
+#   IR_LANE_W      optional: power of each lane in W, put on the lane instances
+#   IR_HUB_WIDTH   optional: each of the net's TopMetal1 straps over the hub column drawn
+#                  this wide (um) on its centre, from strip to strip
 set net_name $::env(IR_NET)
-read_db $db_file
+read_db $::env(IR_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 set net [$block findNet $net_name]
+set tm1 [$tech findLayer TopMetal1]
 foreach other [$block getNets] {
-  if {[$other getSigType] eq "POWER"} { set_pdnsim_net_voltage -net [$other getName] -voltage 1.2 }
-  if {[$other getSigType] eq "GROUND"} { set_pdnsim_net_voltage -net [$other getName] -voltage 0 }
+  if {[$other getSigType] eq "POWER"} {
+    set_pdnsim_net_voltage -net [$other getName] -voltage 1.2
+  }
+  if {[$other getSigType] eq "GROUND"} {
+    set_pdnsim_net_voltage -net [$other getName] -voltage 0
+  }
 }
+
+# instance powers, and the lanes' own where asked
 set in [open $::env(IR_POWER)]
 gets $in
 set powers [dict create]
-while {[gets $in line] >= 0} { lassign [split $line \t] name cell i s l total; dict set powers $name $total }
+while {[gets $in line] >= 0} {
+  lassign [split $line \t] name cell internal switching leakage total
+  dict set powers $name $total
+}
 close $in
+if {[info exists ::env(IR_LANE_W)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set powers [string map {\\ {}} [$inst getName]] $::env(IR_LANE_W)
+    }
+  }
+}
 set found 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[dict exists $powers $name]} { set_pdnsim_inst_power -inst [$inst getName] -power [dict get $powers $name]; incr found }
+  if {[dict exists $powers $name]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $powers $name]
+    incr found
+  }
 }
 puts "powers for $found instances"
-set tm1 [$tech findLayer TopMetal1]
-set wire [odb::dbSWire_create $net ROUTED]
-# variant: widen the hub column's TopMetal1 straps of this net to W um
-if {[string match wide* $variant]} {
-  set width [string range $variant 4 end]
-  set boxes {}
-  foreach sw [$net getSWires] { foreach b [$sw getWires] {
-    if {[$b isVia] || [$b getTechLayer] ne $tm1} continue
-    if {[$b xMin] > 4200000 && [$b getDY] > 2000000} { lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] }
-  } }
-  foreach b $boxes { lassign $b x0 y0 x1 y1; set c [expr {($x0+$x1)/2}]; set h [expr {int($width*$dbu/2)}]
-    odb::dbSBox_create $wire $tm1 [expr {$c-$h}] $y0 [expr {$c+$h}] $y1 STRIPE }
-  puts "widened [llength $boxes] straps"
+
+# the hub column starts at the lanes' east edge; its straps are the long TopMetal1 boxes there
+set lane_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set lane_east [expr {max($lane_east, [[$inst getBBox] xMax])}]
+  }
 }
-foreach port [$net getBTerms] { foreach pin [$port getBPins] {
-  foreach box [$pin getBoxes] { odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE }
-  odb::dbBPin_destroy $pin } }
+set wire [odb::dbSWire_create $net ROUTED]
+if {[info exists ::env(IR_HUB_WIDTH)]} {
+  set half [expr {round($::env(IR_HUB_WIDTH) * $dbu / 2)}]
+  set straps [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tm1 && [$box xMin] >= $lane_east && [$box getDY] > 1000 * $dbu} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set span [list [$box yMin] [$box yMax]]
+        if {[dict exists $straps $centre]} {
+          lassign [dict get $straps $centre] low high
+          set span [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+        }
+        dict set straps $centre $span
+      }
+    }
+  }
+  dict for {centre span} $straps {
+    lassign $span y0 y1
+    odb::dbSBox_create $wire $tm1 [expr {$centre - $half}] $y0 [expr {$centre + $half}] $y1 STRIPE
+  }
+  puts "hub straps drawn $::env(IR_HUB_WIDTH) um wide: [dict size $straps]"
+}
+
+# the net's pins become wires and the sources become its pin, as in the sign-off run
+foreach port [$net getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    }
+    odb::dbBPin_destroy $pin
+  }
+}
 set port [lindex [$net getBTerms] 0]
 set pin [odb::dbBPin_create $port]
-if {$net_name eq "VDD"} { set ys {1000 23000 3001000 3023000} } else { set ys {25000 42500 2981500 2999000} }
-foreach x {706 726 746 2218 2238 2258 3730 3750 3770} {
-  if {$net_name eq "VSS"} { set x [expr {$x + 60}] }
-  foreach {y0 y1} $ys { odb::dbBox_create $pin $tm1 [expr {$x*1000-11000}] $y0 [expr {$x*1000+11000}] $y1 }
+foreach source $::env(IR_SOURCES) {
+  lassign [split $source ,] x0 y0 x1 y1
+  odb::dbBox_create $pin $tm1 [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 $pin setPlacementStatus FIRM
 analyze_power_grid -net $net_name -voltage_file $::env(IR_OUT)

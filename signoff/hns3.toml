@@ -41,6 +41,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# in shift, core_rst_n reaches the flip-flops past the synchronizers; the tester drives it
+# within 2 ns of the shift clock's edge
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # clock and reset pins, driven and loaded like the signal ports
 [[timing.port]]
 name = ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n"]

@@ -84,10 +84,34 @@ set hub_x0 [expr {$lane_x + [lindex $lane_die 0]}]
 set hub_first [expr {int(ceil(($hub_x0 - $core_x0 - $strap_offset) / $strap_pitch))}]
 define_pdn_grid -name hub -voltage_domains CORE
 add_pdn_stripe -grid hub -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid hub -layer TopMetal1 -width $strap_width -pitch $strap_pitch -starts_with POWER \
-  -offset [expr {$strap_offset + $hub_first * $strap_pitch - $strap_width / 2}] -number_of_straps [expr {$pairs - $hub_first}]
+add_pdn_stripe -grid hub -layer TopMetal1 -width $hub_strap_width -pitch $strap_pitch -starts_with POWER \
+  -offset [expr {$strap_offset + $hub_first * $strap_pitch}] -number_of_straps [expr {$pairs - $hub_first}]
 add_pdn_connect -grid hub -layers {Metal1 TopMetal1} -max_columns 4
 pdngen -dont_add_pins
+
+# The generator's hub straps must lie exactly on the straps drawn below from strip to
+# strip. A strap that only partly overlaps its twin is one conductor in the metal, but
+# the drop analysis may join the two at one end only.
+set tm1_hub_centres {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tm1 && [$box xMin] >= [um $hub_x0] && [$box getDY] > [um 1000]} {
+        if {[$box getDX] != [um $hub_strap_width]} {
+          error "hub strap of [$box getDX] dbu, [um $hub_strap_width] expected"
+        }
+        lappend tm1_hub_centres [list $net_name [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+}
+foreach pair $tm1_hub_centres {
+  lassign $pair net_name centre
+  if {[lsearch -exact [lmap x [dict get $strap_x $net_name] {um $x}] $centre] < 0} {
+    error [format "%s hub strap at x = %.3f um is off the drawn straps" $net_name [expr {$centre / double($dbu)}]]
+  }
+}
+puts "pdn: [llength $tm1_hub_centres] hub straps of $hub_strap_width um on the drawn straps"
 
 # TopVia1 arrays, with the enclosures of the via rule and of the cut layer's own rules
 set top_via_layer [$tech findLayer TopVia1]
@@ -219,12 +243,14 @@ foreach edge {south north} {
   }
 }
 
-# straps from strip to strip over the lanes and the hub column
+# straps from strip to strip over the lanes and the hub column, those over the hub column
+# at the hub's own width
 foreach net_name {VDD VSS} low [list $stub_low $vss_low] {
   set swire [dict get $swires $net_name]
   foreach centre [dict get $strap_x $net_name] {
-    odb::dbSBox_create $swire $tm1 [um [expr {$centre - $half_width}]] [um $low] \
-      [um [expr {$centre + $half_width}]] [um [expr {$die_height - $low}]] STRIPE
+    set half [expr {$centre > $hub_x0 ? $hub_strap_width / 2 : $half_width}]
+    odb::dbSBox_create $swire $tm1 [um [expr {$centre - $half}]] [um $low] \
+      [um [expr {$centre + $half}]] [um [expr {$die_height - $low}]] STRIPE
   }
 }
 puts [format "pdn: %d TopMetal1 straps a net at %.2f um, edge ring with %d bridges and %d TopVia1 cuts" \

@@ -4,6 +4,31 @@ source $flow_dir/derivative.tcl
 set lane_master hns3_lane
 set sram_masters {}
 set sram_lefs [lmap lef $::env(MACRO_LEFS) {file normalize $lef}]
+
+# The lane's abstract gives each pin's gate and diffusion areas with the layer at which
+# the lane's own wires reach them, and the place and route tool's antenna check then
+# counts no top wire on a lower layer against that gate or with that diode. Sign-off's
+# check counts both on every layer, and found a top wire on Metal3 into a lane input
+# over its ratio. The layout stages therefore read a copy of the abstract, made here in
+# the build folder, whose areas name no layer, so that the route and ECO stages judge
+# and repair the lanes' pins as sign-off does.
+proc abstract_areas_on_every_layer {lef copy} {
+  set in [open $lef]
+  set text [read $in]
+  close $in
+  set count [regsub -all -line {^(\s*ANTENNA(GATE|DIFF)AREA\s+[0-9.]+)\s+LAYER\s+\S+\s*;} $text {\1 ;} text]
+  if {!$count} {
+    error "$lef gives no gate or diffusion area with a layer"
+  }
+  set out [open $copy.tmp w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $copy.tmp $copy
+}
+file mkdir $build_dir
+set lane_lef_copy $build_dir/hns3_lane_antenna.lef
+abstract_areas_on_every_layer [lindex $sram_lefs 0] $lane_lef_copy
+set sram_lefs [lreplace $sram_lefs 0 0 $lane_lef_copy]
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set typical_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
@@ -54,9 +79,15 @@ set ring_stub_gap 2.0
 set tap_centres {0.1666667 0.5 0.8333333}
 # a tap pair: VDD's landing west of the tap's centre on its bar, VSS's east of it on its own
 set tap_width 60.0
+# TopMetal1 straps over the hub column, which feed the hub's rails along their length
+set hub_strap_width 20.0
 set rail_width 0.44
 # drivers over 97% of the capacitance and slew limits after the ECO take the next size
 set eco_limit_margin 0.03
+# Hold kept in hand by the ECO stage. Flat timing counts the port budgets from the mean clock
+# arrival over every level's registers, which stands later than the top's own, and read a
+# hub output's hold 77 ps worse than the top alone (scan_out[42], -0.015 ns).
+set eco_hold_margin 0.1
 # weak buffers and inverters on paths that miss setup by the ECO's extraction take more drive
 set eco_upsize_setup_margin 0.0
 
