@@ -202,6 +202,8 @@ copy-views: views
 # check a bad view (one VDD pin shape moved 30 um, one slow output arc 10 ps late) and
 # passes only when both checks fail on them.
 .PHONY: views-check views-check-bad
+# the output whose slow arcs views-check-bad makes late
+VIEWS_BAD_PIN := $(if $(filter hns3_lane,$(DESIGN_TOP)),sense_value[0],sense_tdata[0])
 views-check: views
 	python3 scripts/views_lef.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(BUILD)/final.def signoff/$(DESIGN_TOP).toml
 	for corner in $(VIEW_CORNERS); do \
@@ -214,7 +216,7 @@ views-check-bad: views
 	  $(VIEWS_DIR)/$(DESIGN_TOP).lef > $(BUILD)/views_bad/$(DESIGN_TOP).lef
 	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP).lef $(BUILD)/views_bad/$(DESIGN_TOP).lef
 	! python3 scripts/views_lef.py $(BUILD)/views_bad/$(DESIGN_TOP).lef $(BUILD)/final.def signoff/$(DESIGN_TOP).toml
-	awk 'index($$0, "pin(\"sense_tdata[0]\")") { inside = 1 } inside && /^    }/ { inside = 0 } \
+	awk 'index($$0, "pin(\"$(VIEWS_BAD_PIN)\")") { inside = 1 } inside && /^    }/ { inside = 0 } \
 	  inside && /^ values/ { line = $$0; out = ""; \
 	    while (match(line, /[0-9.]+/)) { out = out substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) + 0.01); line = substr(line, RSTART + RLENGTH) } \
 	    $$0 = out line } { print }' $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib > $(BUILD)/views_bad/$(DESIGN_TOP)_slow.lib

@@ -158,3 +158,19 @@ Not run and open
   check fails.
 - ``views-check`` is not yet among the own checks of ``make signoff`` or in CI, and the README's
   table of targets still names ``make model``.
+
+The lane's views
+----------------
+
+The lane ``hns3_lane`` is the only other level with views. ``make views-check DESIGN=hns3_lane``
+reads its LEF with the lane's own rules (every signal pin on the east edge in Metal3; each
+full-height TopMetal1 supply pin holds at least one of the 104 tap points of the lane's sign-off
+grid analysis, and each tap point lies in exactly one pin; TopMetal1 holds no obstruction, since
+the top draws its straps over the lane) and reads each Liberty model back against the lane's own
+timing: setup and hold of ld_data[0], seq_issue, ring_in[0] and valve_u[0], hold of scan_in[0],
+the release of core_rst_n, core_clk's insertion delays, and the arcs of sense_valid,
+sense_value[0], ring_out[0], bist_done and scan_out[0]. Until this round the check named only the
+one-lane block's ports and failed on the lane. On the lane layout of ``signoff-hns3_lane``
+(commit 17f140b): LEF pass (898 pins), 39 figures at each corner within 5 ps. ``views-check-bad``
+failed both checks on its bad inputs (a VDD shape moved 30 um: 11 faults; sense_value[0]'s slow
+arcs 10 ps late: 4 figures off) and so passed.

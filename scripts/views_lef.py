@@ -2,15 +2,31 @@
 import re
 import sys
 import tomllib
+from pathlib import Path
 
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
-# pin sides and layers of the floorplan, as the integration notes give them
-SIDES = [
-    (re.compile(r"^(valve_|sense_|step_strobe)"), "east", "Metal3"),
-    (re.compile(r"^load_"), "north", "Metal2"),
-    (re.compile(r"."), "south", "Metal2"),
-]
+# For each level with views: pin sides and layers of the floorplan, as the integration
+# notes and the specification give them; whether each supply pin shape holds one tap point
+# of the sign-off grid analysis or several (a lane's full-height straps); and the layers that
+# hold only supply pins, which the level above draws over again, so the abstract leaves them
+# without an obstruction.
+LEVELS = {
+    "hns": {
+        "sides": [
+            (re.compile(r"^(valve_|sense_|step_strobe)"), "east", "Metal3"),
+            (re.compile(r"^load_"), "north", "Metal2"),
+            (re.compile(r"."), "south", "Metal2"),
+        ],
+        "taps_per_shape": "one",
+        "open_layers": [],
+    },
+    "hns3_lane": {
+        "sides": [(re.compile(r"."), "east", "Metal3")],
+        "taps_per_shape": "some",
+        "open_layers": ["TopMetal1"],
+    },
+}
 
 
 def rounded(box):
@@ -80,6 +96,7 @@ def read_def(path):
 
 def main():
     lef_path, def_path, toml_path = sys.argv[1:4]
+    level = LEVELS[Path(toml_path).stem]
     size, lef_pins, uses, obstructions = read_lef(lef_path)
     die, def_pins = read_def(def_path)
     sources = tomllib.load(open(toml_path, "rb"))["power"]["sources"]
@@ -102,7 +119,7 @@ def main():
     for name, ports in lef_pins.items():
         if uses.get(name) in ("POWER", "GROUND"):
             continue
-        side, layer = next((side, layer) for pattern, side, layer in SIDES if pattern.search(name))
+        side, layer = next((side, layer) for pattern, side, layer in level["sides"] if pattern.search(name))
         sides[side] = sides.get(side, 0) + 1
         for shapes in ports:
             for shape_layer, (x1, y1, x2, y2) in shapes:
@@ -123,14 +140,18 @@ def main():
                 failures.append(f"pin {net}: tap point ({x}, {y}) on {layer} lies in {len(holding)} pin shapes")
         for box in shapes:
             held = [point for point in points if box[0] <= point[1] <= box[2] and box[1] <= point[2] <= box[3]]
-            if len(held) != 1:
+            if len(held) != 1 if level["taps_per_shape"] == "one" else not held:
                 failures.append(f"pin {net}: shape {box} holds {len(held)} tap points")
         taps += len(ports)
         print(f"views_lef: {net} has {len(ports)} ports, {len(shapes)} TopMetal1 shapes, {len(points)} tap points")
 
     # obstructions over the die on every routing layer, none above
     for layer in ROUTING_LAYERS:
-        if (0.0, 0.0, round(width, 3), round(height, 3)) not in obstructions.get(layer, []):
+        covered = (0.0, 0.0, round(width, 3), round(height, 3)) in obstructions.get(layer, [])
+        if layer in level["open_layers"]:
+            if obstructions.get(layer):
+                failures.append(f"obstruction on {layer}, which holds only supply pins")
+        elif not covered:
             failures.append(f"no obstruction over the die on {layer}")
     for layer in obstructions:
         if layer not in ROUTING_LAYERS:

@@ -233,16 +233,32 @@ proc insertion {clock} {
   compare "$clock insertion max" $late [table_value $model [model_arc $model $clock "" max_clock_tree_path 0] cell_rise $point]
 }
 
-# one port of each group, setup and hold first
-input_checks {valve_tdata[0]} core_clk {setup hold}
-input_checks load_tvalid core_clk {setup hold}
-input_checks {ring_in_data[0]} ring_clk {setup hold}
-input_checks {scan_in[0]} core_clk {hold}
+# one port of each group, setup and hold first, the resets' release, the clocks'
+# insertion delays and one output of each group, for each level that has views
+if {$design eq "hns3_lane"} {
+  set inputs {{{ld_data[0]} core_clk {setup hold}} {seq_issue core_clk {setup hold}}
+    {{ring_in[0]} core_clk {setup hold}} {{valve_u[0]} core_clk {setup hold}} {{scan_in[0]} core_clk {hold}}}
+  set resets {core_rst_n core_clk}
+  set clocks {core_clk}
+  set outputs {{sense_valid core_clk} {{sense_value[0]} core_clk} {{ring_out[0]} core_clk} {bist_done core_clk}
+    {{scan_out[0]} core_clk {min}}}
+} else {
+  set inputs {{{valve_tdata[0]} core_clk {setup hold}} {load_tvalid core_clk {setup hold}}
+    {{ring_in_data[0]} ring_clk {setup hold}} {{scan_in[0]} core_clk {hold}}}
+  set resets {core_rst_n core_clk ring_rst_n ring_clk}
+  set clocks {core_clk ring_clk}
+  # scan outputs are timed for hold only outside shift
+  set outputs {{{sense_tdata[0]} core_clk} {load_tready core_clk} {{ring_out_data[0]} ring_clk}
+    {mbist_done ring_clk} {mbist_fail ring_clk} {{scan_out[0]} core_clk {min}}}
+}
+foreach input $inputs {
+  input_checks {*}$input
+}
 
 # The constraints bound a reset's release without the clock latency, and the
 # model turns that bound into a setup check against the clock at the port, so
 # the release is timed here the same way.
-foreach {port clock} {core_rst_n core_clk ring_rst_n ring_clk} {
+foreach {port clock} $resets {
   set end [path_end -rise_from [get_ports $port] -path_delay max]
   set delay [expr {[get_property $end arrival] - [get_property [lindex [get_property $end points] 0] arrival]}]
   puts [format "note: %s release path %.4f ns, slack %.4f ns against its bound" $port $delay [get_property $end slack]]
@@ -252,16 +268,12 @@ foreach {port clock} {core_rst_n core_clk ring_rst_n ring_clk} {
 }
 
 unset_timing_derate
-insertion core_clk
-insertion ring_clk
-output_arc {sense_tdata[0]} core_clk
-output_arc load_tready core_clk
-output_arc {ring_out_data[0]} ring_clk
-output_arc mbist_done ring_clk
-output_arc mbist_fail ring_clk
-
-# scan outputs are timed for hold only outside shift
-output_arc {scan_out[0]} core_clk {min}
+foreach clock $clocks {
+  insertion $clock
+}
+foreach output $outputs {
+  output_arc {*}$output
+}
 
 set failures 0
 puts [format "%-28s %9s %9s %9s" arc block model difference]
