@@ -25,10 +25,13 @@ proc abstract_areas_on_every_layer {lef copy} {
   close $out
   file rename -force $copy.tmp $copy
 }
-file mkdir $build_dir
-set lane_lef_copy $build_dir/hns3_lane_antenna.lef
-abstract_areas_on_every_layer [lindex $sram_lefs 0] $lane_lef_copy
-set sram_lefs [lreplace $sram_lefs 0 0 $lane_lef_copy]
+# (Scripts that read only saved databases, such as the own checks, may be given no LEF.)
+if {[llength $sram_lefs]} {
+  file mkdir $build_dir
+  set lane_lef_copy $build_dir/hns3_lane_antenna.lef
+  abstract_areas_on_every_layer [lindex $sram_lefs 0] $lane_lef_copy
+  set sram_lefs [lreplace $sram_lefs 0 0 $lane_lef_copy]
+}
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set typical_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
