@@ -206,6 +206,11 @@ the same as for ``hns`` only if the block stays inside its shares (``runs/em3.rs
 figures). TopMetal2 belongs to the chip grid. The top routes signals on TopMetal1 in the hub column
 only, never over a lane.
 
+In shift, core_rst_n bypasses every reset synchronizer; the tester drives it within 2 ns of
+core_clk's edge (an input delay of 0 to 2 ns against the shift clock), and it is timed for recovery
+and removal at every flip-flop. In func and mbist it keeps the crossing bound of 7.8 ns, as in
+``hns``.
+
 The sign-off command times the top against the lane's Liberty, so the top's Liberty holds the
 lanes' arcs only as far as their views do. Flat timing across both levels is the project's own
 check (``make flat-timing DESIGN=hns3``, ``runs/checks3.rst``).

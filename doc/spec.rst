@@ -1351,6 +1351,8 @@ Every lane port lies on the lane's east edge and faces the hub column. The lane 
 inputs on entry (load bus, sequencer issue, valve channels) or in its first stage (ring, error
 clear), and every output leaves a register. No register was added at the boundary for the
 derivative, so the sense capture latency and the slot timing are those of ``hns`` in every copy.
+Each signal input has an antenna diode in the row beside its pin, which the lane's abstract states
+as diffusion area, so that the top's wires into the pin stay within the antenna ratio.
 
 =====================================================  =====  =====  ====================
 Group                                                  Dir.   Bits   Budget after clock
@@ -1382,9 +1384,11 @@ The reset pins are bounded like crossings, from the top's port to every flip-flo
 period (7.8 ns, the locked limit of a max delay) at the top, and the lane's own constraints hold
 core_rst_n to 7.8 ns from its pin. In func and mbist each lane releases the reset through its own
 synchronizer, so the two bounds meet at the synchronizer. In shift the resets bypass the
-synchronizers and drive every flip-flop directly, so flat the path takes both shares (about 10 ns).
-A split that meets 7.8 ns flat needs a smaller bound in the lane's constraints and a new lane
-layout, and is open.
+synchronizers and drive every flip-flop directly, so flat the path takes both shares (about 9 ns).
+In shift the top therefore times core_rst_n as an input of the shift clock: the tester drives it
+within 2 ns of the clock's edge, and recovery and removal are checked at every flip-flop against
+the 40 ns period. Into the ring clock's synchronizer it stays a crossing, bounded at 7.8 ns from
+the clock's edge. ring_rst_n stays in the hub and keeps its bound in every mode.
 
 Outline
 -------
@@ -1461,10 +1465,12 @@ in the north and south edge strips spreads each tap's current over every strap, 
 Metal5 carries only their own cells' current. TopMetal1 carries no signal over a lane.
 
 The hub column's straps reach the taps only through the edge rings, from the 5W/6 taps about
-440 um west of it, so the hub's rails take the largest share of the top's drop. With TopMetal1
-straps of any width in the column the drop there stays near twice the top's share
-(``runs/top.rst``), which only a tap pair at the hub column or a feed from the chip grid's
-TopMetal2 along the straps would meet. That belongs to the chip's grid plan and is open.
+440 um west of it, so the hub's rails take the largest share of the top's drop. The hub column's
+TopMetal1 straps are 20 um wide, on the same pitch and centres as the lanes' (the lanes' straps
+stay 10 um), and the via stacks to the hub's rails lie under them. The grid script stops if a
+strap of the hub lies off the drawn straps: a strap that only partly overlaps its twin is one
+conductor in the metal, but the sign-off run's drop analysis joined such twins at one end only
+and read 2.2 to 2.6% (``runs/top.rst``, third round).
 
 The static IR limit, 2% at 1.25 times peak power and therefore 1.6% at the workload, is shared
 between the levels, whose drops add: 1.1% in the top, from the taps along the straps to the lanes'

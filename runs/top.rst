@@ -156,3 +156,70 @@ The ECO stage's upsizing was extended after ``top-slack4`` to the drivers of pin
 kit's slew and capacitance limits, and the placement now holds each port's buffer, which repair
 after the tree had taken out of ring_rst_n. The antenna net changes from layout to layout
 (``runs/signoff_hns3.rst``).
+
+Third round: antenna at the lanes' inputs, the hub's straps, the shift reset
+---------------------------------------------------------------------------
+
+This round started from an empty build folder. Every level was rebuilt from the committed files
+first, and the rebuilt lane's LEF and Liberty equalled the committed views byte for byte, and the
+rebuilt top showed the same antenna net (ld_data[6] into lane 1, 276.08) as ``signoff-hns3``.
+
+**Antenna.** The lane's abstract does carry antenna figures: each input pin gives its gate area
+with the layer at which the lane's own wires reach the gate (ld_data[6]: gate 0.1807 um2 at
+Metal5, after 19.4 um2 of the lane's own Metal3). The place and route tool's check then counts no
+top wire below that layer against the gate, and found nothing; sign-off's check counts the gate on
+every layer, and added the top's Metal3 stub to the lane's own Metal3 (``top-ant1``, ``--only
+antenna`` on the rebuilt top). Read with the areas on every layer, the rebuilt top had 19 such nets
+that the router's repair could not mend, since the lane's own wires had used most of the ratio (the
+lane's cumulative ratio at ld_data[6] was already 198.9). Three changes:
+
+- the lane puts a diode in the row beside each signal input (716 diodes, ``input_pin_diodes`` in
+  the lane's settings); its abstract now gives each input a diffusion area, and the lane's run
+  passes its own antenna check;
+- the top's layout stages read a copy of the lane's abstract, made in the build folder, whose gate
+  and diffusion areas name no layer, so that the route and ECO stages judge the lanes' pins as
+  sign-off does (``flow/hns3/settings.tcl``);
+- the ECO stage checks antennas after its own reroutes and repairs them, in up to three rounds,
+  and stops with an error if nets are still over.
+
+The top's antenna check then passed (``top-ant2``, ``top-q2``, and the whole run below).
+
+**Hub straps.** The drop map of the sign-off run (``top-ir1``, 38.6 mW, the top's cells alone)
+showed the hub column's drop nearly equal across its width and rising from 12.7 mV at its north
+end to 26.6 mV at its south end, where the two edges are mirror images. The cause was in the grid:
+the generator drew the hub's straps, which carry the via stacks to the rails, 5 um west of the
+strip-to-strip straps on the same pitch, because its offset names a strap's centre and was given
+as its left edge. In metal the two overlap into one conductor; the sign-off run's drop analysis
+joined them only at one end. ``scripts/hub_ir_variants.tcl`` solves the drop as the sign-off run
+does (OpenROAD's analyze_power_grid, the instance powers of ``top-ir1``, the same 18 source points
+a rail) and shows it:
+
+===============================================  ==========  ==========
+Grid (build, sources)                            VDD         VSS
+===============================================  ==========  ==========
+Offset twins, top's cells alone (``top-ir1``)    2.22%       2.27%
+Offset twins, south taps alone, top's cells      2.49%       not run
+Aligned, 10 um, top's cells alone                0.77%       0.79%
+Aligned, 10 um, each lane 128.9 mW at its pins   1.05%       1.15%
+Aligned, 20 um, each lane 128.9 mW at its pins   0.89%       0.99%
+===============================================  ==========  ==========
+
+The grid script now places the generator's straps on the drawn ones and stops if any strap of the
+hub lies off them; the hub's straps are 20 um wide (``hub_strap_width``), the lanes' stay 10 um.
+The place and route tool's own drop analysis read the offset layout as symmetric (16 mV at both
+ends, 2.62% at the clock root); only the sign-off run's solver is used for these figures.
+
+**Reset in shift.** In shift core_rst_n bypasses every reset synchronizer and reaches the hub's and
+the lanes' flip-flops directly; flat, the path from the port through a lane takes about 9 ns, more
+than the 7.8 ns bound that func and mbist keep. In shift the top now times core_rst_n as an input of
+the shift clock, driven by the tester within 2 ns of its edge, with recovery and removal checked at
+every flip-flop; into the ring clock's synchronizer it stays a crossing bounded at 7.8 ns, which the
+2 ns counts into (``constraints/hns3/shift.sdc``, the port's budget in ``signoff/hns3.toml``). A
+16 ns input budget, tried first, left that crossing at -11.7 ns (``top-q1``).
+
+**ECO stage.** The buffer of scan_out[15], held through repair, stood 1,221 um from its port and
+drove 317 fF at slow; held port buffers may now take a larger size in the ECO stage (it took
+sg13g2_buf_2). Flat hold on the same layout read a hub output 77 ps worse than the top alone
+(scan_out[42], -0.015 ns), since flat timing counts port budgets from the mean clock arrival over
+every level's registers; the ECO stage now keeps 0.1 ns of hold in hand at the top
+(``eco_hold_margin``, 281 cells added).
