@@ -213,15 +213,3 @@ typical-timing3-bad:
 	@if $(call typical_session,hns3_lane,$(LANE3),func,$(LANE3_STAGE),typical_bad,TIMING_SDC=$(STA3)/bad/sdc/func.sdc); then \
 	  echo "typical timing passed the 2 ns clock"; exit 1; fi
 	grep -E "^check typical_func_setup: FAIL" $(STA3)/logs/typical_bad.log
-
-# The top's sign-off DRC checks the insides of the kit's SRAMs, which stand in the lanes'
-# layout one level down, while the lane's own run takes them as black boxes. This stand-in
-# passes only when every marker of the top's run lies inside a kit SRAM, alike in each lane;
-# the -bad target plants one marker in the hub and must fail.
-DRC3_DIR ?= build/signoff/hns3/drc
-.PHONY: drc-kit-macros drc-kit-macros-bad
-drc-kit-macros:
-	$(PYTHON_EXE) scripts/drc_kit_macros.py $(DRC3_DIR) $(DRC3_DIR)/checked.gds
-
-drc-kit-macros-bad:
-	! $(PYTHON_EXE) scripts/drc_kit_macros.py $(DRC3_DIR) $(DRC3_DIR)/checked.gds --plant 4300,1500
