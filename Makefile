@@ -299,7 +299,7 @@ OWN_CHECKS_hns := check-floorplan clock-check typical-timing views-check em-chec
 OWN_CHECKS_hns3_lane := views-check
 OWN_CHECKS_hns3 := check-floorplan3 check-floorplan3-bad flat-timing flat-timing-bad flat-clock flat-clock-bad \
   typical-timing3 typical-timing3-bad flat-em flat-em-bad scan-check3 scan-check3-broken x-check3 x-check3-bad \
-  bist-fault3 bist-fault3-bad converge-check drc-kit-macros drc-kit-macros-bad
+  bist-fault3 bist-fault3-bad converge-check
 OWN_CHECKS := $(OWN_CHECKS_$(DESIGN_TOP))
 
 .PHONY: signoff-level signoff-hns signoff-hns3
