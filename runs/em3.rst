@@ -185,3 +185,23 @@ powers of the runs ``signoff-hns3`` and ``signoff-hns3_lane`` (38.6 mW in the to
 The top's share fails at the hub's rails beside the clock root, as the sign-off run's own drop of the
 top does (2.63% there, with the lanes as abstracts). The worst cell of the die is at 15.6 mV, 1.30%
 of the whole 1.6%, and every lane's own share stays under 0.38%.
+
+Third round
+-----------
+
+``make flat-em DESIGN=hns3`` on the layouts of ``signoff-hns3-4`` (hub straps aligned and 20 um
+wide, lanes with their input diodes) and that run's powers (425.5 mW, each lane 128.7 mW):
+
+======================================  ==========  ==========  ========
+Share                                   VDD         VSS         Limit
+======================================  ==========  ==========  ========
+Top, taps to the lanes' pins            0.900%      0.932%      1.1%
+Top, taps to the hub's rails            1.225%      1.197%      1.1%
+Lanes, pins to cells (worst lane)       0.233%      0.306%      0.5%
+All, taps to cells                      1.225%      1.197%      1.6%
+======================================  ==========  ==========  ========
+
+The top's share fails at the hub's clock root by the east edge, as the sign-off run's ir does
+(1.163% and 1.283% there); the whole stays within the Statement of Work's 1.6%, and the worst wire
+or via stands at 0.590 of its electromigration limit. ``make flat-em-bad`` (edge ring drawn 6 um
+wide) failed at 1.194 and so passed.

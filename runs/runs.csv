@@ -40,3 +40,11 @@ signoff-hns3_lane,72dbb1e,signoff run --record on build/hns3_lane,3,126556,0.138
 signoff-hns3,4b82d1b,signoff run --record on build/hns3,3,26551,0.1321,0,0.0790,,0,13716864 die,"SIGNOFF FAIL: 28 passed, antenna failed (1 net), ir open at 2.63%"
 ci-hns3-2,53f841f,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2400 s"
 ci-hns3-3,dd88b49,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2304 s"
+top-ir1,4b82d1b,sign-off power and ir on the rebuilt top,3,,,,,,,,"top's cells alone: 2.22% VDD, 2.27% VSS; hub drop rising from north to south; the hub's generator straps found 5 um off the drawn straps"
+signoff-hns3_lane-2,e90f26a,signoff run --record on build/hns3_lane,3,126556,0.2552,0,0.0891,,0,4089500 die,"SIGNOFF PASS: 29 passed; 716 input diodes; later superseded, its GDS rewritten by a views check"
+signoff-hns3-2,17f140b,signoff run --record on build/hns3,3,26370,0.1525,0,0.0620,,,13716864 die,"SIGNOFF FAIL: drc, lvs and levels, as no lane run had judged the rewritten lane GDS; antenna passes; ir 0.89%/0.92% without the lanes' power"
+hns-ir,17f140b,sign-off power and ir of the rebuilt release layout,1,,,,,,,,"em-check-signoff on its currents: same 2.720 (tool item)"
+signoff-hns3_lane-3,93e2485,signoff run --record on build/hns3_lane,3,126556,0.2552,0,0.0891,,0,4089500 die,"SIGNOFF PASS: 29 passed; mutants 29 of 30"
+ci-7,f476b69,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2332 s"
+signoff-hns3-3,f476b69,signoff run --record on build/hns3,3,26370,0.1525,0,0.0620,,0,13716864 die,"SIGNOFF FAIL: 29 passed, ir 1.163% VDD and 1.283% VSS with the lanes at 128.7 mW each; drc, lvs, antenna pass"
+signoff-hns3-4,f914677,signoff run --record on build/hns3 with the ir row pending,3,26370,0.1525,0,0.0620,,0,13716864 die,"SIGNOFF OPEN: 29 passed, ir open; coverage 97.64/97.56%, mutants 26 of 30; flat-em on its powers: hub rails 1.225%/1.197%, lanes pins 0.900%/0.932%, EM 0.590"

@@ -13,6 +13,8 @@ signoff-hns3       4b82d1b      ``build/hns3``           SIGNOFF FAIL, 28 passed
                                                          open under its pending row
 =================  ===========  =======================  ==========================================
 
+The runs of the third round are in the section at the end.
+
 The lane's layout is the one of the first whole runs. What changed before these runs was the
 bench: both resets now start high and fall 1 ns in, so that the hub's and lanes' RTL assertions
 beside a netlist see every register cleared, and directed cases catch the survivors that the
@@ -72,3 +74,54 @@ A whole run of the top at commit b0dfec7 was stopped after its layout checks had
 antenna, electrical (slew and capacitance a few percent over) and the constraints' limit on a max
 delay (the shift reset bound of 16 ns, above the locked 7.8 ns); each was mended for the run above
 but the antenna.
+
+
+Third round
+-----------
+
+Every level was rebuilt from the committed files on a new machine, and the changes of the third
+round of ``runs/top.rst`` went in: a diode beside each lane input, the top reading the lane's
+antenna areas on every layer, the hub's straps aligned and 20 um wide, core_rst_n timed against
+the shift clock in shift, and the ECO stage's upsizing of held port buffers and 0.1 ns of hold.
+
+===================  ===========  =========================================================
+Run                  Commit       Verdict
+===================  ===========  =========================================================
+signoff-hns3_lane-2  e90f26a      SIGNOFF PASS, 29 checks; its GDS was later rewritten by a
+                                  views check that reran the lane's ECO stage
+signoff-hns3-2       17f140b      SIGNOFF FAIL: drc, lvs and levels, since no lane run had
+                                  judged the rewritten lane GDS; antenna passes
+signoff-hns3_lane-3  93e2485      SIGNOFF PASS, 29 checks, on the lane GDS as it stands
+signoff-hns3-3       f476b69      SIGNOFF FAIL, 29 passed; ir failed at 1.163% / 1.283%
+signoff-hns3-4       f914677      SIGNOFF OPEN, 29 passed; ir open under its pending row
+===================  ===========  =========================================================
+
+Lane, ``signoff run signoff/hns3_lane.toml --record`` (``signoff-hns3_lane-3``)::
+
+  PASS  antenna      1 of 1 items passed
+  PASS  slack        60 of 60 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          12 of 12 items passed
+  PASS  mutants      2 of 2 items passed   (29 of 30 caught)
+  figures: ... power_mw=128.72 ... setup_slack_ns=0.25524 hold_slack_ns=0.089119 ...
+  SIGNOFF PASS hns3_lane: 29 passed; not applicable: frozen, levels, goals, faults, record
+
+Top, ``signoff run signoff/hns3.toml --record`` (``signoff-hns3-3``, then ``-4`` with the ir row)::
+
+  PASS  antenna      1 of 1 items passed
+  PASS  power        4 of 4 items passed
+        note: each hns3_lane counts with the 128.7 mW of its own run
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 1.1633 % (at most 1.1), 14 mV at clkbuf_3_1_0_clock_hub5360 (4517.24, 1042.83)
+        fail drop/VSS: 1.2829 % (at most 1.1), 15.4 mV at _29903_ (4510.31, 1500.92)
+  PASS  drc          3 of 3 items passed
+        note: black boxes, not checked inside: hns3_lane (passed in .../signoff/hns3_lane/report.json)
+  PASS  mutants      2 of 2 items passed   (26 of 30, control 17 of 20)
+  PASS  levels       1 of 1 items passed
+  figures: ... power_mw=425.52 ... setup_slack_ns=0.15247 hold_slack_ns=0.061988 ...
+  SIGNOFF FAIL hns3 (not signed off): 29 passed; failed: ir
+  SIGNOFF OPEN hns3 (not signed off): 29 passed; open: ir                 (signoff-hns3-4)
+
+In ``signoff-hns3-2`` the top's DRC looked inside the lane, whose run did not match its GDS, and
+reported 3,072 off-grid Metal1 pin shapes of the kit's own SRAM cells (1,024 a lane); with the lane's
+run on the same GDS the lane is a black box and the DRC passes.

@@ -223,3 +223,31 @@ sg13g2_buf_2). Flat hold on the same layout read a hub output 77 ps worse than t
 (scan_out[42], -0.015 ns), since flat timing counts port budgets from the mean clock arrival over
 every level's registers; the ECO stage now keeps 0.1 ns of hold in hand at the top
 (``eco_hold_margin``, 281 cells added).
+
+Third-round results. The lane's whole run passed (``signoff-hns3_lane-2`` at e90f26a). The top's
+first whole run (``signoff-hns3-2`` at 17f140b) then failed drc, lvs and levels: a views check of
+the lane had meanwhile run the lane's ECO stage again after a change to the ECO script, which
+rewrote the lane's GDS (the same layout; its DEF differed only in the order of a group's members),
+so no run of the lane had judged that file. Its DRC therefore looked inside the lane and found the
+kit's SRAMs' own off-grid Metal1 pin shapes (3,072 markers, 1,024 a lane). The lane was run again
+on the file as it stands (``signoff-hns3_lane-3``, PASS) and the lane build was left alone after
+it. The top's next run (``signoff-hns3-3`` at f476b69) passed every check but ir, DRC included,
+with the lanes as black boxes judged by their own run:
+
+==========================  ==================  ===================
+Figure                      signoff-hns3        signoff-hns3-3
+==========================  ==================  ===================
+Setup, slow (ns)            +0.132              +0.152
+Hold, fast (ns)             +0.079              +0.062
+Antenna nets over           1                   0
+IR, VDD / VSS               2.50% / 2.63%       1.163% / 1.283%
+Flat setup, func / shift    +0.007 / -1.090     +0.016 / +2.134
+Flat hold (ns)              +0.022              +0.038
+Flat lane pin spread (ps)   30                  44
+==========================  ==================  ===================
+
+The drop now counts each lane at the 128.7 mW of its own run, and is worst by the core's east edge
+at mid-height (VDD at the hub's clock buffers, 4517.24, 1042.83; VSS at 4510.31, 1500.92), 60 um
+east of the last VDD strap. The project's estimate of the same layout with the lanes' power put on
+their instances read 0.89% and 0.99%, so it undercounts; the next grid change (wider hub straps,
+or a strap at the core's east edge) has to be judged by a sign-off run.

@@ -13,7 +13,7 @@ The same sources build two products:
 | Product | Levels | Lanes, updates a step | State |
 |---|---|---|---|
 | `hns`, release 1.0 | one flat level | 1, 320 (`runs/trial_synthesis.rst`) | signed off |
-| `hns3`, three-lane derivative | `hns3_lane` hardened once, `hns3` top with three copies | 3, 960 | RTL frozen; lane level signed off, top routed to GDS, not signed off |
+| `hns3`, three-lane derivative | `hns3_lane` hardened once, `hns3` top with three copies | 3, 960 | RTL frozen; lane level signed off; top passes every check but its IR drop (1.28% against 1.1%) |
 
 ![routed layout](runs/route.png)
 
@@ -112,8 +112,8 @@ review rows D1 to D8 in `doc/design_review.rst`).
 ![routed top](runs/route_hns3.png)
 
 Routed top `hns3` (build `hns3`): the three lane bands under the top's TopMetal1 straps, coincident
-with the lanes' supply pins, and the hub column at the east edge. The lane alone is
-`runs/route_hns3_lane.png`.
+with the lanes' supply pins, and the hub column at the east edge with its 20 um straps. The lane
+alone is `runs/route_hns3_lane.png`.
 
 **The derivative's RTL freeze is declared at commit 2395a48, with its outline of 4,536.00 x
 3,024.00 um (13.72 mm2) at 62.4% utilization at the floorplan** by the definition of `hns`, lanes
@@ -121,53 +121,61 @@ in bands of 4,193.28 x 975.24 um and a hub column 322.56 um wide (`runs/trial_sy
 That is far above the Statement of Work's estimate of under 6 mm2, because the lane is about seven
 times its planned size.
 
-Figures of the lane's layout (final of 10:15, commit 590ad9b with edd6f71, unchanged since) and of
-the top's second-round layout (commit 4b82d1b, build `hns3`, on the lane views of dca4736), with
-the runs that made them:
+**The lane level is signed off; the top is not, with only its IR drop open.**
+`signoff run signoff/hns3_lane.toml --record` at commit 93e2485 (run `signoff-hns3_lane-3`,
+`build/signoff/hns3_lane`) gave SIGNOFF PASS, 29 checks. `signoff run signoff/hns3.toml --record`
+at commit f476b69 (run `signoff-hns3-3`) passed 29 checks and failed only ir: 1.163% VDD and
+1.283% VSS against the top's 1.1%, now with each lane counted at the 128.7 mW of its own run. With
+that row in `signoff/pending` the same layout was run again at commit f914677 (run
+`signoff-hns3-4`, `build/signoff/hns3`): SIGNOFF OPEN, 29 checks passed and ir open under its row. Excerpts are in `runs/signoff_hns3.rst`; what
+changed for these runs is in `runs/top.rst` (third round): a diode beside each lane input, the top
+reading the lane's antenna areas as sign-off does, the hub column's straps aligned with the
+strip-to-strip straps and widened to 20 um (the drop fell from 2.50% and 2.63%), and core_rst_n
+timed against the shift clock in shift, which closed flat shift timing.
+
+Figures of these runs and of the own checks on the same layouts (rebuilt from the committed files
+on a new machine; lane views of e90f26a, layouts unchanged since):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Updates a step, a lane, step length | 960, 320, 320 cycles | 960, 320, 320 | bench of both whole runs below |
+| Updates a step, a lane, step length | 960, 320, 320 cycles | 960, 320, 320 | bench of both whole runs |
 | Compiler fill at three lanes | 320 of 320 a lane | 320 of 320 in each | `python3 model/compiler.py --lanes 3 --derivative` |
-| Lane cells | 250,000 | 126,556 after synthesis | `signoff-hns3_lane` |
-| Top cells (hub) | 60,000 | 26,551 after synthesis | `signoff-hns3` |
-| Lane setup and hold, alone, every mode | 0 ns | setup +0.139 ns slow, hold +0.116 ns fast | `signoff-hns3_lane` |
-| Top setup and hold on the lane views, every mode | 0 ns | setup +0.132 ns slow, hold +0.079 ns fast | `signoff-hns3` |
-| Mutants, lane level / top | 26 of 30 | 29 of 30 / 26 of 30 (control 17 of 20) | `signoff-hns3_lane` / `signoff-hns3` |
-| Coverage at the top | 90% | 97.64% lines, 97.56% branches | `signoff-hns3` |
-| Static IR, top's share | 1.1% | 2.50% VDD, 2.63% VSS at the hub column, open | `signoff-hns3` |
-| Flat setup / hold, every mode (own check) | 0 ns | func and mbist setup +0.007 ns (inside a lane), hold +0.022 ns; shift setup -1.090 ns, core_rst_n to lane 0, open | `make flat-timing DESIGN=hns3` |
-| Flat clock, root to each lane pin, slow | 0.7 ns, equal within 50 ps | 0.568, 0.576, 0.545 ns (30 ps apart) | `make flat-clock DESIGN=hns3` |
-| Flat insertion and skew, slow | 3.0 ns, 0.6 ns | 2.629 ns, 0.405 ns | `make flat-clock DESIGN=hns3` |
-| Typical timing, each level and flat (own check) | 0 ns | func: lane +0.638/+0.185, top +1.284/+0.127, flat +1.257/+0.097 ns | `make typical-timing3 DESIGN=hns3` |
-| Flat IR and electromigration at the sign-off powers (own check) | top 1.1%, lane 0.5%, all 1.6%; 35% of DC limits | top share 1.300% at the hub's clock root (fails), 0.932% to the lanes' pins; lanes 0.38% at most; worst cell 1.30% of the whole 1.6%; EM 0.590 | `make flat-em DESIGN=hns3` |
+| Lane cells | 250,000 | 126,556 after synthesis | `signoff-hns3_lane-3` |
+| Top cells (hub) | 60,000 | 26,370 after synthesis | `signoff-hns3-4` |
+| Lane setup and hold, alone, every mode | 0 ns | setup +0.255 ns slow, hold +0.089 ns fast | `signoff-hns3_lane-3` |
+| Top setup and hold on the lane views, every mode | 0 ns | setup +0.152 ns slow, hold +0.062 ns fast | `signoff-hns3-4` |
+| Mutants, lane level / top | 26 of 30 | 29 of 30 / 26 of 30 (control 17 of 20) | `signoff-hns3_lane-3` / `signoff-hns3-4` |
+| Coverage, lane level / top | 90% | 98.16% lines, 98.64% branches / 97.64% lines, 97.56% branches | `signoff-hns3_lane-3` / `signoff-hns3-4` |
+| Static IR, top's share, lanes at 128.7 mW each | 1.1% | 1.163% VDD, 1.283% VSS at the hub's east edge, open | `signoff-hns3-3` |
+| Antenna, DRC, LVS at the top | clean | clean; the lanes judged by their own run | `signoff-hns3-3` |
+| Flat setup / hold, every mode (own check) | 0 ns | func and mbist setup +0.016 ns (inside lane 1), hold +0.038 ns; shift setup +2.134 ns, hold +0.038 ns | `make flat-timing DESIGN=hns3` |
+| Flat clock, root to each lane pin, slow | 0.7 ns, equal within 50 ps | 0.567, 0.611, 0.585 ns (44 ps apart) | `make flat-clock DESIGN=hns3` |
+| Flat insertion and skew, slow | 3.0 ns, 0.6 ns | 2.660 ns, 0.410 ns | `make flat-clock DESIGN=hns3` |
+| Typical timing, each level and flat (own check) | 0 ns | func setup / hold: lane +0.553/+0.126, top +1.130/+0.220, flat +1.038/+0.102 ns | `make typical-timing3 DESIGN=hns3` |
+| Flat IR and electromigration at the sign-off powers (own check) | top 1.1%, lane 0.5%, all 1.6%; 35% of DC limits | top share to the hub's rails 1.225% VDD and 1.197% VSS at the clock root by the east edge (fails, as sign-off's ir), to the lanes' pins 0.900% and 0.932%; lanes 0.31% at most; worst cell 1.225% of the whole 1.6%; EM 0.590 | `make flat-em DESIGN=hns3` |
 | Scan shift, four-state reset, gate-level BIST (own checks) | every chain, no X, fault flagged | 45 chains, 0 mismatches; no unknown control output; a stuck bit in each of the 12 SRAMs flagged | `make scan-check3 x-check3 bist-fault3` |
-| Floorplan check, both levels (own check) | bands, pins, straps, chains | 100 of 100 items pass (first layouts; the floorplan is unchanged) | `make check-floorplan3` |
+| Floorplan check, both levels (own check) | bands, pins, straps, chains | pass at both levels | `make check-floorplan3` |
+| Lane views read back (own check) | LEF pins and taps, Liberty within 5 ps | 898 pins; 39 figures a corner within 5 ps | `make views-check DESIGN=hns3_lane` |
 | Convergence at three lanes | 1 mm | 4.8e-5 m on the 78-node workload | `make converge-check DESIGN=hns3` |
 
 Each own check of the derivative has a `-bad` target that plants its bad input in a copy and
 passes only when the check fails there; every one was seen to fail on it.
 
-**The lane level `hns3_lane` is signed off:** `signoff run signoff/hns3_lane.toml --record` at
-commit 72dbb1e (run `signoff-hns3_lane`, `build/signoff/hns3_lane`) gave SIGNOFF PASS, 29 checks,
-with the directed bench cases (`runs/bench3.rst`) and the bench's reset edge; excerpts in
-`runs/signoff_hns3.rst`.
-
-**The top `hns3` is not signed off.** `signoff run signoff/hns3.toml --record` at commit 4b82d1b (run `signoff-hns3`, `build/signoff/hns3`) gave SIGNOFF FAIL with 28 checks passed: antenna failed on one net and ir stays open under its pending row. The gate-level runs, mutants (26 of 30), crossings, electrical, DRC, LVS inside and at the lanes, and levels now pass; they failed in the first whole run of the session before (`runs/signoff_hns3.rst`).
-
-Open at the derivative (`signoff/pending` and `runs/top.rst`):
-- The top's static IR drop at the hub column. Its straps reach the taps only through the edge
-  rings from the 5W/6 taps 440 um away, and no width of hub strap meets the 1.1% share. A TopMetal2
-  mesh met it at 0.913% but TopMetal2 belongs to the chip grid. A tap pair at the hub column, or a
-  TopMetal2 feed from the chip grid, is a question for the chip's grid plan.
-- Antenna at the lanes' inputs: one top net into a lane input breaks the Metal3 ratio in each layout (ld_data[6] into lane 1 at 276 against 200 in `signoff-hns3`; valve_u[322] at 240 in the layout before). The lane's abstract carries no gate area, so the flow's own antenna check and repair do not see these nets, and the diode placed beside each lane input does not cover them. A run-time copy of the lane's LEF with the gate areas of its input cells would let the router repair them.
-- Flat timing in shift: the top and the lane each bound core_rst_n at 7.8 ns, the locked limit of
-  a max delay, and flat the path takes both shares. Splitting the bound needs a smaller bound in the
-  lane's constraints and a new lane layout.
-- The flat IR check (`make flat-em`, every level's grid with the sign-off powers of 425.2 mW) fails the top's share at the hub's rails (1.300% against 1.1%), while the worst cell stays within the whole limit (1.30% of 1.6%) and electromigration passes at 0.590.
-- Mutant survivors at the top: the March address order (7), a reset synchronizer stage (5, 31) and
+Open at the derivative (`runs/top.rst`, `runs/checks3.rst`):
+- The top's static IR drop: 1.163% VDD at the hub's clock buffers by the east edge and 1.283% VSS
+  against the 1.1% share (`signoff/pending`). The hub's straps reach the taps only through the
+  edge rings, from the 5W/6 taps 440 um west of the column, and the drop is worst at mid-height by
+  the east edge, 60 um from the last VDD strap. Wider hub straps, or a strap at the core's east
+  edge, are the next step; the project's own estimate of this layout read 0.89% and 0.99%, so it
+  undercounts the lanes' share and the next step must be judged by a sign-off run.
+- Mutant survivors at the top: a reset synchronizer stage (5, 31), the March address order (7) and
   the coefficient SRAM's test_mode gate (11), which the bench cannot see at the ports
   (`runs/bench3.rst`).
+- `model/test_compiler.py` does not replay the exchange ring for the four directed cases of
+  `runs/bench3.rst`.
+- In shift the tester must drive core_rst_n within 2 ns of core_clk's edge (`doc/integration.rst`);
+  this budget is the project's, chosen so that the crossing into the ring clock's synchronizer
+  keeps its 7.8 ns bound.
 
 ## Use
 
