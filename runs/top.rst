@@ -251,3 +251,10 @@ at mid-height (VDD at the hub's clock buffers, 4517.24, 1042.83; VSS at 4510.31,
 east of the last VDD strap. The project's estimate of the same layout with the lanes' power put on
 their instances read 0.89% and 0.99%, so it undercounts; the next grid change (wider hub straps,
 or a strap at the core's east edge) has to be judged by a sign-off run.
+
+A probe after ``signoff-hns3-4`` (not kept): the same top with hub straps 32 um wide, in a copy of
+the checkout (run ``irx``, ``signoff run signoff/hns3.toml --only power,ir``), routed with 0
+markers, but read VDD 1.721% (worst at 4433.76, 415.31, near the south strip) and VSS 1.186%. The
+VDD straps were then wider than the 30 um stubs that join them to the Metal5 bridges under the VSS
+bar, which again leaves shapes that only partly overlap. The next grid change keeps every hub strap
+inside its stub and bridge (both widened with it) and is judged by a sign-off run.
