@@ -166,8 +166,10 @@ Open at the derivative (`runs/top.rst`, `runs/checks3.rst`):
   against the 1.1% share (`signoff/pending`). The hub's straps reach the taps only through the
   edge rings, from the 5W/6 taps 440 um west of the column, and the drop is worst at mid-height by
   the east edge, 60 um from the last VDD strap. Wider hub straps, or a strap at the core's east
-  edge, are the next step; the project's own estimate of this layout read 0.89% and 0.99%, so it
-  undercounts the lanes' share and the next step must be judged by a sign-off run.
+  edge, are the next step, with the stubs and bridges that join the straps to the edge ring widened
+  with them: a probe with 32 um straps on 30 um stubs read VDD 1.721% (`runs/top.rst`). The
+  project's own estimate of this layout read 0.89% and 0.99%, so it undercounts the lanes' share
+  and the next step must be judged by a sign-off run.
 - Mutant survivors at the top: a reset synchronizer stage (5, 31), the March address order (7) and
   the coefficient SRAM's test_mode gate (11), which the bench cannot see at the ports
   (`runs/bench3.rst`).
