@@ -49,3 +49,4 @@ ci-7,f476b69,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2
 signoff-hns3-3,f476b69,signoff run --record on build/hns3,3,26370,0.1525,0,0.0620,,0,13716864 die,"SIGNOFF FAIL: 29 passed, ir 1.163% VDD and 1.283% VSS with the lanes at 128.7 mW each; drc, lvs, antenna pass"
 signoff-hns3-4,f914677,signoff run --record on build/hns3 with the ir row pending,3,26370,0.1525,0,0.0620,,0,13716864 die,"SIGNOFF OPEN: 29 passed, ir open; coverage 97.64/97.56%, mutants 26 of 30; flat-em on its powers: hub rails 1.225%/1.197%, lanes pins 0.900%/0.932%, EM 0.590"
 irx,ecc44b1,probe: hub straps 32 um in a copy; sign-off power and ir,3,,,,,,0,,"VDD 1.721% near the south strip, VSS 1.186%: straps wider than their 30 um stubs; not kept"
+ci-8,ecc44b1,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2481 s"
