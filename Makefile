@@ -14,6 +14,8 @@ else
 LANES := 3
 DESIGN_JSON := designs/$(DESIGN_TOP).json
 SDC_DIR := constraints/$(DESIGN_TOP)
+# outlines and strap grid shared by both levels of the derivative
+SHARED_SETTINGS := flow/derivative.tcl
 endif
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -103,7 +105,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
-FLOW_SETTINGS := flow/settings.tcl tools/layout_hooks.tcl $(wildcard flow/$(DESIGN_TOP)/settings.tcl)
+FLOW_SETTINGS := flow/settings.tcl tools/layout_hooks.tcl $(wildcard flow/$(DESIGN_TOP)/settings.tcl) $(SHARED_SETTINGS)
 KIT_VIEWS := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
 # A stage is redone when the content of its scripts, settings or constraints changes, or
