@@ -223,11 +223,25 @@ foreach net_name {VDD VSS} {
 }
 set half_width [expr {$strap_width / 2}]
 set half_bridge [expr {$ring_bridge_width / 2}]
+if {$hub_strap_width > $ring_bridge_width} {
+  error "hub straps of $hub_strap_width um would stand wider than their $ring_bridge_width um stubs"
+}
 foreach edge {south north} {
   lassign [mirrored $edge $vdd_low $vdd_high] y0 y1
   odb::dbSBox_create [dict get $swires VDD] $tm1 [um $core_x0] $y0 [um $core_x1] $y1 RING
   lassign [mirrored $edge $vss_low $vss_high] y0 y1
   odb::dbSBox_create [dict get $swires VSS] $tm1 [um $core_x0] $y0 [um $core_x1] $y1 RING
+
+  # Metal5 under the VDD bar, joined to it by TopVia1 arrays a strap pitch long
+  lassign [mirrored $edge [expr {$vdd_low + 1.0}] [expr {$vdd_high - 1.0}]] bar_y0 bar_y1
+  if {$ring_vdd_metal5} {
+    set swire [dict get $swires VDD]
+    odb::dbSBox_create $swire $m5 [um $core_x0] $bar_y0 [um $core_x1] $bar_y1 RING
+    for {set x $core_x0} {$x + 2.0 < $core_x1} {set x [expr {$x + $strap_pitch}]} {
+      set x_end [expr {min($x + $strap_pitch, $core_x1)}]
+      incr ring_cuts [via_array $swire [um [expr {$x + 0.5}]] $bar_y0 [um [expr {$x_end - 0.5}]] $bar_y1]
+    }
+  }
 
   foreach centre [dict get $strap_x VDD] {
     set swire [dict get $swires VDD]
@@ -238,8 +252,9 @@ foreach edge {south north} {
     lassign [mirrored $edge [expr {$vdd_low + 1.0}] $bridge_high] y0 y1
     odb::dbSBox_create $swire $m5 $x0 $y0 $x1 $y1 STRIPE
     incr ring_cuts [via_array $swire $x0 $stub_y0 $x1 $stub_y1]
-    lassign [mirrored $edge [expr {$vdd_low + 1.0}] [expr {$vdd_high - 1.0}]] y0 y1
-    incr ring_cuts [via_array $swire $x0 $y0 $x1 $y1]
+    if {!$ring_vdd_metal5} {
+      incr ring_cuts [via_array $swire $x0 $bar_y0 $x1 $bar_y1]
+    }
   }
 }
 
