@@ -158,7 +158,7 @@ after the tree had taken out of ring_rst_n. The antenna net changes from layout 
 (``runs/signoff_hns3.rst``).
 
 Third round: antenna at the lanes' inputs, the hub's straps, the shift reset
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 This round started from an empty build folder. Every level was rebuilt from the committed files
 first, and the rebuilt lane's LEF and Liberty equalled the committed views byte for byte, and the
@@ -258,3 +258,58 @@ markers, but read VDD 1.721% (worst at 4433.76, 415.31, near the south strip) an
 VDD straps were then wider than the 30 um stubs that join them to the Metal5 bridges under the VSS
 bar, which again leaves shapes that only partly overlap. The next grid change keeps every hub strap
 inside its stub and bridge (both widened with it) and is judged by a sign-off run.
+
+Fourth round: the edge strips
+-----------------------------
+
+**Where the drop arises.** ``scripts/hub_ir_variants.tcl`` run on the sign-off run's own
+database of the layout (``layout/final.odb`` of ``signoff-hns3-4``) with that run's instance
+powers and the lanes at 128.7 mW each reads 1.16% VDD and 1.28% VSS, the sign-off figures to the
+digit (the earlier estimates, read from a database of the build's DEF, stood about 0.28% lower; that
+difference was not traced further). On that layout the hub column's cells next to the south
+ring already stood 9.3 mV (VDD) and 10.7 mV (VSS) below their rail, the hub's straps added about
+3 mV up to mid-height and the rails between straps about 1.5 mV more, against 13.2 mV for 1.1%.
+The edge ring, which carries the lanes' current from the taps along the strip and the hub's
+current from the 5W/6 taps to the hub column, is the largest share. The solver's current file
+shows how it models the grid: each layer's metal is merged and cut into rectangles along
+vertical slices, neighbouring rectangles meet at the middle of their shared edge, and a lane's
+supply pins meet the lane's one node at the pins' centres. Metal added over metal that is already
+there can therefore read worse, not better: a TopMetal1 block widening the VSS bar over the hub
+column read 1.35% when it began at the hub column's edge and 1.23% when it began at the last
+lane strap.
+
+Variants drawn in that database (TopMetal1 only, no new vias), worst drop of one rail:
+
+=======================================================  ==========  ==========
+Variant                                                  VDD         VSS
+=======================================================  ==========  ==========
+As built (20 um hub straps, VDD bar 22 um, VSS 17.5 um)  1.16%       1.28%
+Hub straps 28 um                                         1.10%       1.22%
+Hub straps 36 um                                         not run     1.18%
+Hub straps 60 um                                         not run     1.13%
+VSS bar 37.5 um along the whole strip                    not run     0.84%
+Hub straps 28 um, VSS bar 22.5 um                        not run     1.05%
+Hub straps 28 um, VSS bar 27.5 um                        not run     0.93%
+Hub straps 28 um, VDD bar 25 um                          1.03%       not run
+Hub straps 28 um, VDD bar 27 um                          0.99%       not run
+Hub straps 28 um, VDD bar 30 um                          0.94%       not run
+=======================================================  ==========  ==========
+
+Straps wider than 30 um break the kit's slit rule (Slt.c, in its extra rules), so the hub's straps
+cannot take the drop alone, and the bars cannot grow inside the 49.14 um between the die edge and
+the lane bands. Each edge strip therefore grows by 15.12 um (36 Metal3 tracks), to 54.18 um, and
+the die to 4,536.00 x 3,054.24 um (13.85 mm2, 1.0% more; aspect 1.4851). The VDD bar is 27 um
+with a 25 um Metal5 bar under it along its whole length, joined by TopVia1 arrays a strap pitch
+long (the VSS bar leaves Metal5 to the VDD bridges); the VSS bar is 27.5 um; the hub's straps are
+28 um, each VDD strap inside its 30 um stub and bridge. The taps sit at the bars' new centres
+(``signoff/hns3.toml``). No grid metal is wider than 30 um.
+
+On that layout (build ``hns3-g``, ``signoff run signoff/hns3.toml -D build=build/hns3-g --only
+power,ir --out build/signoff/top-g``)::
+
+    drop/VDD  pass  0.69067 % (at most 1.1), 8.29 mV at clock_root5495 (4519.92, 1527.63)
+    drop/VSS  pass  0.90083 % (at most 1.1), 10.8 mV at clock_root5495 (4519.92, 1530.51)
+    figures: power_mw=424.74
+
+The flow rebuilt the same layout into ``build/hns3`` (DEF identical), which the fourth whole run
+judges.

@@ -10,6 +10,8 @@
 #   IR_LANE_W      optional: power of each lane in W, put on the lane instances
 #   IR_HUB_WIDTH   optional: each of the net's TopMetal1 straps over the hub column drawn
 #                  this wide (um) on its centre, from strip to strip
+#   IR_EXTRA       optional: further boxes of the net, "layer,x0,y0,x1,y1" in um, separated
+#                  by spaces; boxes on different layers are not joined by vias here
 set net_name $::env(IR_NET)
 read_db $::env(IR_DB)
 set block [ord::get_db_block]
@@ -81,6 +83,15 @@ if {[info exists ::env(IR_HUB_WIDTH)]} {
     odb::dbSBox_create $wire $tm1 [expr {$centre - $half}] $y0 [expr {$centre + $half}] $y1 STRIPE
   }
   puts "hub straps drawn $::env(IR_HUB_WIDTH) um wide: [dict size $straps]"
+}
+
+if {[info exists ::env(IR_EXTRA)]} {
+  foreach extra $::env(IR_EXTRA) {
+    lassign [split $extra ,] layer x0 y0 x1 y1
+    odb::dbSBox_create $wire [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] STRIPE
+  }
+  puts "extra boxes: [llength $::env(IR_EXTRA)]"
 }
 
 # the net's pins become wires and the sources become its pin, as in the sign-off run
