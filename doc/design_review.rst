@@ -317,7 +317,8 @@ check or flow run that covers it. The flow runs marked as to come have not been 
        metal that neither level's own run sees at the flat current.
      - serious
      - A top-owned ring in the north and south edge strips spreads each tap over every strap;
-       straps and ring are sized from the three-lane current.
+       straps and ring are sized from the three-lane current, the ring's bars (27 and 27.5 um,
+       Metal5 under the VDD bar) also from the top's drop.
      - The flat electromigration check with every level's supply metal at 1.25 times the
        three-lane peak, seen to fail on a grid without the ring's width (``runs/em3.rst``).
    * - D5
@@ -344,5 +345,8 @@ check or flow run that covers it. The flow runs marked as to come have not been 
      - Dividing the SRAM area by 0.62 overstates the die; by the one-lane block's definition the
        estimate is about 14 to 15 mm2.
      - minor
-     - The outline comes from the released definition: 4,536.00 x 3,024.00 um, 13.72 mm2, 62.4%.
+     - The outline comes from the released definition: 4,536.00 x 3,024.00 um, 13.72 mm2, 62.4%
+       at the freeze. After it the edge strips grew by 15.12 um each for the top's drop:
+       4,536.00 x 3,054.24 um, 13.85 mm2, 61.7% (specification, Change of the outline after the
+       freeze).
      - ``runs/trial_synthesis3.rst`` and the floorplan check at the derivative's freeze.

@@ -182,22 +182,23 @@ written by ``make views DESIGN=hns3`` into ``build/hns3/views/`` (GDS with the t
 LEF, Liberty and SPEF per corner, netlists, SDC per mode). They are not committed, and the lane's
 LEF and Liberty in ``views/hns3_lane*`` serve only the top's own flow.
 
-The outline is 4,536.00 x 3,024.00 um. The top ports, their edges, clocks and budgets are those of
+The outline is 4,536.00 x 3,054.24 um (3,024.00 um high at the RTL freeze; the edge strips grew
+for the top's drop, ``doc/spec.rst``). The top ports, their edges, clocks and budgets are those of
 ``hns`` with two exceptions. core_clk stands on the east edge beside the middle lane band
-(y about 1,512 um), and scan_in and scan_out are 45 bits wide, one bit a chain: bits 0 to 38 are
+(y about 1,527 um), and scan_in and scan_out are 45 bits wide, one bit a chain: bits 0 to 38 are
 the lanes' chains (lane k on 13k to 13k + 12), 39 to 43 the hub's core chains, all on core_clk, and
 44 the ring_clk chain. core_clk and ring_clk are clock pins (USE CLOCK) in the LEF.
 
 Each rail has six pins on TopMetal1 on the edge ring, three on each of the north and south edges.
 
-======  ==================================  ===================  ==========================
-Net     x of the pin (um)                   y (um)               Size (um)
-======  ==================================  ===================  ==========================
-VDD     696 to 756, 2,208 to 2,268,         1 to 23 and          60 x 22
-        3,720 to 3,780                      3,001 to 3,023
-VSS     756 to 816, 2,268 to 2,328,         25 to 42.5 and       60 x 17.5
-        3,780 to 3,840                      2,981.5 to 2,999
-======  ==================================  ===================  ==========================
+======  ==================================  =====================  ==========================
+Net     x of the pin (um)                   y (um)                 Size (um)
+======  ==================================  =====================  ==========================
+VDD     696 to 756, 2,208 to 2,268,         1 to 28 and            60 x 27
+        3,720 to 3,780                      3,026.24 to 3,053.24
+VSS     756 to 816, 2,268 to 2,328,         30 to 57.5 and         60 x 27.5
+        3,780 to 3,840                      2,996.74 to 3,024.24
+======  ==================================  =====================  ==========================
 
 The chip grid must land on all twelve. With three lanes the block draws about three times the
 current of ``hns``, about 80 mA a tap at 1.25 times peak. The block's own drop takes 1.1% in the

@@ -221,3 +221,32 @@ Open
   (``build/sta3/logs/typical_hns3_lane_MODE.log``, ``typical_hns3_MODE.log``).
 - The lane pin spread of 50 ps is the project's reading of "equal"; the specification gives no
   figure.
+
+Fourth round
+------------
+
+The own checks of the derivative ran again on the layouts of ``signoff-hns3-5`` (top) and
+``signoff-hns3_lane-3`` (lane), after the top's edge strips grew (``runs/top.rst``, fourth round).
+Every check passed and every ``-bad`` (or ``-broken``) target failed on its planted input, as it
+must. The items of the list above under Open are closed by these runs: flat timing and the flat
+clock check pass on the current layouts.
+
+======================  ==========================================================================
+Check                   Result
+======================  ==========================================================================
+check-floorplan3        pass at both levels; top 4,536.00 x 3,054.24 um, ratio 1.4851, taps at
+                        0.160, 0.493, 0.827 (VDD) and 0.173, 0.507, 0.840 (VSS) of the width,
+                        66.89% of the core less SRAMs and halos
+flat-timing             func and mbist setup +0.0156 ns (inside lane 0), hold +0.0420 ns fast
+                        (sense_tdata[46]); shift setup +2.193 ns, hold +0.0103 ns fast (core_rst_n
+                        into the core reset synchronizer)
+flat-clock              lane pins 0.5849, 0.5929, 0.5683 ns (spread 0.0246); insertion 2.6415 ns,
+                        skew 0.3814 ns at slow
+typical-timing3         lane func +0.553 / +0.126 ns, top func +1.316 / +0.238 ns, flat func
+                        +1.214 / +0.0102 ns (setup / hold)
+flat-em                 see ``runs/em3.rst``, fourth round
+scan-check3             45 chains, none failing; the broken copy fails on chain 41 alone
+x-check3                no unknown control output in 9,444 lane samples; the bad copy has 9,180
+bist-fault3             a stuck bit in each SRAM flagged; the bad copy reports 2 errors
+converge-check          4.808e-05 m on the derivative's workload at three lanes
+======================  ==========================================================================

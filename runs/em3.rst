@@ -52,19 +52,19 @@ Lane 2 (south), pins to cells          0.224         0.272         0.5
 All, taps to cells                     1.075         1.147         1.6
 =====================================  ============  ============  ========
 
-======================  ==========  ==========  ===============================================
-Layer                   As drawn    Bars 6 um   Worst place, as drawn
-======================  ==========  ==========  ===============================================
-Metal1                  0.462                   lane 0, VSS rail at y = 2952.2
-Metal4 (SRAM pins)      0.257                   lane 0, VSS! of the coefficient SRAM
-Metal5, edge strips     0.635       1.201       north, VDD bridge beside the 5W/6 tap, 10.7 mA
-Metal5, lanes 0 and 2   0.566/0.626 1.056/1.169 beside the 5W/6 tap, 1.9 and 2.1 mA on 6 um
-Metal5, lane 1          0.128       0.131       rail stack pad at x = 796
-TopMetal1               0.512       1.242       north VSS bar at the W/2 tap, 37.6 mA on 17.5 um
-Via1 to Via4            0.187                   lane 2, rail stack at (2328.5, 71.8)
-TopVia1                 0.267                   north VDD bridge array at the 5W/6 tap
-Worst ratio             0.635 PASS  1.242 FAIL
-======================  ==========  ==========  ===============================================
+======================  ===========  ===========  ===============================================
+Layer                   As drawn     Bars 6 um    Worst place, as drawn
+======================  ===========  ===========  ===============================================
+Metal1                  0.462                     lane 0, VSS rail at y = 2952.2
+Metal4 (SRAM pins)      0.257                     lane 0, VSS! of the coefficient SRAM
+Metal5, edge strips     0.635        1.201        north, VDD bridge beside the 5W/6 tap, 10.7 mA
+Metal5, lanes 0 and 2   0.566/0.626  1.056/1.169  beside the 5W/6 tap, 1.9 and 2.1 mA on 6 um
+Metal5, lane 1          0.128        0.131        rail stack pad at x = 796
+TopMetal1               0.512        1.242        north VSS bar at the W/2 tap, 37.6 mA on 17.5 um
+Via1 to Via4            0.187                     lane 2, rail stack at (2328.5, 71.8)
+TopVia1                 0.267                     north VDD bridge array at the 5W/6 tap
+Worst ratio             0.635 PASS   1.242 FAIL
+======================  ===========  ===========  ===============================================
 
 The routed figures follow those of the placed top below within 0.06%, so the variants there
 still tell how much the straps need.
@@ -205,3 +205,27 @@ The top's share fails at the hub's clock root by the east edge, as the sign-off 
 (1.163% and 1.283% there); the whole stays within the Statement of Work's 1.6%, and the worst wire
 or via stands at 0.590 of its electromigration limit. ``make flat-em-bad`` (edge ring drawn 6 um
 wide) failed at 1.194 and so passed.
+
+Fourth round
+------------
+
+``make flat-em DESIGN=hns3`` on the layouts of ``signoff-hns3-5`` (edge strips 15.12 um higher,
+VDD bar 27 um with Metal5 under it, VSS bar 27.5 um, hub straps 28 um) and that run's powers
+(424.7 mW, each lane 128.7 mW):
+
+======================================  ==========  ==========  ========
+Share                                   VDD         VSS         Limit
+======================================  ==========  ==========  ========
+Top, taps to the lanes' pins            0.854%      0.822%      1.1%
+Top, taps to the hub's rails            1.025%      0.876%      1.1%
+Lanes, pins to cells (worst lane)       0.208%      0.277%      0.5%
+All, taps to cells                      1.025%      0.955%      1.6%
+======================================  ==========  ==========  ========
+
+Every share passes; the worst hub cell is the clock root by the east edge (4519.9, 1527.1). The
+worst wire or via stands at 0.491 of its electromigration limit: a VDD Metal5 bridge of the south
+strip at x = 2207.5 um beside the W/2 tap (8.3 mA on 30 um); the VSS bar carries 36.3 mA next to
+that tap, 0.314 of its limit. ``make flat-em-bad`` (edge ring drawn 6 um wide) failed at 1.568 and
+so passed. The flat figures of the top's share stand above the sign-off run's (0.691% and 0.901%),
+since the flat grid takes the lanes' current through their own straps and rails, where the sign-off
+run joins each lane's pins in one node.

@@ -50,3 +50,5 @@ signoff-hns3-3,f476b69,signoff run --record on build/hns3,3,26370,0.1525,0,0.062
 signoff-hns3-4,f914677,signoff run --record on build/hns3 with the ir row pending,3,26370,0.1525,0,0.0620,,0,13716864 die,"SIGNOFF OPEN: 29 passed, ir open; coverage 97.64/97.56%, mutants 26 of 30; flat-em on its powers: hub rails 1.225%/1.197%, lanes pins 0.900%/0.932%, EM 0.590"
 irx,ecc44b1,probe: hub straps 32 um in a copy; sign-off power and ir,3,,,,,,0,,"VDD 1.721% near the south strip, VSS 1.186%: straps wider than their 30 um stubs; not kept"
 ci-8,ecc44b1,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2481 s"
+top-g,2d2d3ff,"signoff run --only power,ir on build/hns3-g",3,26370,,,,,,13854033 die,"edge strips 15.12 um higher, Metal5 under the VDD bar, 28 um hub straps: ir 0.691% VDD and 0.901% VSS with the lanes at 128.7 mW each"
+signoff-hns3-5,2d2d3ff,signoff run --record on build/hns3,3,26370,0.4064,0,0.0472,,0,13854033 die,"SIGNOFF PASS: 30 checks; ir 0.691%/0.901%; flat own checks pass (flat IR top share 1.025%/0.876%, EM 0.491)"

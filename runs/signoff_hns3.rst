@@ -125,3 +125,42 @@ Top, ``signoff run signoff/hns3.toml --record`` (``signoff-hns3-3``, then ``-4``
 In ``signoff-hns3-2`` the top's DRC looked inside the lane, whose run did not match its GDS, and
 reported 3,072 off-grid Metal1 pin shapes of the kit's own SRAM cells (1,024 a lane); with the lane's
 run on the same GDS the lane is a black box and the DRC passes.
+
+Fourth round
+------------
+
+The top's edge strips grew by 15.12 um each (die 4,536.00 x 3,054.24 um), the VDD bar got Metal5
+under it along its length and the hub's straps went to 28 um (``runs/top.rst``, fourth round). The
+pending row of the top's drop was removed before the run. The lane was not rebuilt: its layout,
+GDS and run ``signoff-hns3_lane-3`` stand as they were.
+
+===================  ===========  =========================================================
+Run                  Commit       Verdict
+===================  ===========  =========================================================
+top-g                2d2d3ff      power and ir alone, on build ``hns3-g`` (the same layout):
+                                  ir 0.691% / 0.901%
+signoff-hns3-5       2d2d3ff      SIGNOFF PASS, 30 checks
+===================  ===========  =========================================================
+
+Top, ``signoff run signoff/hns3.toml --record`` (``signoff-hns3-5``, ``build/signoff/hns3``)::
+
+  PASS  antenna      1 of 1 items passed
+  PASS  slack        72 of 72 items passed
+  PASS  drc          3 of 3 items passed
+        note: black boxes, not checked inside: hns3_lane (passed in .../signoff/hns3_lane/report.json)
+        note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+  PASS  power        4 of 4 items passed
+        note: each hns3_lane counts with the 128.7 mW of its own run
+  PASS  ir           2 of 2 items passed
+        drop/VDD: 0.69067 % (at most 1.1), 8.29 mV at clock_root5495 (4519.92, 1527.63)
+        drop/VSS: 0.90083 % (at most 1.1), 10.8 mV at clock_root5495 (4519.92, 1530.51)
+  PASS  lvs          10 of 10 items passed
+  PASS  mutants      2 of 2 items passed   (26 of 30, control 17 of 20)
+  PASS  levels       1 of 1 items passed
+  PASS  goals        5 of 5 items passed
+  figures: ... die_area_um2=1.3854e+07 ... power_mw=424.74 ... setup_slack_ns=0.40643 hold_slack_ns=0.047248 ...
+  SIGNOFF PASS hns3: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The worst setup path now runs from a hub register to a lane input (valve_u[413] into lane 2); the
+worst hold figure is the removal of core_rst_n at the core reset synchronizer in shift at the fast
+corner.

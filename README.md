@@ -13,7 +13,7 @@ The same sources build two products:
 | Product | Levels | Lanes, updates a step | State |
 |---|---|---|---|
 | `hns`, release 1.0 | one flat level | 1, 320 (`runs/trial_synthesis.rst`) | signed off |
-| `hns3`, three-lane derivative | `hns3_lane` hardened once, `hns3` top with three copies | 3, 960 | RTL frozen; lane level signed off; top passes every check but its IR drop (1.28% against 1.1%) |
+| `hns3`, three-lane derivative | `hns3_lane` hardened once, `hns3` top with three copies | 3, 960 | RTL frozen; both levels signed off (`signoff-hns3_lane-3`, `signoff-hns3-5`) |
 
 ![routed layout](runs/route.png)
 
@@ -111,50 +111,53 @@ review rows D1 to D8 in `doc/design_review.rst`).
 
 ![routed top](runs/route_hns3.png)
 
-Routed top `hns3` (build `hns3`): the three lane bands under the top's TopMetal1 straps, coincident
-with the lanes' supply pins, and the hub column at the east edge with its 20 um straps. The lane
-alone is `runs/route_hns3_lane.png`.
+Routed top `hns3` (build `hns3`, run `signoff-hns3-5`): the three lane bands under the top's
+TopMetal1 straps, coincident with the lanes' supply pins, the hub column at the east edge with its
+28 um straps, and the edge strips with their rings along the north and south edges. The lane alone
+is `runs/route_hns3_lane.png`.
 
 **The derivative's RTL freeze is declared at commit 2395a48, with its outline of 4,536.00 x
 3,024.00 um (13.72 mm2) at 62.4% utilization at the floorplan** by the definition of `hns`, lanes
 in bands of 4,193.28 x 975.24 um and a hub column 322.56 um wide (`runs/trial_synthesis3.rst`).
-That is far above the Statement of Work's estimate of under 6 mm2, because the lane is about seven
-times its planned size.
+**After the freeze the outline grew to 4,536.00 x 3,054.24 um (13.85 mm2, 61.7%)**: each edge strip
+is 15.12 um higher, so that its ring carries the taps' current within the top's share of the drop
+(`doc/spec.rst`, Change of the outline after the freeze). The RTL did not change. That outline is
+the one to lock. It is far above the Statement of Work's estimate of under 6 mm2, because the lane
+is about seven times its planned size.
 
-**The lane level is signed off; the top is not, with only its IR drop open.**
-`signoff run signoff/hns3_lane.toml --record` at commit 93e2485 (run `signoff-hns3_lane-3`,
-`build/signoff/hns3_lane`) gave SIGNOFF PASS, 29 checks. `signoff run signoff/hns3.toml --record`
-at commit f476b69 (run `signoff-hns3-3`) passed 29 checks and failed only ir: 1.163% VDD and
-1.283% VSS against the top's 1.1%, now with each lane counted at the 128.7 mW of its own run. With
-that row in `signoff/pending` the same layout was run again at commit f914677 (run
-`signoff-hns3-4`, `build/signoff/hns3`): SIGNOFF OPEN, 29 checks passed and ir open under its row. Excerpts are in `runs/signoff_hns3.rst`; what
-changed for these runs is in `runs/top.rst` (third round): a diode beside each lane input, the top
-reading the lane's antenna areas as sign-off does, the hub column's straps aligned with the
-strip-to-strip straps and widened to 20 um (the drop fell from 2.50% and 2.63%), and core_rst_n
-timed against the shift clock in shift, which closed flat shift timing.
+**Both levels of the derivative are signed off.** `signoff run signoff/hns3_lane.toml --record` at
+commit 93e2485 (run `signoff-hns3_lane-3`, `build/signoff/hns3_lane`) gave SIGNOFF PASS, 29 checks;
+the lane's layout has not changed since. `signoff run signoff/hns3.toml --record` at commit
+2d2d3ff (run `signoff-hns3-5`, `build/signoff/hns3`) gave SIGNOFF PASS, 30 checks, with nothing in
+`signoff/pending` for the derivative. Excerpts are in `runs/signoff_hns3.rst`. What changed for it
+is in `runs/top.rst` (fourth round): the earlier runs failed only the top's static drop (1.163% VDD
+and 1.283% VSS against 1.1%, `signoff-hns3-3`), most of which arose in the edge rings; the strips
+grew, the VDD bar got Metal5 under it and the hub's straps went to 28 um, and the drop fell to
+0.691% and 0.901%.
 
-Figures of these runs and of the own checks on the same layouts (rebuilt from the committed files
-on a new machine; lane views of e90f26a, layouts unchanged since):
+Figures of these runs and of the own checks on the same layouts (lane views of e90f26a; the own
+checks of the top ran on the layout of `signoff-hns3-5`, with the lane's layout of
+`signoff-hns3_lane-3`):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Updates a step, a lane, step length | 960, 320, 320 cycles | 960, 320, 320 | bench of both whole runs |
 | Compiler fill at three lanes | 320 of 320 a lane | 320 of 320 in each | `python3 model/compiler.py --lanes 3 --derivative` |
 | Lane cells | 250,000 | 126,556 after synthesis | `signoff-hns3_lane-3` |
-| Top cells (hub) | 60,000 | 26,370 after synthesis | `signoff-hns3-4` |
+| Top cells (hub) | 60,000 | 26,370 after synthesis | `signoff-hns3-5` |
 | Lane setup and hold, alone, every mode | 0 ns | setup +0.255 ns slow, hold +0.089 ns fast | `signoff-hns3_lane-3` |
-| Top setup and hold on the lane views, every mode | 0 ns | setup +0.152 ns slow, hold +0.062 ns fast | `signoff-hns3-4` |
-| Mutants, lane level / top | 26 of 30 | 29 of 30 / 26 of 30 (control 17 of 20) | `signoff-hns3_lane-3` / `signoff-hns3-4` |
-| Coverage, lane level / top | 90% | 98.16% lines, 98.64% branches / 97.64% lines, 97.56% branches | `signoff-hns3_lane-3` / `signoff-hns3-4` |
-| Static IR, top's share, lanes at 128.7 mW each | 1.1% | 1.163% VDD, 1.283% VSS at the hub's east edge, open | `signoff-hns3-3` |
-| Antenna, DRC, LVS at the top | clean | clean; the lanes judged by their own run | `signoff-hns3-3` |
-| Flat setup / hold, every mode (own check) | 0 ns | func and mbist setup +0.016 ns (inside lane 1), hold +0.038 ns; shift setup +2.134 ns, hold +0.038 ns | `make flat-timing DESIGN=hns3` |
-| Flat clock, root to each lane pin, slow | 0.7 ns, equal within 50 ps | 0.567, 0.611, 0.585 ns (44 ps apart) | `make flat-clock DESIGN=hns3` |
-| Flat insertion and skew, slow | 3.0 ns, 0.6 ns | 2.660 ns, 0.410 ns | `make flat-clock DESIGN=hns3` |
-| Typical timing, each level and flat (own check) | 0 ns | func setup / hold: lane +0.553/+0.126, top +1.130/+0.220, flat +1.038/+0.102 ns | `make typical-timing3 DESIGN=hns3` |
-| Flat IR and electromigration at the sign-off powers (own check) | top 1.1%, lane 0.5%, all 1.6%; 35% of DC limits | top share to the hub's rails 1.225% VDD and 1.197% VSS at the clock root by the east edge (fails, as sign-off's ir), to the lanes' pins 0.900% and 0.932%; lanes 0.31% at most; worst cell 1.225% of the whole 1.6%; EM 0.590 | `make flat-em DESIGN=hns3` |
+| Top setup and hold on the lane views, every mode | 0 ns | setup +0.406 ns slow, hold and removal +0.047 ns fast | `signoff-hns3-5` |
+| Mutants, lane level / top | 26 of 30 | 29 of 30 / 26 of 30 (control 17 of 20) | `signoff-hns3_lane-3` / `signoff-hns3-5` |
+| Coverage, lane level / top | 90% | 98.16% lines, 98.64% branches / 97.64% lines, 97.56% branches | `signoff-hns3_lane-3` / `signoff-hns3-5` |
+| Static IR, top's share, lanes at 128.7 mW each | 1.1% | 0.691% VDD, 0.901% VSS at the hub's clock root by the east edge (1.163%, 1.283% before the strips grew, `signoff-hns3-3`) | `signoff-hns3-5` |
+| Antenna, DRC, LVS at the top | clean | clean; the lanes judged by their own run | `signoff-hns3-5` |
+| Flat setup / hold, every mode (own check) | 0 ns | func and mbist setup +0.016 ns (inside lane 0), hold +0.042 ns; shift setup +2.193 ns, hold +0.010 ns (core_rst_n into the core reset synchronizer, fast) | `make flat-timing DESIGN=hns3` |
+| Flat clock, root to each lane pin, slow | 0.7 ns, equal within 50 ps | 0.585, 0.593, 0.568 ns (25 ps apart) | `make flat-clock DESIGN=hns3` |
+| Flat insertion and skew, slow | 3.0 ns, 0.6 ns | 2.642 ns, 0.381 ns | `make flat-clock DESIGN=hns3` |
+| Typical timing, each level and flat (own check) | 0 ns | func setup / hold: lane +0.553/+0.126, top +1.316/+0.238, flat +1.214/+0.010 ns | `make typical-timing3 DESIGN=hns3` |
+| Flat IR and electromigration at the sign-off powers (own check) | top 1.1%, lane 0.5%, all 1.6%; 35% of DC limits | top share to the hub's rails 1.025% VDD and 0.876% VSS at the clock root, to the lanes' pins 0.854% and 0.822%; lanes 0.28% at most; worst cell 1.025% of the whole 1.6%; EM 0.491 (Metal5 bridge in the south strip) | `make flat-em DESIGN=hns3` |
 | Scan shift, four-state reset, gate-level BIST (own checks) | every chain, no X, fault flagged | 45 chains, 0 mismatches; no unknown control output; a stuck bit in each of the 12 SRAMs flagged | `make scan-check3 x-check3 bist-fault3` |
-| Floorplan check, both levels (own check) | bands, pins, straps, chains | pass at both levels | `make check-floorplan3` |
+| Floorplan check, both levels (own check) | bands, pins, straps, taps, chains | pass at both levels (top 66.89% of the core less SRAMs and halos) | `make check-floorplan3` |
 | Lane views read back (own check) | LEF pins and taps, Liberty within 5 ps | 898 pins; 39 figures a corner within 5 ps | `make views-check DESIGN=hns3_lane` |
 | Convergence at three lanes | 1 mm | 4.8e-5 m on the 78-node workload | `make converge-check DESIGN=hns3` |
 
@@ -162,14 +165,8 @@ Each own check of the derivative has a `-bad` target that plants its bad input i
 passes only when the check fails there; every one was seen to fail on it.
 
 Open at the derivative (`runs/top.rst`, `runs/checks3.rst`):
-- The top's static IR drop: 1.163% VDD at the hub's clock buffers by the east edge and 1.283% VSS
-  against the 1.1% share (`signoff/pending`). The hub's straps reach the taps only through the
-  edge rings, from the 5W/6 taps 440 um west of the column, and the drop is worst at mid-height by
-  the east edge, 60 um from the last VDD strap. Wider hub straps, or a strap at the core's east
-  edge, are the next step, with the stubs and bridges that join the straps to the edge ring widened
-  with them: a probe with 32 um straps on 30 um stubs read VDD 1.721% (`runs/top.rst`). The
-  project's own estimate of this layout read 0.89% and 0.99%, so it undercounts the lanes' share
-  and the next step must be judged by a sign-off run.
+- Flat hold is thin in two places, both passing: core_rst_n into the core reset synchronizer in
+  shift at the fast corner (+0.010 ns) and sense_tdata[46] at the typical corner (+0.010 ns).
 - Mutant survivors at the top: a reset synchronizer stage (5, 31), the March address order (7) and
   the coefficient SRAM's test_mode gate (11), which the bench cannot see at the ports
   (`runs/bench3.rst`).
