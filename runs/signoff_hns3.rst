@@ -164,3 +164,23 @@ Top, ``signoff run signoff/hns3.toml --record`` (``signoff-hns3-5``, ``build/sig
 The worst setup path now runs from a hub register to a lane input (valve_u[413] into lane 2); the
 worst hold figure is the removal of core_rst_n at the core reset synchronizer in shift at the fast
 corner.
+
+Both products from a clean checkout
+-----------------------------------
+
+Run ``signoff-all-1``: ``make signoff`` in a clean clone of commit 0947331, with an empty HOME and an
+empty build folder, rebuilt every level from synthesis and judged it: 7,728 s in all. The final DEF
+of each level came out byte for byte the same as the one the recorded runs judged (``hns``,
+``hns3_lane``, ``hns3``), and each record check held every figure within 2% of
+``runs/signoff.csv``::
+
+  SIGNOFF PASS hns: 32 passed; not applicable: frozen, levels
+  own checks failed: em-check-signoff                      (the tool item in signoff/pending, 2.720)
+  SIGNOFF PASS hns3_lane: 30 passed; not applicable: frozen, levels, goals, faults
+  own checks failed: none
+  SIGNOFF PASS hns3: 31 passed; not applicable: frozen, rebuilt, faults
+  own checks failed: none
+  signoff: hns exit 2, hns3 exit 0
+
+``make signoff`` exits non-zero because of the released block's electromigration tool item alone;
+its stand-in (``make em-check``) passed in the same run at 0.521.

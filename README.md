@@ -135,6 +135,15 @@ and 1.283% VSS against 1.1%, `signoff-hns3-3`), most of which arose in the edge 
 grew, the VDD bar got Metal5 under it and the hub's straps went to 28 um, and the drop fell to
 0.691% and 0.901%.
 
+**`make signoff` rebuilds and judges every level of both products from a clean checkout** (run
+`signoff-all-1`: clean clone of commit 0947331, empty HOME and build folder, 7,728 s). Every level's
+final DEF came out byte for byte the same as the recorded runs', and the whole runs gave SIGNOFF
+PASS at `hns` (32 checks), `hns3_lane` (30) and `hns3` (31) with every figure within 2% of
+`runs/signoff.csv`. Every own check passed but `em-check-signoff` of `hns`, the tool item in
+`signoff/pending` (2.720 again; its stand-in passed at 0.521), so the command exits non-zero for
+that item alone (`runs/signoff_hns3.rst`). CI (`.ci/run`) passed on a clean clone of 0947331 with an
+empty HOME in 2,571 s.
+
 Figures of these runs and of the own checks on the same layouts (lane views of e90f26a; the own
 checks of the top ran on the layout of `signoff-hns3-5`, with the lane's layout of
 `signoff-hns3_lane-3`):
