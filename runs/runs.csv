@@ -54,3 +54,4 @@ top-g,2d2d3ff,"signoff run --only power,ir on build/hns3-g",3,26370,,,,,,1385403
 signoff-hns3-5,2d2d3ff,signoff run --record on build/hns3,3,26370,0.4064,0,0.0472,,0,13854033 die,"SIGNOFF PASS: 30 checks; ir 0.691%/0.901%; flat own checks pass (flat IR top share 1.025%/0.876%, EM 0.491)"
 ci-9,0947331,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2571 s"
 signoff-all-1,0947331,make signoff from a clean clone with an empty HOME,1 and 3,,,,,,,,"7728 s; SIGNOFF PASS at hns (32), hns3_lane (30), hns3 (31), final DEFs identical to the recorded runs; own checks all pass but hns em-check-signoff (tool item, 2.720)"
+ci-10,437ffd6,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 1913 s"
