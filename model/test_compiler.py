@@ -390,9 +390,11 @@ def main():
         failures += 1
 
     # exchange ring replay of the derivative's cases, as compiled and as loaded from tests/cases3
-    for name in sorted(networks.DERIVATIVE_CASES):
+    # (every case that gen_cases.py writes for it, its directed cases and their moved copies too)
+    derivative_cases = gen_cases.case_set(True)
+    for name in sorted(derivative_cases):
         try:
-            program = networks.compile_case(networks.DERIVATIVE_CASES[name](lanes))
+            program = networks.compile_case(derivative_cases[name](lanes))
             compiled = compiler.replay_ring(program)
             program, source = loaded_program(lanes, name, program, DERIVATIVE_CASE_ROOT)
             loaded = compiler.replay_ring(program)
