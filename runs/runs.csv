@@ -55,3 +55,4 @@ signoff-hns3-5,2d2d3ff,signoff run --record on build/hns3,3,26370,0.4064,0,0.047
 ci-9,0947331,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2571 s"
 signoff-all-1,0947331,make signoff from a clean clone with an empty HOME,1 and 3,,,,,,,,"7728 s; SIGNOFF PASS at hns (32), hns3_lane (30), hns3 (31), final DEFs identical to the recorded runs; own checks all pass but hns em-check-signoff (tool item, 2.720)"
 ci-10,437ffd6,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 1913 s"
+hns-em9,77edf17,sign-off power and ir of the released layout (sign-off 1.6d),1,,,,,,,,"em-check-signoff on its currents: 2.720 again (tool item); ir passes"
