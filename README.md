@@ -179,8 +179,6 @@ Open at the derivative (`runs/top.rst`, `runs/checks3.rst`):
 - Mutant survivors at the top: a reset synchronizer stage (5, 31), the March address order (7) and
   the coefficient SRAM's test_mode gate (11), which the bench cannot see at the ports
   (`runs/bench3.rst`).
-- `model/test_compiler.py` does not replay the exchange ring for the four directed cases of
-  `runs/bench3.rst`.
 - In shift the tester must drive core_rst_n within 2 ns of core_clk's edge (`doc/integration.rst`);
   this budget is the project's, chosen so that the crossing into the ring clock's synchronizer
   keeps its 7.8 ns bound.
