@@ -102,8 +102,47 @@ def manylines(lanes):
     return dict(network=network, steps=steps, frames=networks.spool_frames(steps, 16))
 
 
-DIRECTED = {"ringwide": ringwide, "pairsink": pairsink, "vaporedge": vaporedge, "manylines": manylines}
-DIRECTED_MOVED = ("pairsink", "vaporedge", "manylines")
+def ringpair(lanes):
+    """The xlane network with one more pipe from lane 0, so that lane 0 sends five remote words a step, and
+    two of them moved behind a packet that passes lane 0. Two words then stand in its injection FIFO at
+    once, and over eight steps the waiting word takes every entry in turn."""
+    case = networks.xlane(lanes)
+    network = case["network"]
+    members = [[index for index, node in enumerate(network["nodes"]) if node["lane"] == lane]
+               for lane in range(lanes)]
+    network["pipes"].append(dict(a=members[0][1], b=members[lanes - 1][1], y=networks.ADMITTANCE,
+                                 r=networks.FRICTION, tau=4, flow=0.0))
+    case["steps"] = 8
+    case["queue_pair"] = True
+    return case
+
+
+def cavities(lanes):
+    """Thirty-two nodes in pipe-joined pairs, each fed through an orifice and drawn below vapor head through
+    its own drain, open in the first step or the first two. Every node's cavity volume grows and shrinks at
+    its own rate, so every entry of the node file holds a volume of its own, and the nodes leave their clamps
+    at different steps."""
+    builder = networks.Builder(lanes, 14)
+    nodes = [builder.node(0, head=20.0, cs=(0.15 + 0.01 * index) * networks.STORAGE) for index in range(32)]
+    for index in range(16):
+        builder.pipe(nodes[2 * index], nodes[2 * index + 1], 2 + index % 3, y=networks.ADMITTANCE,
+                     r=networks.FRICTION)
+    for index, node in enumerate(nodes):
+        builder.valve(node, boundary=3, channel=4 + index % 12, g=(0.7 + 0.02 * index) * networks.ORIFICE)
+        builder.valve(node, boundary=0, g=0.22 * networks.ORIFICE)
+        builder.sense_head(index, node)
+    steps = 6
+    frames = []
+    for step in range(steps):
+        drains = [1.0 if step < 1 + channel % 2 else 0.0 for channel in range(12)]
+        frames.append([1, [fp32.from_float(value) for value in [20.0, networks.TANK, 1.0, -40.0] + drains]])
+    network = builder.network([20.0, networks.TANK, 1.0, -40.0] + [1.0] * 12)
+    return dict(network=network, steps=steps, frames=frames)
+
+
+DIRECTED = {"ringwide": ringwide, "pairsink": pairsink, "vaporedge": vaporedge, "manylines": manylines,
+            "ringpair": ringpair, "cavities": cavities}
+DIRECTED_MOVED = ("pairsink", "vaporedge", "manylines", "ringpair", "cavities")
 
 
 def case_set(derivative):

@@ -585,7 +585,39 @@ def compile_case(case):
         _inject_hazard(program, fault_lane)
     if case.get("broken_pair"):
         _inject_broken_pair(program, case["broken_pair"], fault_lane)
+    if case.get("queue_pair"):
+        _queue_pair(program, fault_lane)
     return program
+
+
+def _queue_pair(program, lane):
+    """Move two remote SCATTERs of the lane to the two slots after a send of its upstream neighbour that
+    passes its stop. The first word then waits a cycle in the injection FIFO while the second is pushed
+    behind it. The move breaks the spacing of C5, which the compiler never does."""
+    order = compiler.ring_order(program["lanes"])
+    upstream = order[order.index(lane) - 1]
+
+    def remote(source):
+        return [slot for slot, word in enumerate(program["lane"][source]["slots"])
+                if compiler.decode(word)["op"] == compiler.SCATTER and compiler.decode(word)["lane"] != source]
+
+    passing = [slot for slot in remote(upstream)
+               if compiler.decode(program["lane"][upstream]["slots"][slot])["lane"] != lane]
+    slots = program["lane"][lane]["slots"]
+    for sent in sorted(passing, reverse=True):
+        targets = (sent + 1, sent + 2)
+        moved = [slot for slot in remote(lane) if slot <= targets[1]][-2:]
+        if len(moved) < 2 or targets[1] > compiler.REMOTE_LAST_SLOT:
+            continue
+        if any(slots[target] != 0 and target not in moved for target in targets):
+            continue
+        words = [slots[slot] for slot in moved]
+        for slot in moved:
+            slots[slot] = 0
+        for target, word in zip(targets, words):
+            slots[target] = word
+        return
+    raise RuntimeError("lane %d has no two remote SCATTERs to move behind a passing packet" % lane)
 
 
 def _inject_hazard(program, lane=0):

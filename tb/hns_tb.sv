@@ -2232,6 +2232,11 @@ module `HNS_TB_TOP;
         if (!case_given) begin
           reset_for_case();
           run_case("ringwide", 0);
+          // two words at once in each lane's injection FIFO, the waiting one in every entry
+          for (int shift = 0; shift < CASE_COPIES; shift++) begin
+            reset_for_case();
+            run_case(moved("ringpair", shift), 0);
+          end
         end
 `endif
       end
@@ -2260,6 +2265,9 @@ module `HNS_TB_TOP;
             run_case(moved("pairsink", shift), 0);
             reset_for_case();
             run_case(moved("vaporedge", shift), 0);
+            // every entry of the node file holding a cavity volume of its own
+            reset_for_case();
+            run_case(moved("cavities", shift), 0);
 `endif
           end
         end
