@@ -160,3 +160,27 @@ bist-fault3-bad:
 	  --instance '\u_lane.u_mbist.u_march_hist_char.fail$$' --pin D --value "1'b0"
 	$(call sim3_check,bist3_compare_off,$(SIM3_OPTIONS) -DNETLIST -nospecify $(SIM3_MODELS) $(TOP3_NETLIST) $(BIST3_BAD_DIR)/lane.v \
 	  $(BIST3_BENCH) $(BIST3_RUN_1),fail,MBIST_FAIL is 00000420, 00000421 expected)
+
+# Survivor probes: the RTL bench at three lanes with two probes bound in, one counting the
+# writes that land behind a held word in each FIFO entry, one forming lane_idle as lane
+# mutants 94 and 105 would and counting the hub's decisions on it. They print figures and
+# judge nothing; a run fails only when its bench fails.
+PROBE3_DIR ?= build/probes3
+PROBE3_RUNS := workload basic xlane valves cavity limits streams ring mbist errors resets:1 crossing:2
+PROBE3_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hns3.json"))["files"]))')
+
+.PHONY: survivor-probes
+
+survivor-probes:
+	@mkdir -p $(PROBE3_DIR)
+	@rm -f $(PROBE3_DIR)/summary.txt
+	@for run in $(PROBE3_RUNS); do \
+	  test=$${run%%:*}; seed=; [ "$$test" = "$$run" ] || seed=+seed=$${run#*:}; \
+	  poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps --top hns3_tb -Itb -Irtl $(PROBE3_RTL) \
+	    $(SIM3_MODELS) tb/probes/hns_fifo_probe.sv tb/probes/hns3_idle_probe.sv tb/hns3_tb.sv \
+	    +test=$$test $$seed +cases=tests/cases3 +period_ns=7.8125 > $(PROBE3_DIR)/$$test.log 2>&1 \
+	    && grep -q "BENCH PASS" $(PROBE3_DIR)/$$test.log \
+	    || { echo "survivor probes: run $$test failed, see $(PROBE3_DIR)/$$test.log"; exit 1; }; \
+	  grep "^PROBE" $(PROBE3_DIR)/$$test.log | sed -e "s/^PROBE/$$test:/" -e "s/hns3_tb.dut.u_hns.gen_hard_lane\[\([0-2]\)\].u_lane.u_lane.u_xring.gen_ring.\(u_[a-z]*\).u_probe/lane \1 \2/" >> $(PROBE3_DIR)/summary.txt; \
+	done
+	@cat $(PROBE3_DIR)/summary.txt
