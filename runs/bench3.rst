@@ -333,9 +333,12 @@ simulation model. A stuck bit alone would not show either mutant, since the reor
 March still detects every stuck-at fault.
 
 Top 5 (lane 0 leaves reset one cycle early while its inputs are quiet), top 11 (the coefficient
-macro's BIST enable without its test_mode gate, which matters only if test_mode rises during a BIST
-run, against the rule that test_mode changes only in reset) and top 31 (a ring synchronizer stage
-without reset, which the first core clock edge of the reset clears) were left as they are.
+macro's BIST enable without its test_mode gate) and top 31 (a ring synchronizer stage without reset)
+are argued with the other survivors in ``runs/survivors3.rst``, which also gives the directed cases
+``ringpair`` and ``cavities`` that catch top control mutants 97 and 103.
+
+The compiler test (``model/test_compiler.py``) replays the exchange ring for every directed case and
+its moved copies, as compiled and as loaded from its ``load.hex``.
 
 The released bench is unchanged: the new code is under ``HNS_TB_DIRECTED``, which only
 ``tb/hns3_tb.sv`` defines, and the basic, xlane and cavity runs of ``hns`` print the same lines as

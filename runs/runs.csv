@@ -56,3 +56,6 @@ ci-9,0947331,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 2
 signoff-all-1,0947331,make signoff from a clean clone with an empty HOME,1 and 3,,,,,,,,"7728 s; SIGNOFF PASS at hns (32), hns3_lane (30), hns3 (31), final DEFs identical to the recorded runs; own checks all pass but hns em-check-signoff (tool item, 2.720)"
 ci-10,437ffd6,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 1913 s"
 hns-em9,77edf17,sign-off power and ir of the released layout (sign-off 1.6d),1,,,,,,,,"em-check-signoff on its currents: 2.720 again (tool item); ir passes"
+mut3new,da5fd00,"signoff run signoff/hns3.toml --only lock,design,bench,coverage,mutants",3,,,,,,,,"5 passed; mutants 26 of 30, control 19 of 20 (97 and 103 caught by ringpair and cavities); coverage 97.64/97.56%; bench runs 48.4 s on this machine"
+mut3lnew,da5fd00,"signoff run signoff/hns3_lane.toml --only lock,design,bench,coverage,mutants",3,,,,,,,,"5 passed; mutants 29 of 30, control 16 of 20; coverage 98.16/98.64%"
+probes3,0abdc74,make DESIGN=hns3 survivor-probes,3,,,,,,,,"injection FIFO holds two words only in xlane (ringpair), writes behind a held word in all 8 entries of every lane; idle under lane mutant 105 differs in no hub decision, under 94 in 6 of 7 cycles at each stop"

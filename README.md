@@ -176,9 +176,15 @@ passes only when the check fails there; every one was seen to fail on it.
 Open at the derivative (`runs/top.rst`, `runs/checks3.rst`):
 - Flat hold is thin in two places, both passing: core_rst_n into the core reset synchronizer in
   shift at the fast corner (+0.010 ns) and sense_tdata[46] at the typical corner (+0.010 ns).
-- Mutant survivors at the top: a reset synchronizer stage (5, 31), the March address order (7) and
-  the coefficient SRAM's test_mode gate (11), which the bench cannot see at the ports
-  (`runs/bench3.rst`).
+- Mutant survivors: at the top a reset synchronizer stage (5, 31), the March address order (7), the
+  coefficient SRAM's test_mode gate (11) and mbist_fail (110); at the lane the March address order
+  (20), the BIST drain count (90), the lane's bist_done reset (91) and the idle flag's drain count
+  and ring terms (94, 105). Each is argued from the specification's rules, with probe figures for 94
+  and 105, and none has a test or a proof (`runs/survivors3.rst`). Directed cases for the FIFO
+  entry and node file survivors 97 and 103 catch both (runs `mut3new`, `mut3lnew`).
+- The twelve bench runs take 48 s on the current machine, over the 40 s above which the sign-off
+  command notes that gate-level and mutant runs slow down (44 s before the directed cases of
+  `runs/survivors3.rst`).
 - In shift the tester must drive core_rst_n within 2 ns of core_clk's edge (`doc/integration.rst`);
   this budget is the project's, chosen so that the crossing into the ring clock's synchronizer
   keeps its 7.8 ns bound.
