@@ -184,3 +184,30 @@ of each level came out byte for byte the same as the one the recorded runs judge
 
 ``make signoff`` exits non-zero because of the released block's electromigration tool item alone;
 its stand-in (``make em-check``) passed in the same run at 0.521.
+
+Runs with the directed survivor cases
+-------------------------------------
+
+Runs ``signoff-hns3_lane-4`` and ``signoff-hns3-6``: ``make signoff-hns3`` at commit da5fd00, on a
+new machine with an empty build folder, after the directed cases ``ringpair`` and ``cavities``
+joined the bench (``runs/survivors3.rst``). Both levels were rebuilt from synthesis, and each whole
+run and every own check of the level passed, in 8,400 s with a CI run beside it. Slack, power
+and drop are those of the recorded runs, so the layouts are taken as unchanged. The runs were not
+made with ``--record``, and ``runs/signoff.csv`` still holds the figures of ``signoff-hns3_lane-3``
+and ``signoff-hns3-5``::
+
+  PASS  bench        15 of 15 items passed          (lane; the runs took 67 s beside the CI run)
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed            (29 of 30, control 16 of 20)
+  figures: ... power_mw=128.72 ... setup_slack_ns=0.25524 hold_slack_ns=0.089119 ...
+  SIGNOFF PASS hns3_lane: 30 passed; not applicable: frozen, levels, goals, faults
+  own checks failed: none
+
+  PASS  bench        16 of 16 items passed          (top; the runs took 49 s)
+  PASS  gatesim      24 of 24 items passed
+  PASS  ir           2 of 2 items passed            (0.69067 % VDD, 0.90083 % VSS at clock_root5495)
+  PASS  mutants      2 of 2 items passed            (26 of 30, control 19 of 20)
+  figures: ... power_mw=424.74 ... setup_slack_ns=0.40643 hold_slack_ns=0.047248 ...
+  SIGNOFF PASS hns3: 31 passed; not applicable: frozen, rebuilt, faults
+  own checks failed: none
+  signoff-hns3: hns3_lane exit 0, hns3 exit 0

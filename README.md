@@ -13,7 +13,7 @@ The same sources build two products:
 | Product | Levels | Lanes, updates a step | State |
 |---|---|---|---|
 | `hns`, release 1.0 | one flat level | 1, 320 (`runs/trial_synthesis.rst`) | signed off |
-| `hns3`, three-lane derivative | `hns3_lane` hardened once, `hns3` top with three copies | 3, 960 | RTL frozen; both levels signed off (`signoff-hns3_lane-3`, `signoff-hns3-5`) |
+| `hns3`, three-lane derivative | `hns3_lane` hardened once, `hns3` top with three copies | 3, 960 | RTL frozen; both levels signed off (`signoff-hns3_lane-3`, `signoff-hns3-5`; again with the longer bench in `signoff-hns3_lane-4`, `signoff-hns3-6`) |
 
 ![routed layout](runs/route.png)
 
@@ -144,6 +144,13 @@ PASS at `hns` (32 checks), `hns3_lane` (30) and `hns3` (31) with every figure wi
 that item alone (`runs/signoff_hns3.rst`). CI (`.ci/run`) passed on a clean clone of 0947331 with an
 empty HOME in 2,571 s.
 
+**With the directed survivor cases in the bench, the derivative was judged again.** `make
+signoff-hns3` at commit da5fd00 on a new machine (runs `signoff-hns3_lane-4` and `signoff-hns3-6`,
+8,400 s in all) rebuilt both levels from synthesis and gave SIGNOFF PASS at `hns3_lane` (30 checks)
+and `hns3` (31), with the same slack, power and drop as the recorded runs, the top's control
+mutants at 19 of 20, gate-level simulation passing on the longer bench, and every own check
+passing (`runs/signoff_hns3.rst`, `runs/survivors3.rst`).
+
 Figures of these runs and of the own checks on the same layouts (lane views of e90f26a; the own
 checks of the top ran on the layout of `signoff-hns3-5`, with the lane's layout of
 `signoff-hns3_lane-3`):
@@ -156,8 +163,8 @@ checks of the top ran on the layout of `signoff-hns3-5`, with the lane's layout 
 | Top cells (hub) | 60,000 | 26,370 after synthesis | `signoff-hns3-5` |
 | Lane setup and hold, alone, every mode | 0 ns | setup +0.255 ns slow, hold +0.089 ns fast | `signoff-hns3_lane-3` |
 | Top setup and hold on the lane views, every mode | 0 ns | setup +0.406 ns slow, hold and removal +0.047 ns fast | `signoff-hns3-5` |
-| Mutants, lane level / top | 26 of 30 | 29 of 30 / 26 of 30 (control 17 of 20) | `signoff-hns3_lane-3` / `signoff-hns3-5` |
-| Coverage, lane level / top | 90% | 98.16% lines, 98.64% branches / 97.64% lines, 97.56% branches | `signoff-hns3_lane-3` / `signoff-hns3-5` |
+| Mutants, lane level / top | 26 of 30 | 29 of 30 (control 16 of 20) / 26 of 30 (control 19 of 20) | `signoff-hns3_lane-4` / `signoff-hns3-6` |
+| Coverage, lane level / top | 90% | 98.16% lines, 98.64% branches / 97.64% lines, 97.56% branches | `signoff-hns3_lane-4` / `signoff-hns3-6` |
 | Static IR, top's share, lanes at 128.7 mW each | 1.1% | 0.691% VDD, 0.901% VSS at the hub's clock root by the east edge (1.163%, 1.283% before the strips grew, `signoff-hns3-3`) | `signoff-hns3-5` |
 | Antenna, DRC, LVS at the top | clean | clean; the lanes judged by their own run | `signoff-hns3-5` |
 | Flat setup / hold, every mode (own check) | 0 ns | func and mbist setup +0.016 ns (inside lane 0), hold +0.042 ns; shift setup +2.193 ns, hold +0.010 ns (core_rst_n into the core reset synchronizer, fast) | `make flat-timing DESIGN=hns3` |
