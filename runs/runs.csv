@@ -60,5 +60,5 @@ mut3new,da5fd00,"signoff run signoff/hns3.toml --only lock,design,bench,coverage
 mut3lnew,da5fd00,"signoff run signoff/hns3_lane.toml --only lock,design,bench,coverage,mutants",3,,,,,,,,"5 passed; mutants 29 of 30, control 16 of 20; coverage 98.16/98.64%"
 probes3,0abdc74,make DESIGN=hns3 survivor-probes,3,,,,,,,,"injection FIFO holds two words only in xlane (ringpair), writes behind a held word in all 8 entries of every lane; idle under lane mutant 105 differs in no hub decision, under 94 in 6 of 7 cycles at each stop"
 signoff-hns3_lane-4,da5fd00,make signoff-hns3 on a new machine (lane level),3,126556,0.2552,0,0.0891,,0,4089500 die,"SIGNOFF PASS: 30 passed; mutants 29 of 30, control 16 of 20; own checks all pass"
-signoff-hns3-6,da5fd00,make signoff-hns3 on a new machine (top),3,26370,0.4064,0,0.0472,,0,13854000 die,"SIGNOFF PASS: 31 passed; mutants 26 of 30, control 19 of 20; ir 0.691%/0.901%; own checks all pass; 8,400 s for both levels"
+signoff-hns3-6,da5fd00,make signoff-hns3 on a new machine (top),3,26370,0.4064,0,0.0472,,0,13854033 die,"SIGNOFF PASS: 31 passed; mutants 26 of 30, control 19 of 20; ir 0.691%/0.901%; own checks all pass; 8,400 s for both levels"
 ci-11,8972a6f,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 4371 s, beside make signoff-hns3 (load above 15 on 15 cores)"
