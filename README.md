@@ -210,6 +210,7 @@ ImageMagick for the README's picture, and Python 3 with NumPy.
 | `make signoff` | every level of both products: `hns`, then `hns3_lane`, then `hns3`, each a whole sign-off run and its own checks; `make signoff-hns` and `make signoff-hns3` do one product |
 | `make check-floorplan`, `clock-check`, `typical-timing`, `views-check`, `em-check`, `em-check-signoff`, `scan-check`, `x-check`, `bist-fault`, `converge-check` | the own checks of `hns` |
 | `make DESIGN=hns3 check-floorplan3`, `flat-timing`, `flat-clock`, `typical-timing3`, `flat-em`, `scan-check3`, `x-check3`, `bist-fault3`, `converge-check`, each with its `-bad` (or `-broken`) target | the own checks of the derivative |
+| `make DESIGN=hns3 survivor-probes` | the three-lane bench on the RTL with the FIFO and idle probes bound in; prints their figures and judges nothing (`runs/survivors3.rst`) |
 | `make drc-extra BUILD=build/pair3` | the kit's extra DRC rules on a layout of `hns` |
 | `make readme-picture`, `DESIGN=hns3 readme-picture` | the layout pictures |
 | `python3 model/gen_cases.py --lanes 1` | regenerates `tests/cases/lanes1/`; `--lanes 3 --derivative` writes `tests/cases3/lanes3/` |
