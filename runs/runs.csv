@@ -62,3 +62,4 @@ probes3,0abdc74,make DESIGN=hns3 survivor-probes,3,,,,,,,,"injection FIFO holds 
 signoff-hns3_lane-4,da5fd00,make signoff-hns3 on a new machine (lane level),3,126556,0.2552,0,0.0891,,0,4089500 die,"SIGNOFF PASS: 30 passed; mutants 29 of 30, control 16 of 20; own checks all pass"
 signoff-hns3-6,da5fd00,make signoff-hns3 on a new machine (top),3,26370,0.4064,0,0.0472,,0,13854033 die,"SIGNOFF PASS: 31 passed; mutants 26 of 30, control 19 of 20; ir 0.691%/0.901%; own checks all pass; 8,400 s for both levels"
 ci-11,8972a6f,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 4371 s, beside make signoff-hns3 (load above 15 on 15 cores)"
+ci-12,8b2dee9,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 3509 s, alone on this machine (slower than the one of ci-10, 1913 s)"
