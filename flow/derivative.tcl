@@ -3,13 +3,11 @@
 # line up with the top (doc/spec.rst, section Derivative).
 
 # top: the three lane bands stacked north to south against the hub column at the east
-# edge, with a power strip along the north and south edges. The die was 3:2 at the RTL
-# freeze (4536.00 x 3024.00); each edge strip has since grown by 15.12 um, so that its
-# ring carries the taps' current to the hub column within the top's share of the drop
-# (doc/spec.rst, section Derivative, change after freeze).
-set top_die {4536.00 3054.24}
+# edge, with a power strip along the north and south edges. The die is the 3:2 outline
+# fixed at the RTL freeze (doc/spec.rst, section Derivative).
+set top_die {4536.00 3024.00}
 set top_margin 10.08
-set edge_strip 54.18
+set edge_strip 39.06
 set hub_width 322.56
 
 # lane: one band, its east edge on the hub column

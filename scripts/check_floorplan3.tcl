@@ -3,9 +3,9 @@ if {![info exists top_die]} {
   source $flow_dir/derivative.tcl
 }
 
-# targets of the derivative's floorplan and test plan; the top's die was 3:2 at the RTL
-# freeze, and its edge strips' growth after it made the ratio 4536.00 / 3054.24
-set target [dict create aspect_ratio 1.4852 chain_length 1600 lowest_layer Metal1 highest_layer TopMetal1 \
+# targets of the derivative's floorplan and test plan; the top's die is the 3:2 outline
+# fixed at the RTL freeze
+set target [dict create aspect_ratio 1.5 chain_length 1600 lowest_layer Metal1 highest_layer TopMetal1 \
   lane_highest_layer Metal5 clock_pin_window 5.0]
 set top_sides {
   valve_* east sense_* east step_strobe east core_clk east

@@ -13,8 +13,8 @@ VOLTS = 1.2
 BIN = 20000
 
 # shares of the static IR limit at the workload, in percent of the supply
-TOP_SHARE = 1.1
-LANE_SHARE = 0.5
+TOP_SHARE = 1.2
+LANE_SHARE = 0.4
 TOTAL_SHARE = 1.6
 
 LOAD_MASTER = "sg13g2_fill_2"

@@ -7,8 +7,9 @@ cells = 60000
 
 [limits]
 # 2% per rail at 1.25 times peak power is 1.6% at the workload, shared between the
-# levels: 1.1% here, from the taps to the lanes' pins and the hub's rails, and 0.5% in the lane
-ir_drop_pct = 1.1
+# levels: 1.2% here, from the taps to the lanes' pins and the hub's rails, and 0.4% in the
+# lane, whose own share measured 0.28% at most on the flat grid at the sign-off powers
+ir_drop_pct = 1.2
 
 [routing]
 # TopMetal2 belongs to the chip grid
@@ -87,3 +88,10 @@ max = 3
 [[goal]]
 figure = "bench_step_cycles"
 max = 320
+
+# outline fixed at the derivative's RTL freeze: 4,536.00 x 3,024.00 um, 3:2 at 62.4%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 13716500
+max = 13717300

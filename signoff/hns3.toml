@@ -132,26 +132,26 @@ to = ["u_hns.u_ring.reply_data"]
 reason = "read data, held stable while the acknowledge is high, and taken by the ring side on the synchronized acknowledge"
 
 # Six taps per rail from the chip grid, three on each of the north and south edges of
-# the 4536.00 by 3054.24 um die, each pair centred at W/6, W/2 and 5W/6 with VSS east
-# of VDD. A tap lands on its net's bar of the edge ring (VDD outer, y 1 to 28 um from
-# the edge, VSS inner, y 30 to 57.5 um) and stands here as three points across its width.
+# the 4536.00 by 3024.00 um die, each pair centred at W/6, W/2 and 5W/6 with VSS east
+# of VDD. A tap lands on its net's bar of the edge ring (VDD outer, y 1 to 20 um from
+# the edge, VSS inner, y 22 to 44.5 um) and stands here as three points across its width.
 [power]
 mode = "func"
 sources.VDD = [
-    ["TopMetal1", 706.00, 14.50], ["TopMetal1", 726.00, 14.50], ["TopMetal1", 746.00, 14.50],
-    ["TopMetal1", 2218.00, 14.50], ["TopMetal1", 2238.00, 14.50], ["TopMetal1", 2258.00, 14.50],
-    ["TopMetal1", 3730.00, 14.50], ["TopMetal1", 3750.00, 14.50], ["TopMetal1", 3770.00, 14.50],
-    ["TopMetal1", 706.00, 3039.74], ["TopMetal1", 726.00, 3039.74], ["TopMetal1", 746.00, 3039.74],
-    ["TopMetal1", 2218.00, 3039.74], ["TopMetal1", 2238.00, 3039.74], ["TopMetal1", 2258.00, 3039.74],
-    ["TopMetal1", 3730.00, 3039.74], ["TopMetal1", 3750.00, 3039.74], ["TopMetal1", 3770.00, 3039.74],
+    ["TopMetal1", 706.00, 10.50], ["TopMetal1", 726.00, 10.50], ["TopMetal1", 746.00, 10.50],
+    ["TopMetal1", 2218.00, 10.50], ["TopMetal1", 2238.00, 10.50], ["TopMetal1", 2258.00, 10.50],
+    ["TopMetal1", 3730.00, 10.50], ["TopMetal1", 3750.00, 10.50], ["TopMetal1", 3770.00, 10.50],
+    ["TopMetal1", 706.00, 3013.50], ["TopMetal1", 726.00, 3013.50], ["TopMetal1", 746.00, 3013.50],
+    ["TopMetal1", 2218.00, 3013.50], ["TopMetal1", 2238.00, 3013.50], ["TopMetal1", 2258.00, 3013.50],
+    ["TopMetal1", 3730.00, 3013.50], ["TopMetal1", 3750.00, 3013.50], ["TopMetal1", 3770.00, 3013.50],
 ]
 sources.VSS = [
-    ["TopMetal1", 766.00, 43.75], ["TopMetal1", 786.00, 43.75], ["TopMetal1", 806.00, 43.75],
-    ["TopMetal1", 2278.00, 43.75], ["TopMetal1", 2298.00, 43.75], ["TopMetal1", 2318.00, 43.75],
-    ["TopMetal1", 3790.00, 43.75], ["TopMetal1", 3810.00, 43.75], ["TopMetal1", 3830.00, 43.75],
-    ["TopMetal1", 766.00, 3010.49], ["TopMetal1", 786.00, 3010.49], ["TopMetal1", 806.00, 3010.49],
-    ["TopMetal1", 2278.00, 3010.49], ["TopMetal1", 2298.00, 3010.49], ["TopMetal1", 2318.00, 3010.49],
-    ["TopMetal1", 3790.00, 3010.49], ["TopMetal1", 3810.00, 3010.49], ["TopMetal1", 3830.00, 3010.49],
+    ["TopMetal1", 766.00, 33.25], ["TopMetal1", 786.00, 33.25], ["TopMetal1", 806.00, 33.25],
+    ["TopMetal1", 2278.00, 33.25], ["TopMetal1", 2298.00, 33.25], ["TopMetal1", 2318.00, 33.25],
+    ["TopMetal1", 3790.00, 33.25], ["TopMetal1", 3810.00, 33.25], ["TopMetal1", 3830.00, 33.25],
+    ["TopMetal1", 766.00, 2990.75], ["TopMetal1", 786.00, 2990.75], ["TopMetal1", 806.00, 2990.75],
+    ["TopMetal1", 2278.00, 2990.75], ["TopMetal1", 2298.00, 2990.75], ["TopMetal1", 2318.00, 2990.75],
+    ["TopMetal1", 3790.00, 2990.75], ["TopMetal1", 3810.00, 2990.75], ["TopMetal1", 3830.00, 2990.75],
 ]
 
 # the load stream's headers carry their own word counts

@@ -7,7 +7,7 @@ cells = 250000
 
 [limits]
 # the lane's share of the 1.6% at the workload, from its supply pins to its cells
-ir_drop_pct = 0.5
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "TopMetal1"

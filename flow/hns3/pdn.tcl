@@ -243,6 +243,22 @@ foreach edge {south north} {
     }
   }
 
+  # Metal5 under the VSS bar between the VDD bridges, which pass under it on that layer,
+  # joined to the bar by a TopVia1 array in each gap
+  if {$ring_vss_metal5} {
+    set swire [dict get $swires VSS]
+    lassign [mirrored $edge [expr {$vss_low + 1.0}] [expr {$vss_high - 1.0}]] gap_y0 gap_y1
+    set gap_x0 $core_x0
+    foreach centre [concat [dict get $strap_x VDD] [expr {$core_x1 + $half_bridge + $lane_space / double($dbu)}]] {
+      set gap_x1 [expr {min($core_x1, $centre - $half_bridge - $lane_space / double($dbu))}]
+      if {$gap_x1 - $gap_x0 > 4.0} {
+        odb::dbSBox_create $swire $m5 [um $gap_x0] $gap_y0 [um $gap_x1] $gap_y1 RING
+        incr ring_cuts [via_array $swire [um [expr {$gap_x0 + 0.5}]] $gap_y0 [um [expr {$gap_x1 - 0.5}]] $gap_y1]
+      }
+      set gap_x0 [expr {$centre + $half_bridge + $lane_space / double($dbu)}]
+    }
+  }
+
   foreach centre [dict get $strap_x VDD] {
     set swire [dict get $swires VDD]
     set x0 [um [expr {$centre - $half_bridge}]]

@@ -72,17 +72,19 @@ set pin_layer_ver Metal2
 # VDD outside and VSS inside, given as distances from the die edge in um. The VSS
 # straps end in their bar. Each VDD strap stops the stub gap short of the VSS bar,
 # widens to the bridge width and drops to a Metal5 bridge of that width, which passes
-# under the VSS bar into the VDD bar. Metal5 also runs under the whole VDD bar, joined
-# to it by TopVia1 arrays along its length, since the VSS bar leaves that layer to the
-# bridges. The bars carry the lanes' current from the taps along the strip, and the
-# hub's current to the hub column; their heights come from the sign-off drop analysis
-# of the top (runs/top.rst). At about 80 mA a tap (1.25 times the three-lane peak) a bar carries at most 40 mA each
-# way from its tap, under a third of 35% of the kit's DC limit at its height, and a
-# bridge about 10 mA, half of it at 30 um of Metal5. No metal of the grid is wider
-# than 30 um, above which the kit's rules ask for slits.
-set ring_vdd_bar {1.0 28.0}
-set ring_vss_bar {30.0 57.5}
+# under the VSS bar into the VDD bar. Metal5 also runs under the whole VDD bar, and
+# under the VSS bar between the bridges, joined to its bar by TopVia1 arrays. The bars
+# carry the lanes' current from the taps along the strip, and the hub's current to the
+# hub column; their heights fill the 49.14 um between the die edge and the lane bands
+# and come from the drop analysis of the top (runs/top.rst). At about 80 mA a tap
+# (1.25 times the three-lane peak) a bar carries at most 40 mA each way from its tap,
+# under half of 35% of the kit's DC limit at its height, and a bridge about 10 mA, half
+# of it at 30 um of Metal5. No metal of the grid is wider than 30 um, above which the
+# kit's rules ask for slits.
+set ring_vdd_bar {1.0 20.0}
+set ring_vss_bar {22.0 44.5}
 set ring_vdd_metal5 1
+set ring_vss_metal5 1
 set ring_bridge_width 30.0
 set ring_stub_gap 2.0
 set tap_centres {0.1666667 0.5 0.8333333}
