@@ -194,7 +194,12 @@ foreach master $sram_masters {
   lappend typical_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 set libs [dict create slow $slow_libs fast $fast_libs typical $typical_libs]
+
+# the standard cells as sign-off reads them, from the flow platform's Liberty
 foreach lib [dict get $libs $corner] {
+  if {[string match sg13g2_stdcell_* [file tail $lib]]} {
+    set lib $platform/lib/[file tail $lib]
+  }
   if {![string match hns3_lane* [file tail $lib]]} {
     read_liberty $lib
   }

@@ -1,40 +1,51 @@
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
-# Parasitics of one level, extracted from its database as sign-off extracts them, one SPEF
-# for each corner in the folder given
+# Layout of one level for the extraction below, as DEF and LEF in the folder given. The
+# router's own extraction serves only to find shorts and opens, which it refuses.
 if {[info exists ::env(FLAT_EXTRACT)]} {
-  define_corners slow fast
-  foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-  }
+  set dir $::env(FLAT_SPEF_DIR)
+  file mkdir $dir
   read_db $::env(FLAT_EXTRACT)
   read_wire_rc
   set allow [expr {[info exists ::env(FLAT_ALLOW_FAULTS)] && $::env(FLAT_ALLOW_FAULTS) ne ""}]
-  if {[catch {extract_signoff_corners $::env(FLAT_SPEF_DIR)} message]} {
+  if {[catch {extract_parasitics -ext_model_file $kit_rc_rules} message]} {
     if {!$allow || ![string match *RCX-0577* $message]} {
       error $message
     }
 
-    # Provisional parasitics of a layout that still has shorts or opens, which the
-    # extraction otherwise refuses. The file faulty beside them fails every session
-    # that reads them.
-    set dir $::env(FLAT_SPEF_DIR)
-    extract_parasitics -ext_model_file $kit_rc_rules -allow_connection_faults
-    write_spef $dir/nominal.spef
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-      exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $dir/nominal.spef > $dir/$corner.spef
-    }
+    # A layout that still has shorts or opens is extracted below all the same, for
+    # provisional figures. The file faulty beside them fails every session that reads them.
     set out [open $dir/faulty w]
     puts $out "$::env(FLAT_EXTRACT): $message"
     close $out
   }
+  write_def $dir/layout.def
+  write_lef $dir/layout.lef
+  puts "layout of $::env(FLAT_EXTRACT) in $dir"
+  exit 0
+}
+
+# Parasitics of one level as sign-off extracts them, one SPEF for each corner. This part
+# runs in OpenROAD, because the router's extraction gives a median net 6% more capacitance
+# than sign-off's OpenRCX on the same layout, which cost 20 to 35 ps on the lane's worst
+# paths. The technology and cell LEFs are sign-off's, the macros' those of the database.
+if {[info exists ::env(FLAT_RCX)]} {
+  set dir $::env(FLAT_RCX)
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef [lsort [glob -nocomplain $dir/layout_*.lef]] {
+    read_lef $lef
+  }
+  read_def $dir/layout.def
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_rc_rules
 
   # the kit's rules are nominal, which is the typical corner
-  file rename -force $::env(FLAT_SPEF_DIR)/nominal.spef $::env(FLAT_SPEF_DIR)/typical.spef
-  puts "parasitics of $::env(FLAT_EXTRACT) in $::env(FLAT_SPEF_DIR)"
+  write_spef $dir/typical.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $dir/typical.spef > $dir/$corner.spef
+  }
+  puts "parasitics of $dir/layout.def in $dir"
   exit 0
 }
 
@@ -76,7 +87,14 @@ foreach master $sram_masters {
   lappend typical_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 dict set libs typical $typical_libs
+
+# The standard cells are read from the flow platform's Liberty (revision 0.1.3), as sign-off
+# reads them. The kit's revision 0.1.4 gives their input pins a capacitance range, whose top
+# the late analysis takes, about 11% more load. The SRAM views are the kit's in both.
 foreach lib [dict get $libs $corner] {
+  if {[string match sg13g2_stdcell_* [file tail $lib]]} {
+    set lib $platform/lib/[file tail $lib]
+  }
   if {![string match hns3_lane* [file tail $lib]]} {
     read_liberty $lib
   }
@@ -84,9 +102,6 @@ foreach lib [dict get $libs $corner] {
 read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design hns3
-
-set ::clock_tree_built 1
-read_sdc $mode_sdc
 
 # a name as a pattern that matches only itself
 proc literal {name} {
@@ -109,11 +124,23 @@ if {[llength $lane_spefs] != 1 && [llength $lane_spefs] != [dict size $lanes]} {
   error "[llength $lane_spefs] lane parasitics files for [dict size $lanes] lanes"
 }
 
-read_spef $top_spef
-foreach index [lsort -integer [dict keys $lanes]] {
-  set spef [lindex $lane_spefs [expr {[llength $lane_spefs] == 1 ? 0 : $index}]]
-  read_spef -path [dict get $lanes $index] $spef
+proc read_parasitics {} {
+  global top_spef lane_spefs lanes
+  read_spef $top_spef
+  foreach index [lsort -integer [dict keys $lanes]] {
+    set spef [lindex $lane_spefs [expr {[llength $lane_spefs] == 1 ? 0 : $index}]]
+    read_spef -path [dict get $lanes $index] $spef
+  }
 }
+
+# The port budgets take the register nearest the mean clock arrival as their reference,
+# which needs the wires, so the parasitics come ahead of the constraints, as in sign-off.
+# They are read again after them, since a load that the constraints set is timed wrongly
+# until then.
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+read_parasitics
 
 # Every driver whose net has a load needs parasitics. Drivers left without them are
 # unconnected outputs, which the report lists too.
