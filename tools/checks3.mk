@@ -51,19 +51,24 @@ define copy_level3
   echo "$(1) of $$(date -r $(1).odb '+%F %T')" > $(2)/source; fi; cat $(2)/source
 endef
 
-# Parasitics of a level at each corner, extracted from its copy as sign-off extracts
-# them, and again whenever the copy is newer. $(1) folder. With FLAT_ALLOW_FAULTS=1 a
-# layout that still has shorts is extracted too, for figures that every check then
-# marks as failed.
+# Parasitics of a level at each corner, extracted from its copy as sign-off extracts them,
+# and again whenever the copy is newer. laypnr finds the layout's faults and writes it as DEF
+# and LEF, and OpenROAD's OpenRCX, which sign-off runs, extracts it: laypnr's own extraction
+# gave a median net 6% more capacitance. $(1) folder. With FLAT_ALLOW_FAULTS=1 a layout that
+# still has shorts is extracted too, for figures that every check then marks as failed.
 FLAT_ALLOW_FAULTS ?=
 
 define extract3
-@if [ -f $(1)/slow.spef -a -f $(1)/fast.spef -a -f $(1)/typical.spef -a $(1)/slow.spef -nt $(1)/layout.odb ]; then \
+@if [ -f $(1)/slow.spef -a -f $(1)/fast.spef -a -f $(1)/typical.spef -a -f $(1)/rcx.log -a $(1)/slow.spef -nt $(1)/layout.odb ]; then \
   echo "parasitics of $(1)/layout.odb"; else \
-  rm -f $(1)/*.spef $(1)/faulty; \
+  rm -f $(1)/*.spef $(1)/faulty $(1)/rcx.log $(1)/layout*.lef; \
   DESIGN_TOP=hns3_lane BUILD=$(LANE3) FLAT_EXTRACT=$(1)/layout.odb FLAT_SPEF_DIR=$(1) FLAT_ALLOW_FAULTS=$(FLAT_ALLOW_FAULTS) \
   laypnr -exit -no_init -no_splash -threads 4 -log $(1)/extract.log scripts/flat_timing.tcl > /dev/null \
-  || { tail -20 $(1)/extract.log; rm -f $(1)/*.spef; exit 1; }; tail -1 $(1)/extract.log; fi
+  || { tail -20 $(1)/extract.log; exit 1; }; \
+  DESIGN_TOP=hns3_lane BUILD=$(LANE3) FLAT_RCX=$(1) \
+  openroad -exit -no_init -no_splash -threads 4 -log $(1)/rcx.log scripts/flat_timing.tcl > /dev/null \
+  && grep -q "^parasitics of" $(1)/rcx.log || { tail -20 $(1)/rcx.log; rm -f $(1)/*.spef $(1)/rcx.log; exit 1; }; \
+  rm -f $(1)/layout.def; tail -1 $(1)/rcx.log; fi
 endef
 
 flat-parasitics:
