@@ -346,7 +346,7 @@ check or flow run that covers it. The flow runs marked as to come have not been 
        estimate is about 14 to 15 mm2.
      - minor
      - The outline comes from the released definition: 4,536.00 x 3,024.00 um, 13.72 mm2, 62.4%
-       at the freeze. After it the edge strips grew by 15.12 um each for the top's drop:
-       4,536.00 x 3,054.24 um, 13.85 mm2, 61.7% (specification, Change of the outline after the
-       freeze).
-     - ``runs/trial_synthesis3.rst`` and the floorplan check at the derivative's freeze.
+       at the freeze, and the layout keeps it. The top's grid fits its share of the drop inside
+       the 39.06 um edge strips (specification, Grid at the frozen outline).
+     - ``runs/trial_synthesis3.rst``, the floorplan check at 3:2 and the die area goal of the
+       top's sign-off run.

@@ -1406,12 +1406,12 @@ Hub at three lanes, cells after synthesis           26,323 (5,411 flip-flops)
 Hub, cell area with scan flip-flops                 534,243 um2
 Cell area, three lanes and hub (A)                  7,250,526 um2
 SRAM footprints with halos, 12 macros               1,953,636 um2
-Die (3:2 at the freeze, see below)                  4,536.00 x 3,054.24 um (13.85 mm2)
-Core, inside a margin of 10.08 um                   4,515.84 x 3,034.08 um
-Utilization at the floorplan                        61.7% (62.4% at the freeze)
+Die, 3:2                                            4,536.00 x 3,024.00 um (13.72 mm2)
+Core, inside a margin of 10.08 um                   4,515.84 x 3,003.84 um
+Utilization at the floorplan                        62.4%
 Lane band (lane die)                                4,193.28 x 975.24 um, 65.1% inside it
 Hub column                                          322.56 um wide, 55% inside it
-North and south edge strips                         54.18 um each (39.06 at the freeze)
+North and south edge strips                         39.06 um each
 ==================================================  ==========================
 
 This is far above the Statement of Work's estimate of under 6 mm2, which rests on 1.8 mm2 of cells
@@ -1464,27 +1464,28 @@ stand at the same x, so every lane's pins fall on the top's straps. A ring on To
 in the north and south edge strips spreads each tap's current over every strap, so that the lanes'
 Metal5 carries only their own cells' current. TopMetal1 carries no signal over a lane.
 
-Each edge strip holds two TopMetal1 bars along the core's width: VDD outside, 1 to 28 um from the
-die edge, with a 25 um Metal5 bar under it joined by TopVia1 arrays along its length, and VSS
-inside, 30 to 57.5 um. The VSS straps run into their bar; each VDD strap ends 2 um short of the VSS
-bar in a 30 um stub and drops to a 30 um Metal5 bridge under the VSS bar into the VDD bars. No
-grid metal is wider than 30 um, above which the kit's rules ask for slits.
+Each edge strip holds two TopMetal1 bars along the core's width: VDD outside, 1 to 20 um from the
+die edge, and VSS inside, 22 to 44.5 um. Metal5 runs under the whole VDD bar and under the VSS bar
+between the VDD bridges, each joined to its bar by TopVia1 arrays. The VSS straps run into their
+bar. Each VDD strap ends 2 um short of the VSS bar in a 30 um stub and drops to a 30 um Metal5
+bridge under the VSS bar into the VDD bar. No grid metal is wider than 30 um, above which the kit's
+rules ask for slits.
 
 The hub column's straps reach the taps only through the edge rings, from the 5W/6 taps about
 440 um west of it, and the ring carries the lanes' current along the strip as well, so the ring
-took the largest share of the top's drop: on the layout of the third round the hub's cells next to
-the ring already stood 9.3 mV (VDD) and 10.7 mV (VSS) below their rail of the 13.2 mV that 1.1%
-allows. The strips were therefore widened after the freeze (below). The hub column's TopMetal1
-straps are 28 um wide, on the same pitch and centres as the lanes' (the lanes' straps stay 10 um),
-and the via stacks to the hub's rails lie under them. The grid script stops if a strap of the hub
-lies off the drawn straps, or stands wider than its stub: a strap that only partly overlaps its
-twin is one conductor in the metal, but the sign-off run's drop analysis joined such twins at one
-end only and read 2.2 to 2.6% (``runs/top.rst``, third and fourth rounds).
+takes the largest share of the top's drop. The hub column's TopMetal1 straps are 28 um wide, on the
+same pitch and centres as the lanes' (the lanes' straps stay 10 um), and the via stacks to the hub's
+rails lie under them. The grid script stops if a strap of the hub lies off the drawn straps, or
+stands wider than its stub: a strap that only partly overlaps its twin is one conductor in the
+metal, but the sign-off run's drop analysis joined such twins at one end only and read 2.2 to 2.6%
+(``runs/top.rst``, third and fourth rounds).
 
 The static IR limit, 2% at 1.25 times peak power and therefore 1.6% at the workload, is shared
-between the levels, whose drops add: 1.1% in the top, from the taps along the straps to the lanes'
-pins and the hub's rails, and 0.5% in the lane, from its pins to its cells. Three lanes draw about
-three times the current of ``hns`` through the same six taps, about 80 mA a tap at 1.25 times peak.
+between the levels, whose drops add: 1.2% in the top, from the taps along the straps to the lanes'
+pins and the hub's rails, and 0.4% in the lane, from its pins to its cells. The shares follow the
+measured figures: on the flat grid at the sign-off powers the lane's own share stood at 0.28% at
+most, while the top's share binds inside the edge strips. Three lanes draw about three times the
+current of ``hns`` through the same six taps, about 80 mA a tap at 1.25 times peak.
 Electromigration therefore binds at the taps, the edge ring and the straps next to them, which are
 sized from that current and judged on the flat grid with every level's supply metal.
 
@@ -1526,16 +1527,22 @@ review row or a failing test, and each one names it. After placement, scan, the 
 the first full layouts stand at 71.6% inside a lane band and 67.65% over the top's core
 (``runs/checks3.rst``).
 
-Change of the outline after the freeze
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Grid at the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's static drop failed sign-off at 1.163% VDD and 1.283% VSS against its 1.1% share
-(``signoff-hns3-3``), and most of it arose in the edge rings, whose bars could not grow inside the
-49.14 um between the die edge and the lane bands; straps wider than 30 um need slits. Each edge
-strip therefore grows by 15.12 um, to 54.18 um, and the die to 4,536.00 x 3,054.24 um (13.85 mm2,
-1.0% more, aspect 1.4851 instead of 3:2), 61.7% utilization at the floorplan by the same
-definition. The lane bands, the hub column, the strap grid, the ports' edges and the taps' x
-positions are unchanged; the lanes move 15.12 um north, the taps' pins sit on the wider bars
-(``doc/integration.rst``). The RTL did not change. With the wider bars, Metal5 under the VDD bar
-and 28 um hub straps the sign-off drop analysis read 0.691% VDD and 0.901% VSS (``runs/top.rst``,
-fourth round). This outline is the one to lock.
+The top's first grid at this outline failed its share of the drop, then 1.1%, at 1.163% VDD and
+1.283% VSS (``signoff-hns3-3``), most of it in the edge rings. The grid now fits the frozen outline
+without a wider die. The bars fill the 49.14 um between the die edge and the lane bands, Metal5
+runs under both bars (under the VSS bar between the VDD bridges) and the hub's straps are 28 um
+wide. The drop with each lane at the 128.7 mW of its own run, solved as the sign-off run solves it:
+
+==============================================  ==============  ==============
+Grid at 4,536.00 x 3,024.00 um                  VDD             VSS
+==============================================  ==============  ==============
+Bars 22 and 17.5 um, no Metal5, hub straps 20   1.163%          1.283%
+Bars 19 and 22.5 um, Metal5 under both, 28      0.877%          0.888%
+==============================================  ==============  ==============
+
+Both worst points lie at the hub's clock root by the east edge at mid-height (``runs/top.rst``,
+fifth round). For a while the strips were widened to 54.18 um instead, which read 0.691% and
+0.901% on a die 30.24 um taller; that outline is no longer used.

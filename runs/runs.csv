@@ -63,3 +63,5 @@ signoff-hns3_lane-4,da5fd00,make signoff-hns3 on a new machine (lane level),3,12
 signoff-hns3-6,da5fd00,make signoff-hns3 on a new machine (top),3,26370,0.4064,0,0.0472,,0,13854033 die,"SIGNOFF PASS: 31 passed; mutants 26 of 30, control 19 of 20; ir 0.691%/0.901%; own checks all pass; 8,400 s for both levels"
 ci-11,8972a6f,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 4371 s, beside make signoff-hns3 (load above 15 on 15 cores)"
 ci-12,8b2dee9,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 3509 s, alone on this machine (slower than the one of ci-10, 1913 s)"
+top-f1,14d6f35,"signoff run --only power,ir on build/hns3 at the frozen outline",3,,,,,,,13716864 die,"top's cells 39.32 mW; ir 0.725% VDD, 0.678% VSS without the lanes' power (no run of the rebuilt lane yet); the project's estimate with the lanes at 128.7 mW: 0.877%, 0.888%"
+gap-lane,14d6f35,"signoff run signoff/hns3_lane.toml --only slack on the rebuilt lane",3,,0.2552,0,0.0891,,,,"the lane's own sign-off timing for the flat comparison (runs/flat_gap.rst)"

@@ -313,3 +313,47 @@ power,ir --out build/signoff/top-g``)::
 
 The flow rebuilt the same layout into ``build/hns3`` (DEF identical), which the fourth whole run
 judges.
+
+Fifth round: the grid at the frozen outline
+-------------------------------------------
+
+The outline goes back to the 4,536.00 x 3,024.00 um of the RTL freeze, with 39.06 um edge strips
+and the lanes at their freeze positions. The lane was not changed; its rebuild from the committed
+files gave views byte for byte equal to the committed ones.
+
+**Design.** The fourth round's variants on the frozen outline pointed at the bars and the hub's
+straps: 28 um hub straps alone took VDD from 1.16% to 1.10% and VSS from 1.28% to 1.22%, and a
+22.5 um VSS bar took VSS to 1.05%. Both bars cannot grow that far inside 49.14 um with the stubs
+and bridges, so the VDD bar, which has Metal5 under its whole length, gives up 3 um (19 um, 1 to
+20 um from the edge) and the VSS bar takes 22.5 um (22 to 44.5 um). Metal5 now also runs under the
+VSS bar between the VDD bridges, 0.6 um clear of them, joined to the bar by a TopVia1 array in each
+gap. The stubs keep 2.04 um between the VSS bar and the lanes' edge. The hub's straps stay 28 um,
+inside their 30 um stubs and bridges; no grid metal is wider than 30 um.
+
+**Estimate before routing.** The project's estimate (``scripts/hub_ir_variants.tcl`` on a database
+read from the layout's DEF with the sign-off run's LEFs, the taps as the sign-off configuration
+gives them) first reproduced the recorded run on its own layout, 0.69% VDD and 0.90% VSS on the
+taller die of ``signoff-hns3-6``. On the placed and clock-tree databases of the new grid, with the
+instance powers of that run, it read 0.72% and 0.73%, worst inside the middle lane band; that
+undercounts the hub, since the new clock tree's cells carry other names and took no power (29.0 of
+38.6 mW found).
+
+**Routed layout.** The flow built the grid with 345,876 TopVia1 cuts in the rings and routed with
+no overflow. The sign-off run's power and drop checks on it (``top-f1``, ``signoff run
+signoff/hns3.toml --only power,ir``) gave 39.32 mW for the top's cells and::
+
+    drop/VDD  pass  0.725 % (at most 1.2), 8.7 mV at clock_root5456 (4519.92, 1519.05)
+    drop/VSS  pass  0.67808 % (at most 1.2), 8.14 mV at clock_root5456 (4519.92, 1516.17)
+
+without the lanes' power, since no run of the rebuilt lane existed yet. The estimate with that
+run's instance powers equals these figures to the digit, and with each lane at 128.7 mW it reads:
+
+======================================================  ==========  ==========
+Grid at 4,536.00 x 3,024.00 um, lanes at 128.7 mW       VDD         VSS
+======================================================  ==========  ==========
+Bars 22 and 17.5 um, hub straps 20 (``signoff-hns3-4``) 1.163%      1.283%
+Bars 19 and 22.5 um, Metal5 under both, hub straps 28   0.877%      0.888%
+======================================================  ==========  ==========
+
+Both worst points are at the hub's clock root by the east edge at mid-height. One design met the
+share with 0.31% in hand, so no further variant was drawn.
