@@ -168,6 +168,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.key $(BUILD)/final.odb
 # Hand-off views in $(BUILD)/views: the GDS as sign-off reads it, the LEF abstract,
 # netlists with and without the physical cells, Liberty and SPEF at each corner and the
 # constraints of each mode. The LEF and the Liberty models are committed in views/.
+# The derivative's top adds the lane's netlists and SPEF, and its GDS holds the lanes.
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift mbist
@@ -176,19 +177,45 @@ VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(mode).sdc)
 COMMITTED_VIEWS := $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
 
-views: $(VIEW_FILES)
+-include tools/views3.mk
 
+ifeq ($(DESIGN_TOP),hns3)
+VIEW_FILES += $(addprefix $(VIEWS_DIR)/,$(LANE_VIEWS))
+
+# the lanes' layout from the lane's own GDS, over the copy that the top's stream took
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BUILD)/final.gds $(LANE_BUILD)/final.gds scripts/views_gds.py
+	mkdir -p $(VIEWS_DIR) $(BUILD)/logs
+	$(call run_views_gds,merge,$(BUILD)/final.gds $(LANE_BUILD)/final.gds $@,views_gds)
+
+# the lane's netlists and parasitics, as the lane's own views hold them
+$(addprefix $(VIEWS_DIR)/,$(LANE_VIEWS)): $(VIEWS_DIR)/%: $(LANE_BUILD)/views/%
+	mkdir -p $(VIEWS_DIR)
+	ln -f $< $@
+
+$(LANE_BUILD)/views/%:
+	@echo "views: no $@, which make views DESIGN=hns3_lane writes"; exit 1
+else
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	ln -f $< $@
+endif
+
+views: $(VIEW_FILES)
 
 # abstract and both netlists
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/views.tcl $(FLOW_SETTINGS)
 	$(call run_views,abstract)
 
-# one session for each corner's timing model and parasitics
+# One session for each corner's timing model and parasitics. The derivative's top takes
+# both levels' netlists and flat parasitics, which flat-parasitics extracts first.
+ifeq ($(DESIGN_TOP),hns3)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_FLAT_TOP)/%.spef $(VIEWS_FLAT_LANE)/%.spef $(BUILD)/final.odb \
+  flow/views.tcl scripts/flat_session.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+	$(call run_views,$*)
+else
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(SDC_FILES)
 	$(call run_views,$*)
+endif
 
 $(VIEWS_DIR)/sdc/%.sdc: $(BUILD)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(SDC_FILES)
 	$(call run_views,$*)
@@ -200,22 +227,36 @@ copy-views: views
 
 # The LEF's pins against the layout and the sign-off taps, then each Liberty model read
 # back against the block's own timing at its corner: one arc of each port group, the clock
-# insertion delays, and setup and hold of registered inputs. views-check-bad feeds each
-# check a bad view (one VDD pin shape moved 30 um, one slow output arc 10 ps late) and
-# passes only when both checks fail on them.
-.PHONY: views-check views-check-bad
+# insertion delays, and setup and hold of registered inputs. The derivative's top is read
+# back against flat timing of both levels, and its GDS against the lane's own GDS, the
+# routed DEF and the abstract. views-check-bad feeds each check a bad view (one VDD pin
+# shape moved 30 um, one slow output arc 10 ps late, one lane of the top's GDS moved 30 um)
+# and passes only when every check fails on its own. views-check-built reads the views as
+# they stand and remakes nothing, as in the sign-off run's copies of the build.
+.PHONY: views-check views-check-built views-check-bad
 # the output whose slow arcs views-check-bad makes late
 VIEWS_BAD_PIN := $(if $(filter hns3_lane,$(DESIGN_TOP)),sense_value[0],sense_tdata[0])
+
+define check_views
+python3 scripts/views_lef.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(BUILD)/final.def signoff/$(DESIGN_TOP).toml
+$(if $(filter hns3,$(DESIGN_TOP)),$(call run_views_gds,check,$(VIEWS_GDS_CHECK_FILES),views_gds_check))
+for corner in $(VIEW_CORNERS); do \
+  ( export VIEWS_CORNER=$$corner; $(call run_check,views_timing,views_timing_$$corner) ) || exit 1; \
+done
+endef
+
 views-check: views
-	python3 scripts/views_lef.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(BUILD)/final.def signoff/$(DESIGN_TOP).toml
-	for corner in $(VIEW_CORNERS); do \
-	  ( export VIEWS_CORNER=$$corner; $(call run_check,views_timing,views_timing_$$corner) ) || exit 1; \
-	done
+	$(check_views)
+
+views-check-built:
+	$(check_views)
+
+# the first VDD pin shape of an abstract moved 30 um east
+move_vdd_shape = awk '/PIN VDD/ { inside = 1 } inside && /^ *RECT/ && !moved { $$2 += 30; $$4 += 30; moved = 1 } { print }'
 
 views-check-bad: views
 	mkdir -p $(BUILD)/views_bad
-	awk '/PIN VDD/ { inside = 1 } inside && /^ *RECT/ && !moved { $$2 += 30; $$4 += 30; moved = 1 } { print }' \
-	  $(VIEWS_DIR)/$(DESIGN_TOP).lef > $(BUILD)/views_bad/$(DESIGN_TOP).lef
+	$(move_vdd_shape) $(VIEWS_DIR)/$(DESIGN_TOP).lef > $(BUILD)/views_bad/$(DESIGN_TOP).lef
 	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP).lef $(BUILD)/views_bad/$(DESIGN_TOP).lef
 	! python3 scripts/views_lef.py $(BUILD)/views_bad/$(DESIGN_TOP).lef $(BUILD)/final.def signoff/$(DESIGN_TOP).toml
 	awk 'index($$0, "pin(\"$(VIEWS_BAD_PIN)\")") { inside = 1 } inside && /^    }/ { inside = 0 } \
@@ -225,6 +266,10 @@ views-check-bad: views
 	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(BUILD)/views_bad/$(DESIGN_TOP)_slow.lib
 	! ( export VIEWS_CORNER=slow VIEWS_LIB=$(BUILD)/views_bad/$(DESIGN_TOP)_slow.lib; \
 	  $(call run_check,views_timing,views_timing_bad) )
+ifeq ($(DESIGN_TOP),hns3)
+	$(call run_views_gds,shift-lane,$(VIEWS_DIR)/$(DESIGN_TOP).gds $(BUILD)/views_bad/$(DESIGN_TOP).gds,views_gds_shift)
+	! ( $(call run_views_gds,check,$(BUILD)/views_bad/$(DESIGN_TOP).gds $(wordlist 2,4,$(VIEWS_GDS_CHECK_FILES)),views_gds_bad) )
+endif
 
 # checks
 CHECK_STAGE ?= place
@@ -283,8 +328,16 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 # the README's picture, the routed layout at 800 pixels and 32 colours
 README_PICTURE := $(if $(filter hns,$(DESIGN_TOP)),runs/route.png,runs/route_$(DESIGN_TOP).png)
 
+ifeq ($(DESIGN_TOP),hns3)
+# the derivative's structure: lane outlines and names, the hub's cells, the rings' bars and the taps
+readme-picture: $(BUILD)/final.def
+	klayout -zz -r scripts/picture3.py -rd def=$(BUILD)/final.def \
+	  -rd lef=$(PLATFORM_LEF)/sg13g2_stdcell.lef,$(firstword $(MACRO_LEFS)) -rd out=$(BUILD)/structure.png -rd width=1600
+	convert $(BUILD)/structure.png -resize 800x -colors 32 PNG8:$(README_PICTURE)
+else
 readme-picture: picture
 	convert $(BUILD)/$(PICTURE_STAGE).png -resize 800x -colors 32 PNG8:$(README_PICTURE)
+endif
 
 equivalence: $(BUILD)/synth.v
 	$(run_equivalence)
@@ -298,8 +351,8 @@ early: $(BUILD)/synth.v
 # make signoff judges every level of both products: the released block hns, then the
 # derivative's lane and top, in that order, since the top's levels check reads the lane's run.
 OWN_CHECKS_hns := check-floorplan clock-check typical-timing views-check em-check em-check-signoff scan-check x-check bist-fault converge-check
-OWN_CHECKS_hns3_lane := views-check
-OWN_CHECKS_hns3 := check-floorplan3 check-floorplan3-bad flat-timing flat-timing-bad flat-clock flat-clock-bad \
+OWN_CHECKS_hns3_lane := views-check views-check-bad
+OWN_CHECKS_hns3 := views-check views-check-bad check-floorplan3 check-floorplan3-bad flat-timing flat-timing-bad flat-clock flat-clock-bad \
   typical-timing3 typical-timing3-bad flat-em flat-em-bad scan-check3 scan-check3-broken x-check3 x-check3-bad \
   bist-fault3 bist-fault3-bad converge-check
 OWN_CHECKS := $(OWN_CHECKS_$(DESIGN_TOP))
@@ -314,13 +367,16 @@ signoff:
 signoff-hns:
 	$(MAKE) --no-print-directory DESIGN=hns BUILD=build/hns signoff-level
 
+# flags of the derivative's whole runs; a release run gives --record --release
+HNS3_SIGNOFF_FLAGS ?=
+
 signoff-hns3:
-	$(MAKE) --no-print-directory DESIGN=hns3_lane BUILD=build/hns3_lane signoff-level; lane=$$?; \
-	  $(MAKE) --no-print-directory DESIGN=hns3 BUILD=build/hns3 signoff-level; top=$$?; \
+	$(MAKE) --no-print-directory DESIGN=hns3_lane BUILD=build/hns3_lane SIGNOFF_FLAGS="$(HNS3_SIGNOFF_FLAGS)" signoff-level; lane=$$?; \
+	  $(MAKE) --no-print-directory DESIGN=hns3 BUILD=build/hns3 SIGNOFF_FLAGS="$(HNS3_SIGNOFF_FLAGS)" signoff-level; top=$$?; \
 	  echo "signoff-hns3: hns3_lane exit $$lane, hns3 exit $$top"; test $$lane -eq 0 -a $$top -eq 0
 
 signoff-level: finish views
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out build/signoff/$(DESIGN_TOP); \
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP); \
 	  status=$$?; failed=""; \
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  echo "own checks failed:$${failed:- none}"; test $$status -eq 0 -a -z "$$failed"

@@ -177,41 +177,118 @@ arcs' read-back on ``pair3``.
 Three-lane derivative
 =====================
 
-The derivative ``hns3`` is integrated like ``hns``, with the differences below. Its views are
-written by ``make views DESIGN=hns3`` into ``build/hns3/views/`` (GDS with the three lanes' layouts,
-LEF, Liberty and SPEF per corner, netlists, SDC per mode). They are not committed, and the lane's
-LEF and Liberty in ``views/hns3_lane*`` serve only the top's own flow.
+The derivative ``hns3`` is a hard block of 4,536.00 x 3,024.00 um in IHP SG13G2. Three hardened
+copies of the lane ``hns3_lane`` lie in bands stacked north to south, each with its four kit SRAMs,
+and the hub column holds the stream ports, the register ring and the BIST controller at the east
+edge. It uses Metal1 to TopMetal1 and has no shape on TopMetal2, which is left to the chip grid.
+It is integrated like ``hns``, with the differences below.
 
-The outline is 4,536.00 x 3,054.24 um (3,024.00 um high at the RTL freeze; the edge strips grew
-for the top's drop, ``doc/spec.rst``). The top ports, their edges, clocks and budgets are those of
-``hns`` with two exceptions. core_clk stands on the east edge beside the middle lane band
-(y about 1,527 um), and scan_in and scan_out are 45 bits wide, one bit a chain: bits 0 to 38 are
-the lanes' chains (lane k on 13k to 13k + 12), 39 to 43 the hub's core chains, all on core_clk, and
-44 the ring_clk chain. core_clk and ring_clk are clock pins (USE CLOCK) in the LEF.
+Views of the derivative
+-----------------------
 
-Each rail has six pins on TopMetal1 on the edge ring, three on each of the north and south edges.
+``make views DESIGN=hns3`` writes every view to ``build/hns3/views/`` from the routed top
+``build/hns3/final.odb`` and the lane's views in ``build/hns3_lane/views/``, which ``make views
+DESIGN=hns3_lane`` writes first. The LEF abstract and the three Liberty models are also committed
+in ``views/`` (``make copy-views DESIGN=hns3``), and sign-off checks that they equal a fresh build.
 
-======  ==================================  =====================  ==========================
-Net     x of the pin (um)                   y (um)                 Size (um)
-======  ==================================  =====================  ==========================
-VDD     696 to 756, 2,208 to 2,268,         1 to 28 and            60 x 27
-        3,720 to 3,780                      3,026.24 to 3,053.24
-VSS     756 to 816, 2,268 to 2,328,         30 to 57.5 and         60 x 27.5
-        3,780 to 3,840                      2,996.74 to 3,024.24
-======  ==================================  =====================  ==========================
+==============================  ===============================================================
+File                            Contents
+==============================  ===============================================================
+``hns3.gds``                    layout of the whole block: the top with filler cells, and each lane with its cells and SRAMs
+``hns3.lef``                    abstract: pins, core_clk and ring_clk as clock pins, and obstructions over the die on Metal1 to TopMetal1
+``hns3.v``                      routed netlist of the top without fill and antenna cells, each lane an instance of ``hns3_lane``
+``hns3_physical.v``             routed netlist of the top with every cell and the supply connections
+``hns3_lane.v``                 routed netlist of the lane without fill and antenna cells
+``hns3_lane_physical.v``        routed netlist of the lane with every cell and the supply connections
+``hns3_slow.lib``               timing model at 1.08 V, 125 C
+``hns3_typical.lib``            timing model at 1.20 V, 25 C
+``hns3_fast.lib``               timing model at 1.32 V, -40 C
+``hns3_CORNER.spef``            parasitics of the top's nets for each model
+``hns3_lane_CORNER.spef``       parasitics of one lane for each model, to be read on every lane instance
+``sdc/MODE.sdc``                constraints of func, shift and mbist, resolved on the routed top netlist
+==============================  ===============================================================
 
-The chip grid must land on all twelve. With three lanes the block draws about three times the
-current of ``hns``, about 80 mA a tap at 1.25 times peak. The block's own drop takes 1.1% in the
-top and 0.5% in a lane of the 1.6% at the workload, so the chip grid's share up to the taps is
-the same as for ``hns`` only if the block stays inside its shares (``runs/em3.rst`` gives the flat
-figures). TopMetal2 belongs to the chip grid. The top routes signals on TopMetal1 in the hub column
-only, never over a lane.
+The top's own GDS holds the lane as it stood when the top was streamed. The view takes the lane's
+cells from ``build/hns3_lane/final.gds`` instead, so that the GDS holds the lane that the lane's
+netlists and parasitics describe, and the merge stops if a kit cell or via differs between the two
+files. ``make views-check DESIGN=hns3`` reads the GDS back: its outline is the abstract's, every
+pin of the abstract has a label, each lane lies where the routed DEF places it, and the lane cell
+equals the lane's own GDS.
 
-In shift, core_rst_n bypasses every reset synchronizer; the tester drives it within 2 ns of
+The models are written from the session that flat timing uses, one corner a session: the routed
+netlists of the top and the lane linked as one design, the flow platform's cell Liberty and the
+kit's SRAM Liberty, which sign-off reads, and both levels' parasitics extracted by OpenRCX, the
+lane's on each of the three lanes. The constraints are those of func without the port driving
+cells. The clock tree paths therefore include the lanes' own trees, and the scan ports of chains 0
+to 38 are timed to and from the lanes' own flip-flops. ``hns3_CORNER.spef`` is the top's SPEF of that
+session. ``make views-check DESIGN=hns3`` reads each model back against flat timing at its corner,
+and each of the 50 figures of a corner must lie within 5 ps of the model. The hand-off views of
+``hns`` and of the lane are written on the router's own extraction with the kit's cell Liberty, as
+released. Inside the lane that reads up to 0.26 ns of setup worse than sign-off does
+(``runs/flat_gap.rst``); what it does to the hold arcs at the lane's ports was not measured.
+
+Pins of the derivative
+----------------------
+
+===================================================  ============================  ===========================
+Ports                                                Edge                          Clock and external delay
+===================================================  ============================  ===========================
+valve_*                                              east, y 1,776 to 1,832 um     core_clk, 5.1 ns
+step_strobe                                          east, y = 1,527 um            core_clk, 5.1 ns
+core_clk                                             east, y = 1,515 um            clock, 7.8125 ns
+sense_*                                              east, y 1,192 to 1,248 um     core_clk, 5.1 ns
+load_*                                               north, x 4,209 to 4,371 um    core_clk, 3.5 ns
+ring_*, mbist_*, scan_in[44], scan_out[44]           south, x 4,367 to 4,524 um    ring_clk, 16 ns
+core_rst_n, test_mode, scan_en, scan_*[43:0]         south, x 4,208 to 4,367 um    core_clk, 16 ns (shift)
+===================================================  ============================  ===========================
+
+The signal pins lie on Metal3 at the east edge and on Metal2 at the north and south edges. Each
+figure is the external delay left to the neighbour on both input and output, with a sg13g2_buf_4
+driver and 20 fF of load at every port, as for ``hns``. core_clk enters beside the middle lane band
+and feeds the three lanes' clock pins and the hub. scan_in and scan_out are 45 bits wide, one bit a
+chain. Bits 0 to 38 are the lanes' chains (lane k on 13k to 13k + 12), 39 to 43 the hub's core
+chains, all on core_clk, and bit 44 the ring_clk chain.
+
+In shift, core_rst_n bypasses every reset synchronizer. The tester drives it within 2 ns of
 core_clk's edge (an input delay of 0 to 2 ns against the shift clock), and it is timed for recovery
 and removal at every flip-flop. In func and mbist it keeps the crossing bound of 7.8 ns, as in
 ``hns``.
 
-The sign-off command times the top against the lane's Liberty, so the top's Liberty holds the
-lanes' arcs only as far as their views do. Flat timing across both levels is the project's own
-check (``make flat-timing DESIGN=hns3``, ``runs/checks3.rst``).
+=========  ===========================  ===============================================
+Clock      Period                       Earliest to latest register, slow / typ / fast
+=========  ===========================  ===============================================
+core_clk   7.8125 ns (func, mbist)      2.18-2.61 / 1.43-1.72 / 1.00-1.23 ns
+ring_clk   40 ns                        0.39-0.41 / 0.24-0.26 / 0.17-0.18 ns
+=========  ===========================  ===============================================
+
+The insertion delays are those of flat timing in the models' read-back, over the registers of the
+hub and of all three lanes, and they move with the layout. The models' clock tree paths agree
+with them within 3 ps.
+
+Power of the derivative
+-----------------------
+
+VDD and VSS each have six pins on TopMetal1, three on each of the north and south edges. Each pin
+is a landing on the net's bar of the edge ring, which runs along the whole edge (VDD outside, 1.0
+to 20.0 um from the die edge, VSS inside, 22.0 to 44.5 um). The pins of a tap pair are centred on
+W/6, W/2 and 5W/6 of the die width, VDD west of the centre and VSS east of it.
+
+======  =============================================  ================================  ===========
+Net     x of the pins (um)                             y (um)                            Size (um)
+======  =============================================  ================================  ===========
+VDD     696 to 756, 2,208 to 2,268, 3,720 to 3,780     1 to 20 and 3,004 to 3,023        60 x 19
+VSS     756 to 816, 2,268 to 2,328, 3,780 to 3,840     22 to 44.5 and 2,979.5 to 3,002   60 x 22.5
+======  =============================================  ================================  ===========
+
+The chip grid must land on all twelve. The sign-off drop analysis feeds each pin at three points
+20 um apart across its width, on the middle of its bar. With three lanes the block draws about
+three times the current of ``hns``, about 80 mA a tap at 1.25 times peak power. The drops of the
+top and the lanes add to the chip grid's (``runs/em3.rst`` gives the flat figures).
+
+TopMetal2 is free over the whole block and belongs to the chip grid. The top routes signals on
+TopMetal1 in the hub column only, never over a lane, and the LEF obstructs Metal1 to TopMetal1
+over the die, so a top routes over the block on TopMetal2 alone.
+
+The sign-off command times the top against the lane's Liberty, so the top's models hold the lanes'
+arcs only as far as the lane's views do. Flat timing across both levels is the project's own check
+(``make flat-timing DESIGN=hns3``, ``runs/checks3.rst``).

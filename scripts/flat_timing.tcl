@@ -81,66 +81,12 @@ foreach spef [lsort -unique [list $top_spef {*}$lane_spefs]] {
 
 # One corner a session, and one mode. The lane is read as its routed netlist, not as
 # its timing model, so that every level's cells are timed.
-set libs [dict create slow $slow_libs fast $fast_libs]
-set typical_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach master $sram_masters {
-  lappend typical_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
-}
-dict set libs typical $typical_libs
+set flat_srams $sram_masters
+source [file join [file dirname [file normalize [info script]]] flat_session.tcl]
 
-# The standard cells are read from the flow platform's Liberty (revision 0.1.3), as sign-off
-# reads them. The kit's revision 0.1.4 gives their input pins a capacitance range, whose top
-# the late analysis takes, about 11% more load. The SRAM views are the kit's in both.
-foreach lib [dict get $libs $corner] {
-  if {[string match sg13g2_stdcell_* [file tail $lib]]} {
-    set lib $platform/lib/[file tail $lib]
-  }
-  if {![string match hns3_lane* [file tail $lib]]} {
-    read_liberty $lib
-  }
-}
-read_verilog $lane_netlist
-read_verilog $top_netlist
-link_design hns3
-
-# a name as a pattern that matches only itself
-proc literal {name} {
-  string map {[ \\[ ] \\] * \\* ? \\?} $name
-}
-
-# lane instances by index, each with its own copy of the lane's parasitics
-set lanes [dict create]
-foreach inst [get_cells * -filter "ref_name == hns3_lane"] {
-  if {![regexp {lane\[([0-9]+)\]} [get_full_name $inst] -> index]} {
-    error "lane instance [get_full_name $inst] has no index"
-  }
-  dict set lanes $index [get_full_name $inst]
-  if {![llength [get_cells -quiet [literal [get_full_name $inst]]/*]]} {
-    error "lane instance [get_full_name $inst] holds no cells"
-  }
-}
 result lanes [expr {[dict size $lanes] == 3}] "[dict size $lanes] instances of hns3_lane: [dict values $lanes]"
-if {[llength $lane_spefs] != 1 && [llength $lane_spefs] != [dict size $lanes]} {
-  error "[llength $lane_spefs] lane parasitics files for [dict size $lanes] lanes"
-}
 
-proc read_parasitics {} {
-  global top_spef lane_spefs lanes
-  read_spef $top_spef
-  foreach index [lsort -integer [dict keys $lanes]] {
-    set spef [lindex $lane_spefs [expr {[llength $lane_spefs] == 1 ? 0 : $index}]]
-    read_spef -path [dict get $lanes $index] $spef
-  }
-}
-
-# The port budgets take the register nearest the mean clock arrival as their reference,
-# which needs the wires, so the parasitics come ahead of the constraints, as in sign-off.
-# They are read again after them, since a load that the constraints set is timed wrongly
-# until then.
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $mode_sdc
-read_parasitics
+read_constraints $mode_sdc
 
 # Every driver whose net has a load needs parasitics. Drivers left without them are
 # unconnected outputs, which the report lists too.

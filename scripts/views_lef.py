@@ -7,10 +7,10 @@ from pathlib import Path
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 # For each level with views: pin sides and layers of the floorplan, as the integration
-# notes and the specification give them; whether each supply pin shape holds one tap point
-# of the sign-off grid analysis or several (a lane's full-height straps); and the layers that
-# hold only supply pins, which the level above draws over again, so the abstract leaves them
-# without an obstruction.
+# notes and the specification give them; how many tap points of the sign-off grid analysis
+# each supply pin shape holds (None for at least one, as on a lane's full-height straps); and
+# the layers that hold only supply pins, which the level above draws over again, so the
+# abstract leaves them without an obstruction.
 LEVELS = {
     "hns": {
         "sides": [
@@ -18,13 +18,22 @@ LEVELS = {
             (re.compile(r"^load_"), "north", "Metal2"),
             (re.compile(r"."), "south", "Metal2"),
         ],
-        "taps_per_shape": "one",
+        "taps_per_shape": 1,
         "open_layers": [],
     },
     "hns3_lane": {
         "sides": [(re.compile(r"."), "east", "Metal3")],
-        "taps_per_shape": "some",
+        "taps_per_shape": None,
         "open_layers": ["TopMetal1"],
+    },
+    "hns3": {
+        "sides": [
+            (re.compile(r"^(valve_|sense_|step_strobe|core_clk$)"), "east", "Metal3"),
+            (re.compile(r"^load_"), "north", "Metal2"),
+            (re.compile(r"."), "south", "Metal2"),
+        ],
+        "taps_per_shape": 3,
+        "open_layers": [],
     },
 }
 
@@ -140,7 +149,7 @@ def main():
                 failures.append(f"pin {net}: tap point ({x}, {y}) on {layer} lies in {len(holding)} pin shapes")
         for box in shapes:
             held = [point for point in points if box[0] <= point[1] <= box[2] and box[1] <= point[2] <= box[3]]
-            if len(held) != 1 if level["taps_per_shape"] == "one" else not held:
+            if not held if level["taps_per_shape"] is None else len(held) != level["taps_per_shape"]:
                 failures.append(f"pin {net}: shape {box} holds {len(held)} tap points")
         taps += len(ports)
         print(f"views_lef: {net} has {len(ports)} ports, {len(shapes)} TopMetal1 shapes, {len(points)} tap points")

@@ -133,23 +133,43 @@ proc model_arc {model pin related type early} {
   error "no $type arc of $pin from $related in the model"
 }
 
-# corner libraries, layout, the model's own constraints and this corner's parasitics
-set typical_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach master $sram_masters {
-  lappend typical_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+if {$design eq "hns3"} {
+
+  # The derivative's top is read back against flat timing of both levels, on the design
+  # that its models were written from: each level's routed netlist and OpenRCX parasitics,
+  # the lane's on every lane instance, and the platform's cell Liberty.
+  set flat_srams $::env(VIEWS_FLAT_MACROS)
+  set top_netlist $::env(VIEWS_FLAT_TOP)/layout.v
+  set lane_netlist $::env(VIEWS_FLAT_LANE)/layout.v
+  set top_spef $::env(VIEWS_FLAT_TOP)/$corner.spef
+  set lane_spefs [list $::env(VIEWS_FLAT_LANE)/$corner.spef]
+  source [file join [file dirname [file normalize [info script]]] flat_session.tcl]
+  if {[dict size $lanes] != 3} {
+    error "[dict size $lanes] instances of hns3_lane"
+  }
+  read_constraints $build_dir/views_sdc/$corner/[file tail $sdc_file]
+  puts "flat: [dict size $lanes] lanes of $lane_netlist with $top_spef and $lane_spefs"
+
+} else {
+
+  # corner libraries, layout, the model's own constraints and this corner's parasitics
+  set typical_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+  foreach master $sram_masters {
+    lappend typical_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+  }
+  set libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
+  foreach lib [dict get $libs $corner] {
+    read_liberty $lib
+  }
+  read_db $build_dir/final.odb
+  set ::clock_tree_built 1
+  read_sdc $build_dir/views_sdc/$corner/[file tail $sdc_file]
+  set spef $views_dir/${design}_$corner.spef
+  if {[info exists ::env(VIEWS_SPEF)]} {
+    set spef [file normalize $::env(VIEWS_SPEF)]
+  }
+  read_spef $spef
 }
-set libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
-foreach lib [dict get $libs $corner] {
-  read_liberty $lib
-}
-read_db $build_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $build_dir/views_sdc/$corner/[file tail $sdc_file]
-set spef $views_dir/${design}_$corner.spef
-if {[info exists ::env(VIEWS_SPEF)]} {
-  set spef [file normalize $::env(VIEWS_SPEF)]
-}
-read_spef $spef
 
 # The model's setup and hold keep the derates for on-chip variation, while its
 # delay arcs leave them to the next level, which derates the model's delays
@@ -242,6 +262,16 @@ if {$design eq "hns3_lane"} {
   set clocks {core_clk}
   set outputs {{sense_valid core_clk} {{sense_value[0]} core_clk} {{ring_out[0]} core_clk} {bist_done core_clk}
     {{scan_out[0]} core_clk {min}}}
+} elseif {$design eq "hns3"} {
+  # scan bits 0 and 26 run through lanes 0 and 2, bit 39 through the hub
+  set inputs {{{valve_tdata[0]} core_clk {setup hold}} {load_tvalid core_clk {setup hold}}
+    {{ring_in_data[0]} ring_clk {setup hold}} {{scan_in[0]} core_clk {hold}} {{scan_in[26]} core_clk {hold}}
+    {{scan_in[39]} core_clk {hold}}}
+  set resets {core_rst_n core_clk ring_rst_n ring_clk}
+  set clocks {core_clk ring_clk}
+  set outputs {{{sense_tdata[0]} core_clk} {load_tready core_clk} {{ring_out_data[0]} ring_clk}
+    {mbist_done ring_clk} {mbist_fail ring_clk} {{scan_out[0]} core_clk {min}} {{scan_out[26]} core_clk {min}}
+    {{scan_out[39]} core_clk {min}}}
 } else {
   set inputs {{{valve_tdata[0]} core_clk {setup hold}} {load_tvalid core_clk {setup hold}}
     {{ring_in_data[0]} ring_clk {setup hold}} {{scan_in[0]} core_clk {hold}}}

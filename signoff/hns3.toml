@@ -164,3 +164,94 @@ reason = "a load command gives its word count in its header, so the load port ig
 # rules took over 16 GB and half an hour on the one-lane die, a fifth of this one
 [decks]
 extra_rules = false
+
+# hand-off views committed in views/, equal to those that make views writes
+[[rebuilt]]
+committed = "views/hns3.lef"
+built = "$build/views/hns3.lef"
+
+[[rebuilt]]
+committed = "views/hns3_slow.lib"
+built = "$build/views/hns3_slow.lib"
+
+[[rebuilt]]
+committed = "views/hns3_typical.lib"
+built = "$build/views/hns3_typical.lib"
+
+[[rebuilt]]
+committed = "views/hns3_fast.lib"
+built = "$build/views/hns3_fast.lib"
+
+# Own checks of the derivative, each fed one bad input in the copy. Their commands read the
+# saved files of both levels as they stand, so that no stage is remade there.
+[[fault]]
+name = "views_vdd_shape"
+build = "make fault-views-lef DESIGN=hns3 BUILD=$build"
+command = "make views-check-built DESIGN=hns3 BUILD=$build LANE_BUILD=$lane_build"
+says = "check views_lef: FAIL"
+needs = ["$build/final.def", "$build/final.v", "$lane_build/final.v", "$lane_build/final.gds", "$build/views/hns3.gds", "$build/views/hns3.lef", "$build/views/hns3_*.lib", "$build/views/hns3_*.spef"]
+
+[[fault]]
+name = "lane_off_band"
+build = "make fault-lane-band DESIGN=hns3 BUILD=$build TOP3=$build LANE3=$lane_build"
+command = "make check-floorplan3 DESIGN=hns3 TOP3=$build LANE3=$lane_build"
+says = "check lane_1: FAIL"
+needs = ["$build/final.odb", "$lane_build/final.odb"]
+
+[[fault]]
+name = "flat_lane_wire"
+build = "make fault-flat-spef DESIGN=hns3 TOP3=$build LANE3=$lane_build"
+command = "make flat-timing DESIGN=hns3 TOP3=$build LANE3=$lane_build"
+says = "check func_slow_setup: FAIL"
+needs = ["$build/final.odb", "$build/final.v", "$lane_build/final.odb", "$lane_build/final.v"]
+
+[[fault]]
+name = "flat_lane_clock_pin"
+build = "make fault-flat-clock DESIGN=hns3 TOP3=$build LANE3=$lane_build"
+command = "make flat-clock DESIGN=hns3 TOP3=$build LANE3=$lane_build"
+says = "check core_clk_slow_lane2_to_pin: FAIL"
+needs = ["$build/final.odb", "$build/final.v", "$lane_build/final.odb", "$lane_build/final.v"]
+
+[[fault]]
+name = "typical_lane_period"
+build = "make fault-typical-period DESIGN=hns3 BUILD=$build"
+command = "make typical-timing3 DESIGN=hns3 TOP3=$build LANE3=$lane_build"
+says = "check typical_func_setup: FAIL"
+needs = ["$build/final.odb", "$build/final.v", "$lane_build/final.odb", "$lane_build/final.v"]
+
+[[fault]]
+name = "skid_count_reset3"
+build = "make fault-skid-count DESIGN=hns3 BUILD=$build"
+command = "make x-check3 DESIGN=hns3 BUILD=$build LANE3_BUILD=$lane_build"
+says = "x-check FAIL"
+needs = ["$build/final.v", "$lane_build/final.v"]
+
+[[fault]]
+name = "lane_bist_compare"
+build = "make fault-lane-bist DESIGN=hns3 BUILD=$build LANE3_BUILD=$lane_build"
+command = "make bist-fault3 DESIGN=hns3 BUILD=$build LANE3_BUILD=$lane_build"
+says = "bist-fault FAIL"
+needs = ["$build/final.v", "$lane_build/final.v"]
+
+[[fault]]
+name = "lane_scan_chain_skip"
+build = "make fault-lane-scan DESIGN=hns3 BUILD=$build LANE3_BUILD=$lane_build"
+command = "make scan-check3 DESIGN=hns3 BUILD=$build LANE3_BUILD=$lane_build"
+says = "scan check FAILED: 1 lane scan flip-flops are in no lane chain"
+needs = ["$build/final.v", "$lane_build/final.v"]
+
+[[fault]]
+name = "converge_no_pairs3"
+patch = "tests/faults/converge_no_pairs.patch"
+command = "make converge-check DESIGN=hns3"
+says = "FAIL workload"
+
+# The flat grid takes each level's instance powers from its sign-off run, which exist only
+# after that run, so this fault waits for a release run.
+[[fault]]
+name = "flat_em_power"
+build = "make fault-em-power3 DESIGN=hns3"
+command = "make flat-em DESIGN=hns3 EM3_TOP_DEF=$build/final.def EM3_LANE_DEF=$lane_build/final.def"
+says = "segments over the limit"
+needs = ["$build/final.def", "$lane_build/final.def", "build/signoff/hns3/power/instances.tsv", "build/signoff/hns3_lane/power/instances.tsv"]
+release = true

@@ -227,3 +227,12 @@ reason = "registers that the name-based comparison cannot pair (per-entry clock-
 # a block of over 10,000 cells is judged by the main rules, as the released block was
 [decks]
 extra_rules = false
+
+# The views check, fed one bad input in the copy. Its command reads the saved views as they
+# stand, so that no stage is remade there.
+[[fault]]
+name = "views_vdd_shape"
+build = "make fault-views-lef DESIGN=hns3_lane BUILD=$build"
+command = "make views-check-built DESIGN=hns3_lane BUILD=$build"
+says = "check views_lef: FAIL"
+needs = ["$build/final.def", "$build/final.odb", "$build/views/hns3_lane.lef", "$build/views/hns3_lane_*.lib", "$build/views/hns3_lane_*.spef"]
