@@ -233,7 +233,7 @@ copy-views: views
 # shape moved 30 um, one slow output arc 10 ps late, one lane of the top's GDS moved 30 um)
 # and passes only when every check fails on its own. views-check-built reads the views as
 # they stand and remakes nothing, as in the sign-off run's copies of the build.
-.PHONY: views-check views-check-built views-check-bad
+.PHONY: views-check views-check-built views-check-lef views-check-bad
 # the output whose slow arcs views-check-bad makes late
 VIEWS_BAD_PIN := $(if $(filter hns3_lane,$(DESIGN_TOP)),sense_value[0],sense_tdata[0])
 
@@ -250,6 +250,11 @@ views-check: views
 
 views-check-built:
 	$(check_views)
+
+# the abstract alone against the layout and the taps, which the sign-off run's fault check
+# can run in its copy of the build without the flat parasitics
+views-check-lef:
+	python3 scripts/views_lef.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(BUILD)/final.def signoff/$(DESIGN_TOP).toml
 
 # the first VDD pin shape of an abstract moved 30 um east
 move_vdd_shape = awk '/PIN VDD/ { inside = 1 } inside && /^ *RECT/ && !moved { $$2 += 30; $$4 += 30; moved = 1 } { print }'
@@ -367,7 +372,8 @@ signoff:
 signoff-hns:
 	$(MAKE) --no-print-directory DESIGN=hns BUILD=build/hns signoff-level
 
-# flags of the derivative's whole runs; a release run gives --record --release
+# flags of the derivative's whole runs. A release gives --record here, then judges each level
+# again with --release in a run of its own, since the release bars compare with the record.
 HNS3_SIGNOFF_FLAGS ?=
 
 signoff-hns3:

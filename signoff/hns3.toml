@@ -187,9 +187,9 @@ built = "$build/views/hns3_fast.lib"
 [[fault]]
 name = "views_vdd_shape"
 build = "make fault-views-lef DESIGN=hns3 BUILD=$build"
-command = "make views-check-built DESIGN=hns3 BUILD=$build LANE_BUILD=$lane_build"
+command = "make views-check-lef DESIGN=hns3 BUILD=$build"
 says = "check views_lef: FAIL"
-needs = ["$build/final.def", "$build/final.v", "$lane_build/final.v", "$lane_build/final.gds", "$build/views/hns3.gds", "$build/views/hns3.lef", "$build/views/hns3_*.lib", "$build/views/hns3_*.spef"]
+needs = ["$build/final.def", "$build/views/hns3.lef"]
 
 [[fault]]
 name = "lane_off_band"
