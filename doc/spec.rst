@@ -1534,7 +1534,8 @@ The top's first grid at this outline failed its share of the drop, then 1.1%, at
 1.283% VSS (``signoff-hns3-3``), most of it in the edge rings. The grid now fits the frozen outline
 without a wider die. The bars fill the 49.14 um between the die edge and the lane bands, Metal5
 runs under both bars (under the VSS bar between the VDD bridges) and the hub's straps are 28 um
-wide. The drop with each lane at the 128.7 mW of its own run, solved as the sign-off run solves it:
+wide. The drop with each lane at the 128.7 mW of its own run, from the sign-off runs
+``signoff-hns3-3`` (before) and ``signoff-hns3-7`` (after):
 
 ==============================================  ==============  ==============
 Grid at 4,536.00 x 3,024.00 um                  VDD             VSS
@@ -1544,5 +1545,7 @@ Bars 19 and 22.5 um, Metal5 under both, 28      0.877%          0.888%
 ==============================================  ==============  ==============
 
 Both worst points lie at the hub's clock root by the east edge at mid-height (``runs/top.rst``,
-fifth round). For a while the strips were widened to 54.18 um instead, which read 0.691% and
+fifth round). The flat grid of every level, in which each cell meets its rail at one point, reads
+that point at 1.244% VDD, over the top's share, while all levels together stay under 1.6%
+(``runs/release_1_1.rst``). For a while the strips were widened to 54.18 um instead, which read 0.691% and
 0.901% on a die 30.24 um taller; that outline is no longer used.

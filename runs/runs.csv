@@ -65,3 +65,9 @@ ci-11,8972a6f,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 
 ci-12,8b2dee9,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 3509 s, alone on this machine (slower than the one of ci-10, 1913 s)"
 top-f1,14d6f35,"signoff run --only power,ir on build/hns3 at the frozen outline",3,,,,,,,13716864 die,"top's cells 39.32 mW; ir 0.725% VDD, 0.678% VSS without the lanes' power (no run of the rebuilt lane yet); the project's estimate with the lanes at 128.7 mW: 0.877%, 0.888%"
 gap-lane,14d6f35,"signoff run signoff/hns3_lane.toml --only slack on the rebuilt lane",3,,0.2552,0,0.0891,,,,"the lane's own sign-off timing for the flat comparison (runs/flat_gap.rst)"
+rel11-all,c497802,make signoff from a clean clone with an empty HOME (release 1.1),1 and 3,,,,,,,,"hns: SIGNOFF PASS 32, own checks pass but em-check-signoff (tool item, 2.720); the derivative's runs refused --record with --release; stopped after the lane"
+rel11-hns3,c497802,make signoff-hns3 from a second clean clone (release 1.1),3,,,,,,,,"both levels rebuilt, views and every own check pass and every bad input fails, but flat-em, which needs the sign-off powers; sign-off runs refused as above"
+signoff-hns3_lane-5,c497802,signoff run signoff/hns3_lane.toml --record on the rel11-hns3 build,3,126556,0.2552,0,0.0891,,0,4089454 die,"SIGNOFF PASS: 30 passed; ir 0.108%/0.118% against 0.4%; figures as before"
+signoff-hns3-7,c497802,signoff run signoff/hns3.toml --record on the rel11-hns3 build,3,26370,0.2628,0,0.0370,,0,13716864 die,"SIGNOFF FAIL: 31 passed, faults 8 of 9 (views_vdd_shape: its command could not run in the run's copy); ir 0.877%/0.888% against 1.2%; 425.48 mW; goals 7 of 7"
+rel11-flat-em,c497802,make DESIGN=hns3 flat-em flat-em-bad on the powers of signoff-hns3_lane-5 and signoff-hns3-7,3,,,,,,,,"EM 0.723 pass; IR FAIL: top share to the hub's rails 1.244% VDD against 1.2% at clock_root5456; flat-em-bad fails at 1.613 as it must"
+ci-13,c497802,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 3888 s, beside the release runs"

@@ -14,7 +14,7 @@ The same sources build two products:
 | Product | Levels | Lanes, updates a step | Release |
 |---|---|---|---|
 | `hns` | one flat level, 4 SRAMs | 1, 320 | 1.0, commit fedaac4 |
-| `hns3` | `hns3_lane` hardened once, `hns3` top with three copies and the hub, 12 SRAMs | 3, 960 | 1.1, commit to come |
+| `hns3` | `hns3_lane` hardened once, `hns3` top with three copies and the hub, 12 SRAMs | 3, 960 | 1.1, commit c497802 |
 
 ![hns3 structure](runs/route_hns3.png)
 
@@ -47,37 +47,46 @@ Figures from the whole sign-off run `signoff-rel1` (commit 452ba8c) and the rele
 
 ## Targets and results of hns3 (release 1.1)
 
-Release 1.1 is being judged: `make signoff` from a clean checkout of commit c497802 with
-`--record --release` at both levels of the derivative is running. Until it ends, the figures below
-come from the runs named, on the same layouts (both levels rebuilt from the committed files on
-this machine; the lane's DEF and views are byte for byte those of `signoff-hns3_lane-4`).
+Release 1.1 is commit c497802: both levels rebuilt from a clean checkout and judged by whole
+sign-off runs, with every own check (`runs/release_1_1.rst`). The lane gave SIGNOFF PASS (`signoff-hns3_lane-5`).
+The top's recorded run `signoff-hns3-7` passed 31 checks and failed its fault check alone, on a
+fault whose command could not run in the run's copy of the build; with that command mended
+(50dd8e4) the top is judged again on the same build (`signoff-hns3-8`, `--record`, and
+`signoff-hns3-rel`, `--release`), as is the lane with `--release` (`signoff-hns3_lane-rel`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Updates a step, a lane, step length | 960, 320, 320 cycles | 960, 320, 320 | `signoff-hns3-6` bench |
-| Outline, frozen at RTL freeze | 13,716,500 to 13,717,300 um2, 3:2 | 4,536.00 x 3,024.00 um (13,716,864 um2) | layout of c497802 |
-| Lane setup and hold, alone, every mode | 0 ns | +0.255 ns slow, +0.089 ns fast | `gap-lane`, `signoff-hns3_lane-4` |
-| Top setup and hold on the lane views | 0 ns | 72 of 72 slack items pass | `top-f2` |
-| Flat setup and hold of the whole derivative (own check) | 0 ns | setup +0.2547 ns (inside lane 1, slow), shift +2.114 ns; hold +0.0375 ns (scan_out[42], fast) | `make flat-timing DESIGN=hns3` (`runs/flat_gap.rst`) |
-| Flat clock, root to each lane pin, slow | 0.7 ns | 0.594, 0.595, 0.614 ns | `make flat-clock DESIGN=hns3` |
-| Static IR, top's share, lanes at 128.7 mW each | 1.2% | 0.877% VDD, 0.888% VSS (estimate equal to sign-off's solver; 0.725%/0.678% by sign-off without the lanes' power) | `top-f1` (`runs/top.rst`, fifth round) |
-| Static IR, lane's share | 0.4% | 0.108% VDD, 0.118% VSS | `signoff-hns3_lane-4` |
-| Hand-off views read back (own check) | LEF pins and taps, GDS, Liberty within 5 ps of flat timing | pass, worst 3.6 ps | `make views-check DESIGN=hns3` |
-| Placement, grid, routing, antenna, clocks, electrical, corners at the top | pass | pass | `top-f2` |
-| Mutants, lane / top | 26 of 30 | 29 of 30 (control 16 of 20) / 26 of 30 (control 19 of 20) | `signoff-hns3_lane-4` / `signoff-hns3-6` |
-| Coverage, lane / top | 90% | 98.16% / 97.64% lines | `signoff-hns3_lane-4` / `signoff-hns3-6` |
+| Updates a step, a lane, step length | 960, 320, 320 cycles | 960, 320, 320 | `signoff-hns3-7` goals |
+| Outline, frozen at RTL freeze | 13,716,500 to 13,717,300 um2, 3:2 | 4,536.00 x 3,024.00 um (13,716,864 um2) | `signoff-hns3-7` goals, `check-floorplan3` |
+| Lane setup and hold, alone, every mode | 0 ns | +0.255 ns slow, +0.089 ns fast | `signoff-hns3_lane-5` |
+| Top setup and hold on the lane views, every mode | 0 ns | +0.263 ns slow (shift +2.101), +0.037 ns fast | `signoff-hns3-7` |
+| Flat setup and hold of the whole derivative (own check) | 0 ns | +0.2547 ns (inside lane 1, slow), shift +2.114 ns; +0.0375 ns (scan_out[42], fast) | `rel11-hns3` flat-timing |
+| Flat clock, root to each lane pin, slow | 0.7 ns | 0.594, 0.595, 0.614 ns | `rel11-hns3` flat-clock |
+| Static IR, top's share, lanes at 128.7 mW each | 1.2% | 0.877% VDD, 0.888% VSS | `signoff-hns3-7` |
+| Static IR, lane's share | 0.4% | 0.108% VDD, 0.118% VSS | `signoff-hns3_lane-5` |
+| Flat IR by share and electromigration (own check) | 1.2%, 0.4%, 1.6%; 35% of DC limits | top share to the hub's rails 1.244% VDD (miss), lanes 0.286%, all 1.244%; EM 0.723 | `rel11-flat-em` |
+| DRC, LVS, antenna at both levels | clean | clean | `signoff-hns3_lane-5`, `signoff-hns3-7` |
+| Hand-off views read back (own check) | LEF, taps, GDS; Liberty within 5 ps of flat timing | pass, worst 3.6 ps | `rel11-hns3` views-check |
+| Power at the workload | | 425.5 mW (lanes 128.7 mW each) | `signoff-hns3-7` |
+| Cells after synthesis, lane / hub | 250,000 / 60,000 | 126,556 / 26,370 | `signoff-hns3_lane-5`, `signoff-hns3-7` |
+| Coverage, lane / top | 90% | 98.16% / 97.64% lines | `signoff-hns3_lane-5`, `signoff-hns3-7` |
+| Mutants, lane / top | 26 of 30, 14 of 20 control | 29 of 30 (16 of 20) / 26 of 30 (19 of 20) | `signoff-hns3_lane-5`, `signoff-hns3-7` |
 
 ## Status
 
 Closed: both products are built by `make` from synthesis to GDS and hand-off views at full size,
 and judged by whole sign-off runs and the project's own checks, each of which was seen to fail on
-its bad input. Release 1.0 is described in `runs/release.rst`; the runs before and after it in
+its bad input. Releases are described in `runs/release.rst` (1.0) and `runs/release_1_1.rst` (1.1); the runs before them in
 `runs/history.rst`, `runs/top.rst`, `runs/checks3.rst` and the other records in `runs/`
 (table `runs/runs.csv`).
 
 Open:
-- Release 1.1's run (above) has not ended; DRC, LVS and the levels check of the top at the frozen
-  outline have not yet been judged with the lane's own run beside them.
+- The flat IR check of the derivative (`make DESIGN=hns3 flat-em`) reads the top's share to the
+  hub's rails at 1.244% VDD against 1.2%, at the clock root buffer by the hub's east edge; the
+  sign-off run's drop passes at 0.877%, and all levels together stay under 1.6%
+  (`signoff/pending`: flat-ir3, `runs/release_1_1.rst`).
+- The runs `signoff-hns3-8`, `signoff-hns3-rel` and `signoff-hns3_lane-rel` had not ended when
+  this was written; until they do, the top is not signed off at 1.1.
 - Mutant survivors without a test: top 5, 7, 11, 31 and control 110; lane 20 and control 90, 91,
   94, 105, each argued in `runs/survivors3.rst`, with no proof.
 - The twelve bench runs take 48 s on this machine, over the 40 s at which the sign-off command
@@ -102,7 +111,7 @@ ImageMagick for the pictures, and Python 3 with NumPy.
 | `make ci` | the test command (`.ci/run`): model and unit checks, the bench with mutants and coverage, both products through the ECO stage with their early sign-off runs, and the gate-level scan, reset and BIST checks with their failing inputs |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, saved under `build/DESIGN/`, redone when its inputs' content changes; `DESIGN=hns` (default), `hns3_lane` or `hns3` |
 | `make views`, `views-check`, `copy-views` | hand-off views in `build/DESIGN/views/`, read back against the layout, and the LEF and Liberty copied to `views/` |
-| `make signoff` | every level of both products, each a whole sign-off run and its own checks; `signoff-hns`, `signoff-hns3` do one product, and `HNS3_SIGNOFF_FLAGS="--record --release"` makes the derivative's runs a release run |
+| `make signoff` | every level of both products, each a whole sign-off run and its own checks; `signoff-hns`, `signoff-hns3` do one product, and `HNS3_SIGNOFF_FLAGS=--record` writes the derivative's figures to `runs/signoff.csv`, which a later `signoff run ... --release` compares with |
 | `make check-floorplan`, `clock-check`, `typical-timing`, `em-check`, `scan-check`, `x-check`, `bist-fault`, `converge-check` | the own checks of `hns` |
 | `make DESIGN=hns3 check-floorplan3`, `flat-timing`, `flat-clock`, `typical-timing3`, `flat-em`, `scan-check3`, `x-check3`, `bist-fault3`, each with its `-bad` or `-broken` target | the own checks of the derivative |
 | `make DESIGN=hns3 readme-picture` | the picture above |
