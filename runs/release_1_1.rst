@@ -3,7 +3,8 @@ Release 1.1
 
 Release 1.1 is the three-lane derivative ``hns3`` at its frozen outline of 4,536.00 x 3,024.00 um,
 with its hand-off views. Its layout and views are those of commit c497802; later commits change
-only a fault entry of the top's configuration, the Makefile's check targets and the records. The
+only a fault entry of the top's configuration, the Makefile's check targets and the records.
+The top was recorded again at 50dd8e4 on the same build. The
 one-lane block ``hns`` stays as released in 1.0.
 
 Runs
@@ -140,5 +141,36 @@ and a new layout of the top.
 Release bars
 ------------
 
-The release bars at both levels and the top's second recorded run had not ended when this was
-written.
+``signoff-hns3-8`` (``--record``, 50dd8e4, same build) passed every check, the mended fault
+included, with the figures of ``signoff-hns3-7``::
+
+  PASS  drc          3 of 3 items passed, 1843 s
+  PASS  ir           2 of 2 items passed, 2044 s
+  PASS  mutants      2 of 2 items passed, 2922 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 925 s
+  SIGNOFF PASS hns3: 32 passed; not applicable: frozen, record
+
+``signoff-hns3_lane-rel`` (``--release``)::
+
+  PASS  faults       1 of 1 items passed, 33 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS hns3_lane: 31 passed; not applicable: frozen, levels, goals
+
+``signoff-hns3-rel`` (``--release``, 50dd8e4) failed one item::
+
+  ERROR faults       9 of 10 items passed, 900 s
+        error flat_em_power: the command fails without the fault: make: *** [tools/em3.mk:53: flat-em] Error 1
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF FAIL hns3 (not signed off): 32 passed; failed: faults; not applicable: frozen
+
+The fault planted only at a release is the flat electromigration check's, and its command,
+``make flat-em``, already fails on the clean layout for the flat IR miss above. The release bars of
+the top therefore stand or fall with ``flat-ir3``; every other check and figure passes them,
+the record check included (21 of 21 within 2%).
+
+Summary: the lane is signed off at 1.1 by its recorded and its release runs. The top is signed off
+by its whole recorded run at the frozen outline (``signoff-hns3-8``), with the die area goal, the
+new IR limit and every planted fault caught, but its release run fails, and with it the own flat
+IR check, until the hub's clock root gets a strap (``signoff/pending``: flat-ir3).
