@@ -74,3 +74,4 @@ ci-13,c497802,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 
 signoff-hns3-8,50dd8e4,signoff run signoff/hns3.toml --record on the rel11-hns3 build,3,26370,0.2628,0,0.0370,,0,13716864 die,"SIGNOFF PASS: 32 passed, faults 9 of 9; ir 0.877%/0.888% against 1.2%; die area goal met"
 signoff-hns3_lane-rel,c497802,signoff run signoff/hns3_lane.toml --release on the rel11-hns3 build,3,126556,0.2552,0,0.0891,,0,4089454 die,"SIGNOFF PASS: 31 passed, record 20 of 20"
 signoff-hns3-rel,50dd8e4,signoff run signoff/hns3.toml --release on the rel11-hns3 build,3,26370,0.2628,0,0.0370,,0,13716864 die,"SIGNOFF FAIL: 32 passed, faults 9 of 10: the release-only flat_em_power fault's command fails on the clean layout for the flat IR miss (flat-ir3); record 21 of 21"
+ci-14,746235d,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 6160 s, beside the top's recorded and release runs and the lane's release run"
