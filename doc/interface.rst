@@ -226,7 +226,8 @@ tlast is high on word 16 only. The frame of step s is taken at slot 31 of step s
 after the last step of a run ends, when every capture of step s has landed and none of step s + 1.
 It is copied into the send buffer if the buffer is empty, and otherwise dropped whole while OVERRUNS
 counts it. The send buffer presents its 17 words in order, holding each until sense_tready takes it,
-and is empty again after word 16 is transferred.
+and is empty again once word 16 has entered the port's two-entry output register, so up to two words
+of the previous frame may still wait at the port when the next frame is copied in.
 
 
 Model load
@@ -266,7 +267,8 @@ Space  Target                            Address                                
 8      valve channel values (hub)        0 to 15, u[i]                             [31:0]
 =====  ================================  ========================================  ==================
 
-The lane field is ignored for spaces 7 and 8. A data word for an unknown space, a lane number of
+Bits of a data word outside its target's fields are ignored. The lane field is ignored for spaces
+7 and 8. A data word for an unknown space, a lane number of
 LANES or above, or an address outside its space is consumed and ignored, and sets ERROR bit 0.
 
 load_tready is high only while the core is out of reset, the solver is stopped, CTRL.run is 0,
@@ -293,11 +295,12 @@ Word  Request                                         Response
 ====  ==============================================  ==============================================
 0     {node[15:12], write[11], 3'b000, addr[7:0]}     {NODE_ID[15:12], write[11], 1'b0,
                                                       status[9:8], addr[7:0]}
-1     write data [31:16]                              read data [31:16], 0 for a write
+1     write data [31:16], ignored for a read          read data [31:16], 0 for a write
 2     write data [15:0], ignored for a read           read data [15:0], 0 for a write
 ====  ==============================================  ==============================================
 
-A packet whose word 0 names another node is forwarded unchanged. Each of its words leaves on
+Every word of a packet whose word 0 names another node, a partial packet too, is forwarded
+unchanged. Each of its words leaves on
 ring_out three ring_clk cycles after it was sampled on ring_in. The input passes two stages
 without reset before the packet parser, so that a word sent in the first cycle after ring_rst_n
 rises is still taken. A request to this node is answered
@@ -320,7 +323,8 @@ Register map
 
 Registers in the ring domain are answered by the ring node. Registers in the core domain are
 reached through the crossing, and while the ring side sees the core in reset they are answered with
-status 1. Every register is 32 bits. Bits not listed read as 0 and ignore writes.
+status 1. Every register is 32 bits. Bits not listed read as 0 and ignore writes. Other addresses
+answer status 2.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +410,7 @@ status 1. Every register is 32 bits. Bits not listed read as 0 and ignore writes
      - 0
      - bit 4l + k set when SRAM k of lane l failed (k: 0 ``u_hist_char``, 1 ``u_hist_flow``,
        2 ``u_coef``, 3 ``u_node``)
-   * - 0x10 + l
+   * - 0x10 + l, l = 0 to LANES - 1
      - LANE_ERROR[l]
      - read, write 1 to clear
      - core
@@ -417,7 +421,8 @@ status 1. Every register is 32 bits. Bits not listed read as 0 and ignore writes
 
 CTRL.run takes effect at step boundaries. Setting it while the solver is stopped starts a run at
 step 0. Clearing it lets the current step complete, after which the pipelines and the exchange ring
-drain, the last sense frame is sent and STATUS.running falls. Setting it again before the current
+drain, the sense frame of the last step is taken into the send buffer or dropped, and
+STATUS.running falls, while that frame may still wait at the port. Setting it again before the current
 step ends lets the run go on without a stop, and setting it during the drain starts a new run at
 step 0 once the solver has stopped. Memory BIST clears CTRL.run and holds it clear from the
 moment mbist_mode is seen until the exit sequence is complete.
@@ -439,7 +444,8 @@ mbist_mode requests memory BIST. It is synchronized into core_clk, and the entry
 are specified in ``spec.rst``. mbist_done follows STATUS bit 2 and mbist_fail follows STATUS bit 3,
 each through a synchronizer into ring_clk, so they settle within four ring_clk cycles of the core
 status. mbist_fail never shows a failed test before mbist_done does. A ring reset drives both low
-until the synchronizers have passed the core status again.
+until the synchronizers have passed the core status again, within seven ring_clk cycles after
+ring_rst_n rises.
 
 
 Scan pins
@@ -499,7 +505,9 @@ Where requests meet
        the exit sequence follows.
    * - A sense frame due while the send buffer still holds the previous frame
      - The new frame is dropped whole and OVERRUNS counts it. The frame being sent is not
-       disturbed.
+       disturbed. The buffer is empty once word 16 has entered the port's two-entry output
+       register, so a frame due while only words 15 and 16 wait at the port is copied in and
+       follows them.
    * - No complete valve frame when a step starts
      - The step runs with the previous values and UNDERRUNS counts it. A step never waits for a
        frame.

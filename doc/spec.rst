@@ -865,7 +865,8 @@ word written and the word read in one step always differ. Each line has a phase 
 the line file, loaded with the model. In a step the line is read at
 ``base + (phase == tau ? 0 : phase + 1)`` and written at ``base + phase``. At every step boundary
 inside a run every phase advances, ``phase = (phase == tau) ? 0 : phase + 1``. The first step of a
-run uses the loaded phases. A word written in step s is read in step s + tau.
+run uses the phases as they stand: the loaded ones after a load, otherwise those of the previous
+run's last step, not advanced. A word written in step s is read in step s + tau.
 
 The counters wrap at each line's own length and no step count enters an address. A global count of
 32 bits would wrap after 2^32 x 2.5 us = 2.98 hours, and since 2^32 is not a multiple of tau + 1 the
@@ -965,8 +966,8 @@ A run reads nothing that it has not written itself or that the load port has not
 
 The step sums are started by each node's first GATHER (C6), and the FIFOs, the ring and the
 pipelines are empty after reset and after every stop, so none of them is loaded. A core reset or a
-memory BIST run leaves the loaded state undefined, and a new run starts from the loaded phases, so
-the model is loaded before every run.
+memory BIST run leaves the loaded state undefined, and a run started without a new load takes the
+phases of the previous run's last step, so the model is loaded before every run.
 
 
 Run control
@@ -979,8 +980,8 @@ all of them are out of reset when the start reaches them, through pipelines of e
 all lanes issue slot 0 of step 0 in the same cycle. The step count is set to zero at the start.
 
 At the end of every step the sequencer continues if CTRL.run is still 1. When it is 0, the current
-step completes, the pipelines, FIFOs and ring drain, the sense frame of the last step is sent, and
-STATUS.running falls.
+step completes, the pipelines, FIFOs and ring drain, the sense frame of the last step is taken into
+the send buffer or dropped, and STATUS.running falls, while that frame may still wait at the port.
 
 
 Clocks
