@@ -79,8 +79,14 @@ scan_in*, scan_out*                not timed (static)           16 ns of 40 ns (
 =================================  ===========================  ===========================
 
 Each figure is the external delay that the block leaves to the neighbour on both input and output,
-with a sg13g2_buf_4 driver and 20 fF of load at every port. The resets are timed by their
-set_max_delay of 7.8 ns alone (see Views).
+with a sg13g2_buf_4 driver and 20 fF of load at every port. In func and mbist the resets are
+timed by their set_max_delay of 7.8 ns alone (see Views).
+
+In shift, test_mode passes each reset pin past its synchronizer straight to the flip-flops of its
+own clock, so the tester must drive core_rst_n within 0 to 2 ns after core_clk's edge and
+ring_rst_n within 0 to 2 ns after ring_clk's edge. Both are timed as inputs of that clock at
+25 MHz, for recovery and removal at every flip-flop. Where a reset reaches a flip-flop of the other
+clock, the crossing bound of 7.8 ns stays and counts from the edge.
 
 Clocks
 ======
@@ -249,10 +255,12 @@ and feeds the three lanes' clock pins and the hub. scan_in and scan_out are 45 b
 chain. Bits 0 to 38 are the lanes' chains (lane k on 13k to 13k + 12), 39 to 43 the hub's core
 chains, all on core_clk, and bit 44 the ring_clk chain.
 
-In shift, core_rst_n bypasses every reset synchronizer. The tester drives it within 2 ns of
-core_clk's edge (an input delay of 0 to 2 ns against the shift clock), and it is timed for recovery
-and removal at every flip-flop. In func and mbist it keeps the crossing bound of 7.8 ns, as in
-``hns``.
+In shift, both reset pins bypass every reset synchronizer, the hub's and the lanes'. As for
+``hns``, the tester must drive core_rst_n within 0 to 2 ns after core_clk's edge and ring_rst_n
+within 0 to 2 ns after ring_clk's edge, and both are timed for recovery and removal at every
+flip-flop of their own clock. The lane's own constraints take its core_rst_n pin at 0 to 4.5 ns
+after the shift clock's edge, the tester's 2 ns and up to 2.5 ns of the top's wire. In func and
+mbist both resets keep the crossing bound of 7.8 ns.
 
 =========  ===========================  ===============================================
 Clock      Period                       Earliest to latest register, slow / typ / fast

@@ -48,6 +48,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# in shift, each reset pin reaches the flip-flops of its own clock past the synchronizers;
+# the tester drives it within 2 ns of that clock's edge
+[[timing.port]]
+name = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # clock and reset pins, driven and loaded like the signal ports
 [[timing.port]]
 name = ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n"]
@@ -145,8 +154,8 @@ reason = "a load command gives its word count in its header, so the load port ig
 # pipeline with the wrong bits; the equivalence check proves the placed netlist
 # equal to the RTL with registers unpaired (make equivalence).
 [[retimed]]
-registers = ["gen_lane[0].u_lane.u_newton.*", "gen_lane[0].u_lane.u_head_file.*", "gen_lane[0].u_lane.u_node_file.*"]
-reason = "registers that the name-based comparison cannot pair (per-entry clock-gated files and a flattened index pipeline); make equivalence proves the netlist equal to the RTL"
+registers = ["gen_lane[0].u_lane.u_newton.index*", "gen_lane[0].u_lane.u_head_file.gen_entry*", "gen_lane[0].u_lane.u_node_file.gen_entry*"]
+reason = "registers that the name-based comparison cannot pair: the per-entry clock-gated registers of the head and node files and the Newton stage's node-index pipeline; make equivalence-final proves the final netlist equal to the RTL"
 
 # a block of over 10,000 cells is judged by the main rules, as at a release; the
 # extra rules took over 16 GB and half an hour on this die and were stopped

@@ -41,10 +41,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# in shift, core_rst_n reaches the flip-flops past the synchronizers; the tester drives it
-# within 2 ns of the shift clock's edge
+# in shift, each reset pin reaches the flip-flops of its own clock past the synchronizers;
+# the tester drives it within 2 ns of that clock's edge
 [[timing.port]]
-name = "core_rst_n"
+name = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"

@@ -61,6 +61,15 @@ output_ns = [0.0, 6.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# in shift the reset pin reaches every flip-flop past the synchronizer; the tester's 2 ns
+# at the top's pin and up to 2.5 ns of the top's wire
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # clock, reset, test and strap pins, driven and loaded like the signal ports
 [[timing.port]]
 name = ["core_clk", "core_rst_n", "test_mode", "scan_en", "lane_strap*"]
@@ -221,8 +230,8 @@ sources.VSS = [
 # pipeline with the wrong bits; the equivalence check proves the placed netlist
 # equal to the RTL with registers unpaired (make equivalence).
 [[retimed]]
-registers = ["u_lane.u_newton.*", "u_lane.u_head_file.*", "u_lane.u_node_file.*"]
-reason = "registers that the name-based comparison cannot pair (per-entry clock-gated files and a flattened index pipeline); make equivalence proves the netlist equal to the RTL"
+registers = ["u_lane.u_newton.index*", "u_lane.u_head_file.gen_entry*", "u_lane.u_node_file.gen_entry*"]
+reason = "registers that the name-based comparison cannot pair: the per-entry clock-gated registers of the head and node files and the Newton stage's node-index pipeline; make equivalence-final proves the final netlist equal to the RTL"
 
 # a block of over 10,000 cells is judged by the main rules, as the released block was
 [decks]

@@ -9,14 +9,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # the two clocks have no phase relation, so hold between them means nothing; the bounds stay
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# Both resets are asserted asynchronously and released through reset synchronizers, the
-# hub's and each lane's own, so their pins are bounded like a crossing. In shift, where
-# core_rst_n bypasses the synchronizers, shift.sdc times it as an input of the shift clock.
-set bounded_resets [get_ports {core_rst_n ring_rst_n}]
-if {[info exists core_reset_timed] && $core_reset_timed} {
-    set bounded_resets [get_ports ring_rst_n]
+# In func and mbist both resets are asserted asynchronously and released through reset
+# synchronizers, the hub's and each lane's own, so their pins are bounded like a
+# crossing. In shift, where they pass the synchronizers, shift.sdc times each as an
+# input of its own clock.
+if {!([info exists resets_timed] && $resets_timed)} {
+    set_max_delay 7.8 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+    # a reset pin has no hold relation to either clock; the bound above stays
+    set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 }
-# the reset pins bounded like a crossing, as the comment above says
-set_max_delay 7.8 -ignore_clock_latency -from $bounded_resets
-# a reset pin has no hold relation to either clock; the bound above stays
-set_false_path -hold -from $bounded_resets

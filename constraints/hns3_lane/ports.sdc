@@ -26,8 +26,16 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 set_max_delay 7.8 -ignore_clock_latency -from [get_ports lane_strap*]
 set_false_path -hold -from [get_ports lane_strap*]
 
-# The reset input is asserted asynchronously and released through the lane's reset
-# synchronizer (directly in test_mode), so it is bounded like a crossing.
-set_max_delay 7.8 -ignore_clock_latency -from [get_ports core_rst_n]
-# the reset pin has no hold relation to the clock, the bound above stays
-set_false_path -hold -from [get_ports core_rst_n]
+# In func and mbist the reset input is asserted asynchronously and released through the
+# lane's reset synchronizer, so it is bounded like a crossing. In shift test_mode passes
+# it straight to every flip-flop, so it is timed as an input of the shift clock, for
+# recovery and removal: the tester's 2 ns at the top's pin and up to 2.5 ns of the top's
+# wire give 4.5 ns at the lane's pin.
+if {[info exists reset_timed] && $reset_timed} {
+    set_input_delay {*}$core -max 4.5 [get_ports core_rst_n]
+    set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+} else {
+    set_max_delay 7.8 -ignore_clock_latency -from [get_ports core_rst_n]
+    # the reset pin has no hold relation to the clock; the bound above stays
+    set_false_path -hold -from [get_ports core_rst_n]
+}

@@ -7,4 +7,5 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] drive.sdc]
+set reset_timed 1
 source [file join [file dirname [info script]] ports.sdc]
