@@ -103,9 +103,30 @@ foreach name $lane_instances {
 set hub_x0 [expr {$lane_x + [lindex $lane_die 0]}]
 set hub_x1 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 
-# root beside the clock pin on the east edge
+# last TopMetal1 strap of each supply over the hub column
+set last_strap {}
+foreach net_name {VDD VSS} {
+  set last 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > 1000 * $dbu} {
+        set last [expr {max($last, ([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
+      }
+    }
+  }
+  if {$last < $hub_x0} {
+    error "no $net_name strap over the hub column"
+  }
+  dict set last_strap $net_name $last
+}
+
+# The root draws the most current of any hub cell. It stands between the last VDD and VSS
+# straps, where both rails meet a strap within a few microns, and not at the core's edge,
+# where its VDD rail ran 40 um past the last strap.
 lassign [centre_um [[$block findBTerm core_clk] getBBox]] pin_x pin_y
-set root [insert_buffer -buffer_cell $trunk_buffer -net core_clk -location [list [expr {$hub_x1 - 10}] $pin_y] \
+set root_width [expr {[[[ord::get_db] findMaster $trunk_buffer] getWidth] / double($dbu)}]
+set root_x [expr {([dict get $last_strap VDD] + [dict get $last_strap VSS] - $root_width) / 2}]
+set root [insert_buffer -buffer_cell $trunk_buffer -net core_clk -location [list $root_x $pin_y] \
   -buffer_name clock_root -net_name clock_trunk]
 set trunk_net [[[$block findInst [get_full_name $root]] findITerm X] getNet]
 
