@@ -347,6 +347,11 @@ endif
 equivalence: $(BUILD)/synth.v
 	$(run_equivalence)
 
+# the final netlist against the RTL, as make signoff judges each level
+.PHONY: equivalence-final
+equivalence-final: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v
+
 EARLY_INPUT = $(firstword $(wildcard $(BUILD)/place.def) $(BUILD)/synth.v)
 
 early: $(BUILD)/synth.v
@@ -355,9 +360,9 @@ early: $(BUILD)/synth.v
 # The whole sign-off run of one level, then the project's own checks of the same layout.
 # make signoff judges every level of both products: the released block hns, then the
 # derivative's lane and top, in that order, since the top's levels check reads the lane's run.
-OWN_CHECKS_hns := check-floorplan clock-check typical-timing views-check em-check em-check-signoff scan-check x-check bist-fault converge-check
-OWN_CHECKS_hns3_lane := views-check views-check-bad
-OWN_CHECKS_hns3 := views-check views-check-bad check-floorplan3 check-floorplan3-bad flat-timing flat-timing-bad flat-clock flat-clock-bad \
+OWN_CHECKS_hns := equivalence-final check-floorplan clock-check typical-timing views-check em-check em-check-signoff scan-check x-check bist-fault converge-check
+OWN_CHECKS_hns3_lane := equivalence-final views-check views-check-bad
+OWN_CHECKS_hns3 := equivalence-final views-check views-check-bad check-floorplan3 check-floorplan3-bad flat-timing flat-timing-bad flat-clock flat-clock-bad \
   typical-timing3 typical-timing3-bad flat-em flat-em-bad scan-check3 scan-check3-broken x-check3 x-check3-bad \
   bist-fault3 bist-fault3-bad converge-check
 OWN_CHECKS := $(OWN_CHECKS_$(DESIGN_TOP))
@@ -425,15 +430,23 @@ ci-hns:
 	$(MAKE) x-check x-check-bad bist-fault bist-fault-bad NETLIST=$(BUILD)/eco.v
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/eco.v
 
-# The derivative: the bench at three lanes with its coverage, both levels through detailed
-# routing and the ECO stage (the top on the committed lane views), the early sign-off run of
-# each level on its placement, and the scan, reset and BIST simulations of the routed top
-# with the routed lane netlist, each with its failing inputs.
+# The derivative: the bench of each level with mutants and coverage, both levels through
+# detailed routing and the ECO stage (the top on the committed lane views), the early sign-off
+# run of each level on its placement, router markers and slack of each level against the
+# pending list, the floorplan checks of both levels, equivalence of each level's routed
+# netlist with the RTL (the top with the lanes as boxes), and the scan, reset and BIST
+# simulations of the routed top with the routed lane netlist, each with its failing inputs.
 ci-hns3:
-	$(SIGNOFF) run signoff/hns3.toml --only lock,design,bench,coverage --out build/signoff/hns3-ci
+	$(SIGNOFF) run signoff/hns3_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/hns3_lane-ci
+	$(SIGNOFF) run signoff/hns3.toml --only lock,design,bench,mutants,coverage --out build/signoff/hns3-ci
 	$(MAKE) DESIGN=hns3_lane BUILD=build/hns3_lane eco
 	$(SIGNOFF) run signoff/hns3_lane.toml --early build/hns3_lane/place.def --out build/signoff/hns3_lane-early
+	python3 scripts/flow_check.py build/hns3_lane/route.summary signoff/pending
+	$(MAKE) DESIGN=hns3_lane BUILD=build/hns3_lane equivalence EQUIVALENCE_NETLIST=build/hns3_lane/eco.v
 	$(MAKE) DESIGN=hns3 BUILD=build/hns3 eco
 	$(SIGNOFF) run signoff/hns3.toml --early build/hns3/place.def --out build/signoff/hns3-early
+	python3 scripts/flow_check.py build/hns3/route.summary signoff/pending
+	$(MAKE) DESIGN=hns3 BUILD=build/hns3 check-floorplan3
+	$(MAKE) DESIGN=hns3 BUILD=build/hns3 equivalence EQUIVALENCE_NETLIST=build/hns3/eco.v
 	$(MAKE) DESIGN=hns3 BUILD=build/hns3 scan-check3 scan-check3-broken x-check3 x-check3-bad bist-fault3 bist-fault3-bad \
 	  TOP3_NETLIST=build/hns3/eco.v LANE3_NETLIST=build/hns3_lane/eco.v

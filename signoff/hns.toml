@@ -154,8 +154,8 @@ reason = "a load command gives its word count in its header, so the load port ig
 # pipeline with the wrong bits; the equivalence check proves the placed netlist
 # equal to the RTL with registers unpaired (make equivalence).
 [[retimed]]
-registers = ["gen_lane[0].u_lane.u_newton.index*", "gen_lane[0].u_lane.u_head_file.gen_entry*", "gen_lane[0].u_lane.u_node_file.gen_entry*"]
-reason = "registers that the name-based comparison cannot pair: the per-entry clock-gated registers of the head and node files and the Newton stage's node-index pipeline; make equivalence-final proves the final netlist equal to the RTL"
+registers = ["gen_lane[0].u_lane.u_head_file.gen_entry*", "gen_lane[0].u_lane.u_node_file.cavity*", "gen_lane[0].u_lane.u_newton.node*", "gen_lane[0].u_lane.u_newton.waits*", "gen_lane[0].u_lane.u_newton.pair*", "gen_lane[0].u_lane.u_newton.index*"]
+reason = "registers that the name-based comparison cannot pair: the per-entry clock-gated registers of the head and node files, and the Newton stage's control pipeline (node, waits, pair and index over stages 3 to 26), which the comparison's reading of the RTL numbers from 0; make equivalence-final proves the final netlist equal to the RTL"
 
 # a block of over 10,000 cells is judged by the main rules, as at a release; the
 # extra rules took over 16 GB and half an hour on this die and were stopped
