@@ -1058,7 +1058,9 @@ No chain ends on a synchronizer's first stage.
 The BIST_EN guard rule applies to every SRAM. MEN and BIST_MEN are low in the two cycles before and
 the two cycles after every change of BIST_EN. The datasheet forbids an access in the cycle on either
 side of a change, and the Liberty has no arc that would let timing check it, so the wrappers hold an
-assertion of the rule. BIST_EN is driven from a flop in the core domain.
+assertion of the rule. BIST_EN is driven from a flop in the core domain. A core reset may come in
+the middle of a March run. It clears the engines' enables at once, and BIST_EN only after it has
+been seen low at three core_clk edges, so the rule holds whatever the moment of the reset.
 
 Scan shift. test_mode is changed only while both resets are asserted. In test_mode MEN and BIST_MEN
 are forced low, so shift never accesses an SRAM. The BIST_EN flop is a scan flip-flop like every

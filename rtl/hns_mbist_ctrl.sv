@@ -66,7 +66,6 @@ module hns_mbist_ctrl #(
     if (!rst_n) begin
       state <= FUNCTIONAL;
       guard_count <= 4'd0;
-      bist_en_next <= 1'b0;
       bist_start <= 1'b0;
       done <= 1'b0;
       fail <= '0;
@@ -92,7 +91,6 @@ module hns_mbist_ctrl #(
           if (guard_over) begin
             state <= START_GUARD;
             guard_count <= 4'd0;
-            bist_en_next <= 1'b1;
           end
         end
         START_GUARD: begin
@@ -123,7 +121,6 @@ module hns_mbist_ctrl #(
           if (guard_over) begin
             state <= RELEASE_GUARD;
             guard_count <= 4'd0;
-            bist_en_next <= 1'b0;
           end
         end
         default: begin
@@ -137,9 +134,34 @@ module hns_mbist_ctrl #(
     end
   end
 
+  // BIST_EN's clear. A reset may come at any time, also while the engines access the
+  // macros; their enables fall with it at once, but BIST_EN and its next value fall only
+  // once the reset has been low at three core edges, so BIST_EN changes with both enables
+  // low in the two cycles on either side. The chain has no reset of its own: the reset's
+  // level flushes it. In test_mode the reset pin clears both directly, as it does every
+  // other flip-flop.
+  logic [2:0] reset_seen_n;
+  logic       bist_en_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_seen_n <= {reset_seen_n[1:0], rst_n};
+  end
+
+  assign bist_en_rst_n = test_mode ? rst_n : reset_seen_n[2];
+
+  always_ff @(posedge clk or negedge bist_en_rst_n) begin
+    if (!bist_en_rst_n) begin
+      bist_en_next <= 1'b0;
+    end else if (state == ENTER_GUARD && guard_over) begin
+      bist_en_next <= 1'b1;
+    end else if (state == EXIT_GUARD && guard_over) begin
+      bist_en_next <= 1'b0;
+    end
+  end
+
   // BIST_EN flop, held through scan shift
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge bist_en_rst_n) begin
+    if (!bist_en_rst_n) begin
       bist_en <= 1'b0;
     end else if (!test_mode) begin
       bist_en <= bist_en_next;

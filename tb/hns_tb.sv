@@ -25,6 +25,8 @@ module `HNS_TB_TOP;
   localparam int SWEEP_FIRST = -4;
   // March C- makes ten accesses to every word, so no test of a 512-word macro ends sooner
   localparam int MARCH_MIN = 10 * 512;
+  // with the solver stopped and no load in flight, March C- starts within this many cycles of mbist_mode
+  localparam int MARCH_START = 16;
   localparam logic [3:0] NODE_ID = 4'd1;
   localparam logic [31:0] ID_VALUE = 32'h484E5301;
 
@@ -1525,6 +1527,37 @@ module `HNS_TB_TOP;
     reset_for_case();
   endtask
 
+  // A core reset some hundred cycles into March C-, with mbist_mode falling while it is held. The
+  // SRAM wrappers' BIST_EN guard assertions judge the reset's edge, and the run after it the exit.
+  task automatic mbist_reset();
+    logic [31:0] value;
+    longint entry;
+    int into_march;
+    int mode_fall;
+
+    #($urandom_range(7000) * 0.001);
+    mbist_mode = 1;
+    entry = core_cycle;
+    reg_read(REG_STATUS, value);
+    expect_equal("STATUS bits 2 to 0 before a core reset in memory BIST", value[2:0], 3'b010);
+    into_march = $urandom_range(700, 200);
+    while (core_cycle < entry + MARCH_START + into_march) core_wait(1);
+
+    #($urandom_range(7000) * 0.001);
+    clear_of_clocks(RESET_MIN);
+    core_rst_n = 0;
+    mode_fall = $urandom_range(600, 40);
+    #(mode_fall * 1.0);
+    mbist_mode = 0;
+    #(RESET_MIN - mode_fall);
+    core_rst_n = 1;
+
+    reg_read_settled(REG_STATUS, value);
+    expect_equal("STATUS after a core reset in memory BIST", value, 0);
+    expect_equal("mbist_done and mbist_fail after a core reset in memory BIST", {mbist_done, mbist_fail}, 2'b00);
+    $display("core reset %0d cycles into memory BIST, mbist_mode low %0d ns into it", into_march + MARCH_START, mode_fall);
+  endtask
+
   task automatic test_mbist();
     logic [31:0] value;
     bit done;
@@ -1623,6 +1656,9 @@ module `HNS_TB_TOP;
     for (int cycle = 0; cycle < 8 * load_count + 20000 && !load_done; cycle++) core_wait(1);
     if (!load_done) fail("the load cut off by memory BIST did not go on after the exit");
     reg_expect(REG_ERROR, 0, "ERROR after the resumed load");
+
+    // a core reset in March C-, then a fresh load and run
+    mbist_reset();
     load_case(0);
     start_run(4, 0);
     stop_run(4, $urandom_range(150, 8));
