@@ -9,6 +9,17 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Every lane bus enters the hub column across its west edge and turns north or south
+# there. The global routes overflowed in the first 60 um of the column, so a strip along
+# that edge takes cells at half density.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set hub_x0 [expr {round(($lane_x + [lindex $lane_die 0] + $lane_halo) * $dbu)}]
+set entry [odb::dbBlockage_create $block $hub_x0 [$core yMin] \
+  [expr {$hub_x0 + round($hub_entry_width * $dbu)}] [$core yMax]]
+$entry setMaxDensity $hub_entry_density
+
 # first placement, which orders the scan chains
 global_placement -routability_driven -density $place_density
 
@@ -24,7 +35,6 @@ buffer_ports -inputs -outputs
 
 # buffer_ports leaves an input alone whose loads are all reset pins (ring_rst_n), so every
 # input but the clocks that still meets logic gets a buffer of its own here
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$bterm getName] in {core_clk ring_clk}} {

@@ -108,8 +108,11 @@ set scan_core_chains $hub_chains
 set scan_core_port [expr {3 * $lane_chains}]
 set scan_ring_chain [expr {3 * $lane_chains + $hub_chains}]
 
-# placement: the hub's cells spread over the column's height
+# placement: the hub's cells spread over the column's height, and a strip along the
+# column's west edge, where every lane bus enters, kept at half density
 set place_density 0.65
+set hub_entry_width 48.0
+set hub_entry_density 50
 
 # clock: trunks from the root to the lanes' clock pins and the hub's branch, at most
 # 0.7 ns to each lane's pin at slow
