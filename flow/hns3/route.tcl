@@ -58,8 +58,10 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # The hub column carries every lane bus north to south and its global routes overflow
-# in places, which the detailed router is left to resolve.
-global_route -allow_congestion -congestion_report_file $build_dir/logs/route_congestion.rpt -verbose
+# in places, which the detailed router is left to resolve. The routes keep to the
+# tracks: routes that the global router put off them on the upper layers, once its
+# first eight passes left overflow, gave the detailed router over 100,000 markers.
+global_route -allow_congestion -keep_to_tracks -congestion_report_file $build_dir/logs/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 foreach scene {slow fast} {
