@@ -1,0 +1,66 @@
+Release 1.2
+===========
+
+Release 1.2 holds both products after four mends: the BIST_EN flop's clear under a core reset, reset
+timing in shift, the derivative's CI, and equivalence of every level's final netlist. ``hns`` and
+the top of ``hns3`` were laid out again, since the hub's RTL changed; the lane's layout and views
+came out byte for byte as committed, since only its shift constraints changed.
+
+Core reset in the March run
+---------------------------
+
+A core reset that falls while the March engines access the SRAMs cleared BIST_EN at once, so the
+macros saw BIST_EN change one cycle after an access. The memory BIST test now drops core_rst_n 216
+to 716 cycles into March C- (drawn from the seed), lowers mbist_mode while the reset is held,
+releases it after 640 ns and loads and runs the model. On the RTL before the mend it fails the
+wrappers' assertion in every SRAM::
+
+  Time: 197288154  Scope: hns_tb.dut.gen_lane[0].u_lane.u_hist_char.bist_en_guard_before
+  (hns: 4 SRAMs; hns at LANES = 6: 24; hns3: 12, the same assertion in every one)
+
+BIST_EN is now cleared by a chain of three core_clk flops that sample the reset, so it falls three
+edges after the reset while the engines' enables fall at once. A first version that delayed only
+the BIST_EN flop still failed one cycle later, because its next value sat in the state machine and
+was cleared at once, so BIST_EN loaded 0 at the first edge. Both are now cleared by the delayed
+reset. In test_mode the pin clears both directly. The test passes in the four-state simulator and
+in the sign-off bench at both products, and the four-state reset check (``make x-check``) passes on
+the RTL and on the routed netlist.
+
+Reset timing in shift
+---------------------
+
+In shift, test_mode passes both reset pins past their synchronizers, so every flip-flop with an
+asynchronous reset is released from a pin. The shift mode of both products now times core_rst_n
+and ring_rst_n as inputs of their own clocks (0 to 2 ns after the edge, the tester's window), and
+the lane's core_rst_n at 0 to 4.5 ns, so recovery and removal are checked at every flip-flop. The
+crossing bound of 7.8 ns and the hold false path stay in func and mbist. The thinnest removal at the
+top, estimated on the placed database before sign-off, was 0.04 ns at the hub's core reset
+synchronizer and 0.08 ns at the ring reset synchronizer (fast corner).
+
+Equivalence and the retimed registers
+-------------------------------------
+
+``make equivalence-final`` proves each level's final netlist equal to the RTL, in ``make signoff``
+and (on the ECO stage's netlist) in CI. On this session's layouts:
+
+=============  =========================  ============  ======================================
+Level          Netlist                    Wall time     Verdict
+=============  =========================  ============  ======================================
+hns            final.v                    176 s         EQUIVALENT
+hns3_lane      final.v                    1,911 s       EQUIVALENT (8 threads, loaded machine)
+hns3           final.v, lanes as boxes    under 1 min   EQUIVALENT
+=============  =========================  ============  ======================================
+
+The sign-off configurations listed every register of the Newton stage and of both files under
+``[[retimed]]``. The rtl check was run with narrower lists. With the node file's per-entry names
+and the index pipeline alone it failed on 388 registers: the node file's registers are named
+``cavity[..]`` in the RTL's reading, and the Newton stage's control arrays (node, waits, pair and
+index, declared over stages 3 to 26) are numbered from 0 there and from 3 in the netlist, so
+``node[4]`` of one was compared with ``node[4]`` of the other::
+
+  fail registers: 388 of 17149 registers' next states differ from the RTL
+  only in the final netlist: u_lane.u_newton.node[24] ... node[26], pair[24..26], waits[24..26]
+
+The lists now name exactly those registers (head file entries, node file cavities, and the four
+control arrays), and the rtl check passes with them: the lane in 903 s, ``hns`` in 1,070 s, with
+563 and 823 compare points resting on random cycles.

@@ -111,10 +111,10 @@ ImageMagick for the pictures, and Python 3 with NumPy.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): model and unit checks, the bench with mutants and coverage, both products through the ECO stage with their early sign-off runs, and the gate-level scan, reset and BIST checks with their failing inputs |
+| `make ci` | the test command (`.ci/run`): model and unit checks, the bench of every level with mutants and coverage, all three levels through the ECO stage with their early sign-off runs, router markers and slack against `signoff/pending`, the floorplan checks, equivalence of every level's routed netlist, and the gate-level scan, reset and BIST checks with their failing inputs |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, saved under `build/DESIGN/`, redone when its inputs' content changes; `DESIGN=hns` (default), `hns3_lane` or `hns3` |
 | `make views`, `views-check`, `copy-views` | hand-off views in `build/DESIGN/views/`, read back against the layout, and the LEF and Liberty copied to `views/` |
-| `make signoff` | every level of both products, each a whole sign-off run and its own checks; `signoff-hns`, `signoff-hns3` do one product, and `HNS3_SIGNOFF_FLAGS=--record` writes the derivative's figures to `runs/signoff.csv`, which a later `signoff run ... --release` compares with |
+| `make signoff` | every level of both products, each a whole sign-off run and its own checks, equivalence of its final netlist among them; `signoff-hns`, `signoff-hns3` do one product, and `HNS3_SIGNOFF_FLAGS=--record` writes the derivative's figures to `runs/signoff.csv`, which a later `signoff run ... --release` compares with |
 | `make check-floorplan`, `clock-check`, `typical-timing`, `em-check`, `scan-check`, `x-check`, `bist-fault`, `converge-check` | the own checks of `hns` |
 | `make DESIGN=hns3 check-floorplan3`, `flat-timing`, `flat-clock`, `typical-timing3`, `flat-em`, `scan-check3`, `x-check3`, `bist-fault3`, each with its `-bad` or `-broken` target | the own checks of the derivative |
 | `make DESIGN=hns3 readme-picture` | the picture above |
