@@ -64,3 +64,25 @@ index, declared over stages 3 to 26) are numbered from 0 there and from 3 in the
 The lists now name exactly those registers (head file entries, node file cavities, and the four
 control arrays), and the rtl check passes with them: the lane in 903 s, ``hns`` in 1,070 s, with
 563 and 823 compare points resting on random cycles.
+
+The top's layout
+----------------
+
+The clock root buffer now stands between the hub column's last VDD and VSS straps (x = 4,477.9 um)
+instead of at the core's east edge, 40 um past the last VDD strap, where the flat drop of the top's
+share to the hub's rails read 1.244% against 1.2% at release 1.1. On the first top layout with the
+root moved, before the BIST_EN change, the flat check read 1.170% VDD there (``make DESIGN=hns3
+flat-em`` on the powers of ``--only power,ir`` runs of both levels, runs ``top-pw`` and ``lane-pw``).
+
+With the BIST_EN change the hub's placement moved, and the top no longer routed. The global router
+left 3,919 tracks of overflow after its eight passes, most of it in the first 60 um of the hub
+column, where every lane bus enters from the west, and then put the upper layers off their tracks
+(GRT-9013). The detailed router could not follow those routes::
+
+  Number of violations = 118099 (first pass), 24325 after ten passes
+
+Two changes followed. A strip of 48 um along the column's west edge takes cells at half density,
+which left 1,474 tracks after the first eight passes, and the global routes keep to the tracks
+(``-keep_to_tracks``), which ended them at 265 tracks of overflow. The detailed router then reached
+0 markers in its fourth pass (16,487, 14,587, 178, 0), and the route stage's summary reads setup
++0.318 ns (slow), hold +0.051 ns (fast) on its own extraction.
