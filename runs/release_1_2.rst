@@ -86,3 +86,52 @@ which left 1,474 tracks after the first eight passes, and the global routes keep
 (``-keep_to_tracks``), which ended them at 265 tracks of overflow. The detailed router then reached
 0 markers in its fourth pass (16,487, 14,587, 178, 0), and the route stage's summary reads setup
 +0.318 ns (slow), hold +0.051 ns (fast) on its own extraction.
+
+Runs
+----
+
+=========================  =========  ========================================================
+Run                        Commit     What ran
+=========================  =========  ========================================================
+``lane-rtl``, ``hns-rtl``  c31d806    ``signoff run ... --only rtl`` with the narrowed lists
+                                      (the second try of each, after the first named the node
+                                      file's registers by the netlist's names)
+``eq-lane``, ``eq-top``    751ea1e    ``make equivalence-final`` on the lane's and the first
+                                      top's final netlists
+``top-pw``, ``lane-pw``    1c87019    ``signoff run ... --only power,ir`` on the first top with
+                                      the root moved, and on the lane
+``signoff-hns-12``         157b17b    ``signoff run signoff/hns.toml --record -j 6`` on the
+                                      rebuilt ``hns``
+``rel12-hns-own``          b57062a    every own check of ``hns`` on that layout
+=========================  =========  ========================================================
+
+Two earlier whole runs of ``hns`` and two of the lane were stopped by the kernel for lack of memory,
+with two sign-off runs, a layout and CI side by side on the machine's 47 GB. Each had passed every
+check that it had reached. The runs that count were run with at most one other sign-off run beside
+them.
+
+The released block
+------------------
+
+``signoff-hns-12``::
+
+  PASS  slack        63 of 63 items passed, 5339 s
+  PASS  drc          3 of 3 items passed, 5410 s
+  PASS  ir           2 of 2 items passed, 5606 s
+  PASS  lvs          12 of 12 items passed, 6014 s
+  PASS  faults       5 of 5 items passed, 46 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS hns: 31 passed; not applicable: frozen, levels, record
+
+==================================  ===========================================================
+Figure                              Value
+==================================  ===========================================================
+Setup, slow                         +0.223 ns (func and mbist), shift +2.221 ns
+Hold, fast                          +0.075 ns
+Shift reset timing                  removal +0.085 ns (ring_rst_n at the ring reset
+                                    synchronizer, fast), recovery +29.7 ns (core_rst_n, slow)
+Static IR                           0.301% VDD, 0.325% VSS
+Power at the workload               164.4 mW
+Cells after synthesis               145,209
+Coverage, mutants                   97.31% lines, 97.35% branches; 26 of 30, control 18 of 20
+==================================  ===========================================================
