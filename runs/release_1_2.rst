@@ -135,3 +135,10 @@ Power at the workload               164.4 mW
 Cells after synthesis               145,209
 Coverage, mutants                   97.31% lines, 97.35% branches; 26 of 30, control 18 of 20
 ==================================  ===========================================================
+
+Every own check of ``hns`` passed on this layout (``rel12-hns-own``) but ``em-check-signoff``, the
+tool item in ``signoff/pending``, which reads 2.194 on the sign-off run's own currents while the
+stand-in ``em-check`` passes at 0.516. The floorplan check reads 73.97% after placement, the clock
+tree 1.982 ns of insertion and 0.362 ns of skew at slow, typical timing +1.431 / +0.130 ns, the views
+42 figures a corner within 5 ps, scan 16 chains, and ``equivalence-final`` proved the final netlist
+equal to the RTL in 49 minutes on the loaded machine (176 s on the first version of the mend).

@@ -47,7 +47,7 @@ Figures from the whole sign-off run `signoff-hns-12` (commit 82ef45b) and its ow
 | Electromigration (own check) | 35% of DC limits at 1.25 x peak | 0.516 in the stand-in; 2.194 on the sign-off run's own currents (tool item) | `make em-check`, `em-check-signoff` |
 | Node solve convergence (own check) | 1 mm | 4.5e-5 m | `make converge-check` |
 | DRC, LVS, router markers | clean | clean | `signoff-hns-12` |
-| Scan, four-state reset, gate-level BIST, equivalence of the final netlist (own checks) | pass | pass; equivalence of the final netlist under way | `rel12-hns-own` |
+| Scan, four-state reset, gate-level BIST, equivalence of the final netlist (own checks) | pass | pass; equivalence proved in 49 minutes | `rel12-hns-own` |
 | Cells | 200,000 at synthesis | 145,209 | `signoff-hns-12` size |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 control | 97.31% lines, 97.35% branches; 26 of 30, 18 of 20 | `signoff-hns-12` |
 
@@ -97,8 +97,8 @@ Open:
   the router's extraction; sign-off and flat timing read the platform's 0.1.3 Liberty and OpenRCX.
   Inside the lane the flow reads setup up to 0.26 ns worse than sign-off; the effect on the lane
   views' hold arcs was not measured (`runs/flat_gap.rst`).
-- Equivalence of `hns` takes about 40 minutes since the BIST_EN change (176 s before it), against
-  a budget of 60 minutes; the derivative's lane takes 32 minutes.
+- Equivalence of `hns` took 41 to 49 minutes on a loaded machine since the BIST_EN change (176 s
+  before it), against a budget of 60 minutes; the derivative's lane took 32 minutes.
 - The tester's window for each reset pin in shift (0 to 2 ns after its clock's edge) is the
   project's own budget (`doc/integration.rst`).
 
