@@ -75,3 +75,12 @@ signoff-hns3-8,50dd8e4,signoff run signoff/hns3.toml --record on the rel11-hns3 
 signoff-hns3_lane-rel,c497802,signoff run signoff/hns3_lane.toml --release on the rel11-hns3 build,3,126556,0.2552,0,0.0891,,0,4089454 die,"SIGNOFF PASS: 31 passed, record 20 of 20"
 signoff-hns3-rel,50dd8e4,signoff run signoff/hns3.toml --release on the rel11-hns3 build,3,26370,0.2628,0,0.0370,,0,13716864 die,"SIGNOFF FAIL: 32 passed, faults 9 of 10: the release-only flat_em_power fault's command fails on the clean layout for the flat IR miss (flat-ir3); record 21 of 21"
 ci-14,746235d,.ci/run from a clean clone with an empty HOME,3,,,,,,,,"passed in 6160 s, beside the top's recorded and release runs and the lane's release run"
+eq-lane,751ea1e,make DESIGN=hns3_lane equivalence-final,3,,,,,,,,"EQUIVALENT in 1,911 s on eight threads, loaded machine"
+lane-rtl,c31d806,"signoff run signoff/hns3_lane.toml --only rtl with the narrowed [[retimed]] lists",3,,,,,,,,"PASS in 903 s; a first try with the netlist's names of the node file failed on 388 registers"
+hns-rtl,c31d806,"signoff run signoff/hns.toml --only rtl with the narrowed [[retimed]] lists",1,,,,,,,,"PASS in 1,070 s"
+top-pw,1c87019,"signoff run signoff/hns3.toml --only power,ir on the first top with the clock root between the last straps",3,,,,,,,13716864 die,"ir 0.690% VDD, 0.643% VSS with the lanes' power from Liberty only; flat-em on its powers and lane-pw: top share to the hub's rails 1.170% VDD, EM 0.723"
+top-route-1,4299294,make DESIGN=hns3 finish after the BIST_EN change,3,,,,,3919,,,"global routes left 3,919 tracks after eight passes and went off the tracks; detailed router 118,099 markers in its first pass, 24,325 after ten; stopped"
+top-route-2,157b17b,make DESIGN=hns3 finish with the hub entry strip and on-track global routes,3,,0.3177,0,0.0506,265,0,13716864 die,"detailed router 16,487, 14,587, 178, 0 markers; route summary on the router's extraction"
+signoff-hns-12,157b17b,signoff run signoff/hns.toml --record -j 6,1,145209,0.2232,0,0.0751,,0,4340408 die,"SIGNOFF PASS: 31 passed; shift removal +0.085 ns; ir 0.325%; 164.4 mW"
+rel12-hns-own,b57062a,every own check of hns on the layout of signoff-hns-12,1,,,,,,,,"all pass but em-check-signoff (tool item, 2.194); em-check 0.516; equivalence-final 49 minutes"
+signoff-hns3_lane-6,681ac74,signoff run signoff/hns3_lane.toml --record -j 14,3,126556,0.2552,0,0.0353,,0,4089454 die,"SIGNOFF PASS: 30 passed; hold is the new shift reset removal at the lane's reset synchronizer (fast); ir 0.108%/0.118%; 128.72 mW; mutants 29 of 30, control 16 of 20"

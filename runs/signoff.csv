@@ -45,13 +45,13 @@ hns3_lane,bench_updates_per_step,960
 hns3_lane,cell_area_um2,2.42828e+06
 hns3_lane,core_area_um2,4.01591e+06
 hns3_lane,die_area_um2,4.08945e+06
-hns3_lane,excepted_endpoints,19760
+hns3_lane,excepted_endpoints,18794
 hns3_lane,exceptions,14
-hns3_lane,hold_slack_ns,0.089119
+hns3_lane,hold_slack_ns,0.035271
 hns3_lane,max_delays_ns,7.8
 hns3_lane,period_ns,7.8125
 hns3_lane,power_mw,128.72
 hns3_lane,setup_slack_ns,0.255239
 hns3_lane,synth_cells,126556
-hns3_lane,timed_endpoints,117606
+hns3_lane,timed_endpoints,117605
 hns3_lane,wire_length_um,8.52993e+06

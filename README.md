@@ -60,11 +60,11 @@ of both levels (`rel12-hns3-own`), on the layouts of commit 82ef45b.
 |---|---|---|---|
 | Updates a step, a lane, step length | 960, 320, 320 cycles | 960, 320, 320 | `signoff-hns3-9` goals |
 | Outline, frozen at RTL freeze | 13,716,500 to 13,717,300 um2, 3:2 | 4,536.00 x 3,024.00 um (13,716,864 um2) | `signoff-hns3-9` goals, `check-floorplan3` |
-| Lane setup and hold, alone, every mode | 0 ns | whole run under way | `signoff-hns3_lane-6` |
+| Lane setup and hold, alone, every mode | 0 ns | +0.255 ns slow (shift +1.037), +0.035 ns fast (shift reset removal at the lane's reset synchronizer) | `signoff-hns3_lane-6` |
 | Top setup and hold on the lane views, every mode | 0 ns | whole run under way | `signoff-hns3-9` |
 | Flat setup and hold of the whole derivative (own check) | 0 ns | +0.2547 ns (inside lane 1, slow), shift +2.161 ns; +0.0502 ns (load_tready, fast); shift reset removal +0.314 ns at slow | `rel12-hns3-own` flat-timing |
 | Static IR, top's share, lanes at 128.7 mW each | 1.2% | whole run under way | `signoff-hns3-9` |
-| Static IR, lane's share | 0.4% | whole run under way | `signoff-hns3_lane-6` |
+| Static IR, lane's share | 0.4% | 0.108% VDD, 0.118% VSS | `signoff-hns3_lane-6` |
 | Flat IR by share and electromigration (own check) | 1.2%, 0.4%, 1.6%; 35% of DC limits | needs both whole runs' powers; 1.170% VDD to the hub's rails on the first top with the root moved (`top-pw`, `lane-pw`) | `rel12-flat-em` |
 | DRC, LVS, antenna at both levels | clean | whole run under way | `signoff-hns3_lane-6`, `signoff-hns3-9` |
 | Equivalence of each level's final netlist with the RTL (own check) | proved | lane 1,911 s, top (lanes as boxes) under a minute | `eq-lane`, `rel12-hns3-own` |
@@ -85,8 +85,8 @@ and `runs/release_1_2.rst` (1.2); the runs before them in `runs/history.rst`, `r
 Open:
 - Electromigration of `hns` on the sign-off run's own currents (`signoff/pending`, tool item):
   2.194 on the layout of release 1.2, while the stand-in `make em-check` passes at 0.516.
-- The whole sign-off runs of the derivative's lane and top on the layouts of release 1.2 are under
-  way; the killed runs before them passed every check that they reached (`runs/release_1_2.rst`).
+- The lane's whole run gives SIGNOFF PASS (`signoff-hns3_lane-6`); the top's whole run on its new
+  layout is under way (`runs/release_1_2.rst`).
   The flat IR miss of release 1.1 (`signoff/pending`: flat-ir3) stays listed until the flat check
   runs on their powers.
 - Mutant survivors without a test, each argued in `runs/survivors3.rst` (derivative) with no proof;
