@@ -142,3 +142,42 @@ stand-in ``em-check`` passes at 0.516. The floorplan check reads 73.97% after pl
 tree 1.982 ns of insertion and 0.362 ns of skew at slow, typical timing +1.431 / +0.130 ns, the views
 42 figures a corner within 5 ps, scan 16 chains, and ``equivalence-final`` proved the final netlist
 equal to the RTL in 49 minutes on the loaded machine (176 s on the first version of the mend).
+
+The lane
+--------
+
+``signoff-hns3_lane-6`` (``-j 14``)::
+
+  PASS  drc          3 of 3 items passed, 3113 s
+  PASS  lvs          12 of 12 items passed, 3051 s
+  PASS  mutants      2 of 2 items passed, 3739 s
+  PASS  rtl          7 of 7 items passed, 3983 s
+  SIGNOFF PASS hns3_lane: 30 passed; not applicable: frozen, levels, goals, record
+
+Setup +0.2552 ns (slow), shift +1.037 ns. The worst hold is now the shift mode's reset removal,
++0.035 ns from core_rst_n to the lane's reset synchronizer at the fast corner (recovery +28.4 ns);
+every other hold is at least +0.089 ns as before. Static IR 0.108% VDD and 0.118% VSS against the
+lane's share of 0.4%, 128.72 mW, coverage 98.16% lines and 98.64% branches, mutants 29 of 30 and
+control 16 of 20. ``views-check`` and ``views-check-bad`` passed on this layout, and ``eq-lane``
+proved its final netlist, which is unchanged, equal to the RTL.
+
+Flat IR and electromigration
+----------------------------
+
+``rel12-flat-em`` ran ``make DESIGN=hns3 flat-em flat-em-bad`` on the powers of
+``signoff-hns3_lane-6`` and ``signoff-hns3-9``:
+
+====  ===========================  =========  ========  =====================================
+Net   Share                        Drop       Limit     Worst place
+====  ===========================  =========  ========  =====================================
+VDD   top, taps to hub rails       1.165%     1.2%      filler at (4523.0, 1512.0)
+VDD   top, taps to lane pins       0.946%     1.2%      lane 1's pin at (2530.1, 1484.4)
+VSS   top, taps to hub rails       0.936%     1.2%      clock root at (4482.0, 1515.8)
+VDD   every lane, pins to cells    0.239%     0.4%      lane 0's coefficient SRAM
+all   taps to cells                1.165%     1.6%
+====  ===========================  =========  ========  =====================================
+
+The top's share to the hub's rails was 1.244% at release 1.1; with the root between the straps it
+passes, and ``flat-ir3`` is taken off the pending list. Electromigration passes at 0.723 (TopVia1
+under a VDD stub of the south strip), and the narrowed ring of ``flat-em-bad`` fails at 1.611, as
+it must.

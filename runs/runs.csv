@@ -84,3 +84,4 @@ top-route-2,157b17b,make DESIGN=hns3 finish with the hub entry strip and on-trac
 signoff-hns-12,157b17b,signoff run signoff/hns.toml --record -j 6,1,145209,0.2232,0,0.0751,,0,4340408 die,"SIGNOFF PASS: 31 passed; shift removal +0.085 ns; ir 0.325%; 164.4 mW"
 rel12-hns-own,b57062a,every own check of hns on the layout of signoff-hns-12,1,,,,,,,,"all pass but em-check-signoff (tool item, 2.194); em-check 0.516; equivalence-final 49 minutes"
 signoff-hns3_lane-6,681ac74,signoff run signoff/hns3_lane.toml --record -j 14,3,126556,0.2552,0,0.0353,,0,4089454 die,"SIGNOFF PASS: 30 passed; hold is the new shift reset removal at the lane's reset synchronizer (fast); ir 0.108%/0.118%; 128.72 mW; mutants 29 of 30, control 16 of 20"
+rel12-flat-em,567b0c2,make DESIGN=hns3 flat-em flat-em-bad on the powers of signoff-hns3_lane-6 and signoff-hns3-9,3,,,,,,,,"IR PASS: top share to the hub's rails 1.165% VDD (1.244% at release 1.1), 0.936% VSS; EM 0.723; flat-em-bad fails at 1.611"
