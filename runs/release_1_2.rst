@@ -181,3 +181,32 @@ The top's share to the hub's rails was 1.244% at release 1.1; with the root betw
 passes, and ``flat-ir3`` is taken off the pending list. Electromigration passes at 0.723 (TopVia1
 under a VDD stub of the south strip), and the narrowed ring of ``flat-em-bad`` fails at 1.611, as
 it must.
+
+The top
+-------
+
+``signoff-hns3-9`` (``--record``, commit 567b0c2) was started while the lane's run was in its last
+checks, so that its levels check would find the lane's report. It passed every check that it
+reached, 27 of them::
+
+  PASS  slack        63 of 63 items passed
+  PASS  rtl          6 of 6 items passed, 1287 s
+  PASS  power        4 of 4 items passed, 2183 s
+  PASS  ir           2 of 2 items passed, 2290 s
+  PASS  mutants      2 of 2 items passed, 2911 s
+
+The sign-off solver's drop is 0.85% VDD and 0.88% VSS against the top's share of 1.2%. Its DRC had
+started before the lane's run ended and checked the lanes flat: after 53 minutes its two KLayout
+processes held 32 GB, and the run was stopped at the end of the session, with DRC, LVS, levels,
+goals, faults and record not reached and no report written. The top of release 1.2 is therefore not
+signed off. Its own checks passed on the same layout (``rel12-hns3-own``): floorplan, flat timing
+(setup +0.2547 ns, hold +0.0502 ns, shift reset removal +0.314 ns at slow), flat clock, typical
+timing, views, scan, reset, BIST, convergence and equivalence of the final netlist, each with its
+bad input failing, and the flat IR check above. The next whole run of the top must start after the
+lane's run has ended.
+
+CI
+--
+
+``ci-15`` ran ``.ci/run`` on a clean clone of 681ac74 with an empty HOME, beside the sign-off runs.
+Two earlier tries on d4dafd0 and 82ef45b were stopped, the second by the kernel for lack of memory.

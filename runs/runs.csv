@@ -85,3 +85,5 @@ signoff-hns-12,157b17b,signoff run signoff/hns.toml --record -j 6,1,145209,0.223
 rel12-hns-own,b57062a,every own check of hns on the layout of signoff-hns-12,1,,,,,,,,"all pass but em-check-signoff (tool item, 2.194); em-check 0.516; equivalence-final 49 minutes"
 signoff-hns3_lane-6,681ac74,signoff run signoff/hns3_lane.toml --record -j 14,3,126556,0.2552,0,0.0353,,0,4089454 die,"SIGNOFF PASS: 30 passed; hold is the new shift reset removal at the lane's reset synchronizer (fast); ir 0.108%/0.118%; 128.72 mW; mutants 29 of 30, control 16 of 20"
 rel12-flat-em,567b0c2,make DESIGN=hns3 flat-em flat-em-bad on the powers of signoff-hns3_lane-6 and signoff-hns3-9,3,,,,,,,,"IR PASS: top share to the hub's rails 1.165% VDD (1.244% at release 1.1), 0.936% VSS; EM 0.723; flat-em-bad fails at 1.611"
+rel12-hns3-own,82ef45b,every own check of hns3 but flat-em on the new top and the lane,3,,0.2547,0,0.0502,,,,"all pass and every bad input fails: flat timing +0.2547/+0.0502 ns, shift removal +0.314 ns at slow; equivalence-final of the top EQUIVALENT; lane views-check passes"
+signoff-hns3-9,567b0c2,signoff run signoff/hns3.toml --record,3,,,,,,,13716864 die,"stopped in DRC at the end of the session (lanes checked flat, 32 GB): 27 checks passed, slack, ir 0.85%/0.88%, power, rtl, mutants among them; no report, not signed off"
