@@ -208,5 +208,11 @@ lane's run has ended.
 CI
 --
 
-``ci-15`` ran ``.ci/run`` on a clean clone of 681ac74 with an empty HOME, beside the sign-off runs.
-Two earlier tries on d4dafd0 and 82ef45b were stopped, the second by the kernel for lack of memory.
+``ci-15`` ran ``.ci/run`` on a clean clone of 681ac74 with an empty HOME, beside the sign-off runs,
+and passed in 11,450 s. Besides the released block's steps it ran both derivative levels' benches
+with mutants and coverage, both levels' flows through the ECO stage with their early runs, the
+flow check on both route summaries, ``check-floorplan3``, equivalence of all three routed netlists
+(``hns`` about 41 minutes, the lane 45 and the top under one on the loaded machine) and the
+gate-level scan, reset and BIST checks of the top. Later commits change only records, the README,
+``signoff/pending`` and ``tools/README.rst``. Two earlier tries on d4dafd0 and 82ef45b were stopped,
+the second by the kernel for lack of memory.

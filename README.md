@@ -26,7 +26,8 @@ routed one-lane block of release 1.0 is `runs/route.png`.
 
 Release 1.2 mends the BIST_EN clear under a core reset (both products), times both reset pins in
 shift at every flip-flop, proves every level's final netlist equal to the RTL, and extends the
-derivative's CI to its routed layouts (`runs/release_1_2.rst`). `hns` and the top of `hns3` were
+derivative's CI to its routed layouts (`runs/release_1_2.rst`). CI passed on a clean clone of
+681ac74 (`ci-15`, 11,450 s beside the sign-off runs). `hns` and the top of `hns3` were
 laid out again; the lane's layout and views are unchanged.
 
 ## Targets and results of hns (release 1.2)
