@@ -80,8 +80,7 @@ Figures from the whole recorded run of the lane `signoff-hns3_lane-6`, the top's
 
 Closed: both products are built by `make` from synthesis to GDS and hand-off views at full size,
 and judged by whole sign-off runs (but the top of `hns3` at release 1.2, see Open) and the
-project's own checks, each of which was seen to fail on
-its bad input. Releases are described in `runs/release.rst` (1.0), `runs/release_1_1.rst` (1.1)
+project's own checks, each of which was seen to fail on its bad input. Releases are described in `runs/release.rst` (1.0), `runs/release_1_1.rst` (1.1)
 and `runs/release_1_2.rst` (1.2); the runs before them in `runs/history.rst`, `runs/top.rst`,
 `runs/checks3.rst` and the other records in `runs/` (table `runs/runs.csv`).
 
@@ -103,7 +102,9 @@ Open:
   Inside the lane the flow reads setup up to 0.26 ns worse than sign-off; the effect on the lane
   views' hold arcs was not measured (`runs/flat_gap.rst`).
 - Equivalence of `hns` took 41 to 49 minutes on a loaded machine since the BIST_EN change (176 s
-  before it), against a budget of 60 minutes; the derivative's lane took 32 minutes.
+  before it), against a budget of 60 minutes; the derivative's lane took 32 to 45 minutes. CI therefore takes
+  about three hours here, far over its 30-minute aim.
+- No run with the release bars (`--release`) was made at release 1.2.
 - The tester's window for each reset pin in shift (0 to 2 ns after its clock's edge) is the
   project's own budget (`doc/integration.rst`).
 
