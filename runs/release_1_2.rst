@@ -205,6 +205,10 @@ timing, views, scan, reset, BIST, convergence and equivalence of the final netli
 bad input failing, and the flat IR check above. The next whole run of the top must start after the
 lane's run has ended.
 
+A run of the top's drc, lvs, levels and goals checks alone (``top-drc12``), started after the lane's
+run, checked the lanes as boxes and passed DRC (3 of 3), LVS (10 of 10) and levels in 1,081 s; its
+goals item errs, since a partial run has none of the figures it judges.
+
 CI
 --
 

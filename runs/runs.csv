@@ -88,3 +88,4 @@ rel12-flat-em,567b0c2,make DESIGN=hns3 flat-em flat-em-bad on the powers of sign
 rel12-hns3-own,82ef45b,every own check of hns3 but flat-em on the new top and the lane,3,,0.2547,0,0.0502,,,,"all pass and every bad input fails: flat timing +0.2547/+0.0502 ns, shift removal +0.314 ns at slow; equivalence-final of the top EQUIVALENT; lane views-check passes"
 signoff-hns3-9,567b0c2,signoff run signoff/hns3.toml --record,3,,,,,,,13716864 die,"stopped in DRC at the end of the session (lanes checked flat, 32 GB): 27 checks passed, slack, ir 0.85%/0.88%, power, rtl, mutants among them; no report, not signed off"
 ci-15,681ac74,.ci/run from a clean clone with an empty HOME,1 and 3,,,,,,,,"passed in 11,450 s beside the sign-off runs: both benches with mutants and coverage at every level, both derivative route summaries, check-floorplan3, equivalence of all three routed netlists (hns 41 min, lane 45 min, top under a minute)"
+top-drc12,de49f15,"signoff run signoff/hns3.toml --only drc,lvs,levels,goals after the lane run",3,,,,,,0,13716864 die,"drc 3 of 3, lvs 10 of 10, levels pass in 1,081 s with the lanes as boxes; goals errs without the other checks (partial run)"

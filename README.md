@@ -68,7 +68,7 @@ Figures from the whole recorded run of the lane `signoff-hns3_lane-6`, the top's
 | Static IR, top's share, lanes at 128.7 mW each | 1.2% | 0.85% VDD, 0.88% VSS (ir check passed) | `signoff-hns3-9` (stopped) |
 | Static IR, lane's share | 0.4% | 0.108% VDD, 0.118% VSS | `signoff-hns3_lane-6` |
 | Flat IR by share and electromigration (own check) | 1.2%, 0.4%, 1.6%; 35% of DC limits | top share to the hub's rails 1.165% VDD, 0.936% VSS; to the lane pins 0.946%; lanes 0.284% at most; all 1.165%; EM 0.723 | `rel12-flat-em` |
-| DRC, LVS, antenna at both levels | clean | lane clean; top antenna clean, DRC and LVS not reached at release 1.2 | `signoff-hns3_lane-6`, `signoff-hns3-9` (stopped) |
+| DRC, LVS, antenna at both levels | clean | clean at both levels (the top's DRC and LVS in a run of those checks alone, lanes as boxes) | `signoff-hns3_lane-6`, `signoff-hns3-9` (stopped), `top-drc12` |
 | Equivalence of each level's final netlist with the RTL (own check) | proved | lane 1,911 s, top (lanes as boxes) under a minute | `eq-lane`, `rel12-hns3-own` |
 | Hand-off views read back (own check) | LEF, taps, GDS; Liberty within 5 ps of flat timing | pass at both levels | `rel12-hns3-own` views-check |
 | Power at the workload | | lanes 128.7 mW each; the top's power check passed | `signoff-hns3_lane-6`, `signoff-hns3-9` (stopped) |
@@ -90,8 +90,9 @@ Open:
 - The top of `hns3` is not signed off at release 1.2. Its whole run on the new layout
   (`signoff-hns3-9`) passed the 27 checks it reached, timing, IR, power, bench, coverage, mutants,
   rtl and crossings among them, and was stopped during DRC at the end of the session: it had
-  started before the lane's run ended, so the lanes were checked flat (32 GB, over an hour). The
-  next run of the top must start after the lane's (`runs/release_1_2.rst`). The lane's whole run
+  started before the lane's run ended, so the lanes were checked flat (32 GB, over an hour). A run of the top's drc, lvs and levels checks alone, started after the lane's run, passed them
+  in 18 minutes (`top-drc12`; its goals item errs without the other checks' figures). The next
+  whole run of the top must start after the lane's (`runs/release_1_2.rst`). The lane's whole run
   gives SIGNOFF PASS (`signoff-hns3_lane-6`).
 - Mutant survivors without a test (hns 4 of 30 and the lane 1 of 30 in this release's runs, the
   top 4 of 30 at release 1.1, argued in `runs/survivors3.rst` with no proof); the bars pass.
