@@ -89,3 +89,4 @@ rel12-hns3-own,82ef45b,every own check of hns3 but flat-em on the new top and th
 signoff-hns3-9,567b0c2,signoff run signoff/hns3.toml --record,3,,,,,,,13716864 die,"stopped in DRC at the end of the session (lanes checked flat, 32 GB): 27 checks passed, slack, ir 0.85%/0.88%, power, rtl, mutants among them; no report, not signed off"
 ci-15,681ac74,.ci/run from a clean clone with an empty HOME,1 and 3,,,,,,,,"passed in 11,450 s beside the sign-off runs: both benches with mutants and coverage at every level, both derivative route summaries, check-floorplan3, equivalence of all three routed netlists (hns 41 min, lane 45 min, top under a minute)"
 top-drc12,de49f15,"signoff run signoff/hns3.toml --only drc,lvs,levels,goals after the lane run",3,,,,,,0,13716864 die,"drc 3 of 3, lvs 10 of 10, levels pass in 1,081 s with the lanes as boxes; goals errs without the other checks (partial run)"
+signoff-hns3-10,152b917,signoff run signoff/hns3.toml --record -j 14 after the lane run,3,26480,0.2336,0,0.0747,,0,13716864 die,"SIGNOFF PASS: 32 passed in 3,600 s; hold is the shift removal at the core reset synchronizer (fast); ir 0.851%/0.879%; 424.3 mW; mutants 26 of 30, control 18 of 20; coverage 97.65% lines"

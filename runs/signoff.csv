@@ -23,20 +23,20 @@ hns3,bench_steady_end_ns,85096.3
 hns3,bench_steady_start_ns,35099.3
 hns3,bench_step_cycles,320
 hns3,bench_updates_per_step,960
-hns3,cell_area_um2,596985
+hns3,cell_area_um2,594457
 hns3,core_area_um2,929677
 hns3,die_area_um2,1.37169e+07
-hns3,excepted_endpoints,630
+hns3,excepted_endpoints,544
 hns3,exceptions,17
-hns3,hold_slack_ns,0.036985
+hns3,hold_slack_ns,0.074663
 hns3,max_delays_ns,7.8
 hns3,period_ns,7.8125
-hns3,power_mw,425.482
-hns3,setup_slack_ns,0.26275
-hns3,synth_cells,26370
-hns3,timed_endpoints,45205
+hns3,power_mw,424.322
+hns3,setup_slack_ns,0.233588
+hns3,synth_cells,26480
+hns3,timed_endpoints,45225
 hns3,updates_per_lane_step,320
-hns3,wire_length_um,4.3365e+06
+hns3,wire_length_um,4.24559e+06
 hns3_lane,bench_lanes,3
 hns3_lane,bench_steady_end_ns,85096.3
 hns3_lane,bench_steady_start_ns,35099.3
