@@ -185,29 +185,41 @@ it must.
 The top
 -------
 
-``signoff-hns3-9`` (``--record``, commit 567b0c2) was started while the lane's run was in its last
-checks, so that its levels check would find the lane's report. It passed every check that it
-reached, 27 of them::
+``signoff-hns3-10`` (``--record -j 14``, commit 152b917, the layout of 82ef45b) was started once the
+lane's report existed, so the drc, lvs and levels checks read the lanes as boxes. It ran alone
+beside the first clean-clone release run of ``hns`` and took 3,600 s::
 
-  PASS  slack        63 of 63 items passed
-  PASS  rtl          6 of 6 items passed, 1287 s
-  PASS  power        4 of 4 items passed, 2183 s
-  PASS  ir           2 of 2 items passed, 2290 s
-  PASS  mutants      2 of 2 items passed, 2911 s
+  PASS  slack        72 of 72 items passed, 984 s
+  PASS  lvs          10 of 10 items passed, 1341 s
+  PASS  drc          3 of 3 items passed, 1406 s
+  PASS  ir           2 of 2 items passed, 1612 s
+  PASS  mutants      2 of 2 items passed, 2876 s
+  PASS  faults       9 of 9 items passed, 721 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS hns3: 32 passed; not applicable: frozen, record
 
-The sign-off solver's drop is 0.85% VDD and 0.88% VSS against the top's share of 1.2%. Its DRC had
-started before the lane's run ended and checked the lanes flat: after 53 minutes its two KLayout
-processes held 32 GB, and the run was stopped at the end of the session, with DRC, LVS, levels,
-goals, faults and record not reached and no report written. The top of release 1.2 is therefore not
-signed off. Its own checks passed on the same layout (``rel12-hns3-own``): floorplan, flat timing
-(setup +0.2547 ns, hold +0.0502 ns, shift reset removal +0.314 ns at slow), flat clock, typical
-timing, views, scan, reset, BIST, convergence and equivalence of the final netlist, each with its
-bad input failing, and the flat IR check above. The next whole run of the top must start after the
-lane's run has ended.
+==================================  ===========================================================
+Figure                              Value
+==================================  ===========================================================
+Setup, slow                         +0.234 ns (hub valve register to lane 2's pin), shift
+                                    +2.145 ns
+Hold, fast                          +0.120 ns (scan_in[26] to lane 2)
+Shift reset timing                  removal +0.075 ns (core_rst_n at the core reset
+                                    synchronizer, fast)
+Static IR, top's share              0.851% VDD, 0.879% VSS (1.2%)
+Power at the workload               424.3 mW, the lanes at 128.7 mW each
+Cells after synthesis (hub)         26,480
+Coverage, mutants                   97.65% lines, 97.57% branches; 26 of 30, control 18 of 20
+==================================  ===========================================================
 
-A run of the top's drc, lvs, levels and goals checks alone (``top-drc12``), started after the lane's
-run, checked the lanes as boxes and passed DRC (3 of 3), LVS (10 of 10) and levels in 1,081 s; its
-goals item errs, since a partial run has none of the figures it judges.
+The first whole run of this layout (``signoff-hns3-9``) had started while the lane's run was in its
+last checks. Its DRC then checked the lanes flat, held 32 GB after 53 minutes and was stopped at the
+end of the session with 27 checks passed. A run of the top's drc, lvs, levels and goals checks alone
+(``top-drc12``), started after the lane's run, passed DRC, LVS and levels in 1,081 s. The own checks
+of the top passed on the same layout (``rel12-hns3-own``): floorplan, flat timing (setup
++0.2547 ns, hold +0.0502 ns, shift reset removal +0.314 ns at slow), flat clock, typical timing,
+views, scan, reset, BIST, convergence and equivalence of the final netlist, each with its bad input
+failing, and the flat IR check above.
 
 CI
 --

@@ -14,7 +14,7 @@ The same sources build two products:
 | Product | Levels | Lanes, updates a step | Release |
 |---|---|---|---|
 | `hns` | one flat level, 4 SRAMs | 1, 320 | 1.2, commit 82ef45b (1.0 fedaac4) |
-| `hns3` | `hns3_lane` hardened once, `hns3` top with three copies and the hub, 12 SRAMs | 3, 960 | 1.2, commit 82ef45b, top not signed off (1.1 c497802) |
+| `hns3` | `hns3_lane` hardened once, `hns3` top with three copies and the hub, 12 SRAMs | 3, 960 | 1.2, commit 82ef45b (1.1 c497802) |
 
 ![hns3 structure](runs/route_hns3.png)
 
@@ -54,32 +54,32 @@ Figures from the whole sign-off run `signoff-hns-12` (commit 82ef45b) and its ow
 
 ## Targets and results of hns3 (release 1.2)
 
-Figures from the whole recorded run of the lane `signoff-hns3_lane-6`, the top's whole run
-`signoff-hns3-9`, which was stopped during DRC (see Open), and the own checks of both levels
-(`rel12-hns3-own`), on the layouts of commit 82ef45b.
+Figures from the whole recorded runs of the lane `signoff-hns3_lane-6` and of the top
+`signoff-hns3-10`, both SIGNOFF PASS, and the own checks of both levels (`rel12-hns3-own`), on the
+layouts of commit 82ef45b.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Updates a step, a lane, step length | 960, 320, 320 cycles | 960, 320, 320 (bench) | `signoff-hns3-9` bench |
+| Updates a step, a lane, step length | 960, 320, 320 cycles | 960, 320, 320 (bench) | `signoff-hns3-10` bench |
 | Outline, frozen at RTL freeze | 13,716,500 to 13,717,300 um2, 3:2 | 4,536.00 x 3,024.00 um (13,716,864 um2) | `check-floorplan3` |
 | Lane setup and hold, alone, every mode | 0 ns | +0.255 ns slow (shift +1.037), +0.035 ns fast (shift reset removal at the lane's reset synchronizer) | `signoff-hns3_lane-6` |
-| Top setup and hold on the lane views, every mode | 0 ns | slack check passed (63 items) in the stopped whole run; figures not written | `signoff-hns3-9` (stopped) |
+| Top setup and hold on the lane views, every mode | 0 ns | +0.234 ns slow (shift +2.145), +0.075 ns fast (shift reset removal at the core reset synchronizer; other holds +0.120) | `signoff-hns3-10` slack |
 | Flat setup and hold of the whole derivative (own check) | 0 ns | +0.2547 ns (inside lane 1, slow), shift +2.161 ns; +0.0502 ns (load_tready, fast); shift reset removal +0.314 ns at slow | `rel12-hns3-own` flat-timing |
-| Static IR, top's share, lanes at 128.7 mW each | 1.2% | 0.85% VDD, 0.88% VSS (ir check passed) | `signoff-hns3-9` (stopped) |
+| Static IR, top's share, lanes at 128.7 mW each | 1.2% | 0.851% VDD, 0.879% VSS | `signoff-hns3-10` ir |
 | Static IR, lane's share | 0.4% | 0.108% VDD, 0.118% VSS | `signoff-hns3_lane-6` |
 | Flat IR by share and electromigration (own check) | 1.2%, 0.4%, 1.6%; 35% of DC limits | top share to the hub's rails 1.165% VDD, 0.936% VSS; to the lane pins 0.946%; lanes 0.284% at most; all 1.165%; EM 0.723 | `rel12-flat-em` |
-| DRC, LVS, antenna at both levels | clean | clean at both levels (the top's DRC and LVS in a run of those checks alone, lanes as boxes) | `signoff-hns3_lane-6`, `signoff-hns3-9` (stopped), `top-drc12` |
+| DRC, LVS, antenna at both levels | clean | clean at both levels | `signoff-hns3_lane-6`, `signoff-hns3-10` |
 | Equivalence of each level's final netlist with the RTL (own check) | proved | lane 1,911 s, top (lanes as boxes) under a minute | `eq-lane`, `rel12-hns3-own` |
 | Hand-off views read back (own check) | LEF, taps, GDS; Liberty within 5 ps of flat timing | pass at both levels | `rel12-hns3-own` views-check |
-| Power at the workload | | lanes 128.7 mW each; the top's power check passed | `signoff-hns3_lane-6`, `signoff-hns3-9` (stopped) |
-| Cells after synthesis, lane / hub | 250,000 / 60,000 | 126,556 / size check passed | `signoff-hns3_lane-6`, `signoff-hns3-9` (stopped) |
-| Coverage, lane / top | 90% | 98.16% lines / coverage check passed | `signoff-hns3_lane-6`, `signoff-hns3-9` (stopped) |
-| Mutants, lane / top | 26 of 30, 14 of 20 control | 29 of 30 (16 of 20) / mutants check passed | `signoff-hns3_lane-6`, `signoff-hns3-9` (stopped) |
+| Power at the workload | | 424.3 mW, the lanes at 128.7 mW each | `signoff-hns3_lane-6`, `signoff-hns3-10` |
+| Cells after synthesis, lane / hub | 250,000 / 60,000 | 126,556 / 26,480 | `signoff-hns3_lane-6`, `signoff-hns3-10` |
+| Coverage, lane / top | 90% | 98.16% / 97.65% lines | `signoff-hns3_lane-6`, `signoff-hns3-10` |
+| Mutants, lane / top | 26 of 30, 14 of 20 control | 29 of 30 (16 of 20) / 26 of 30 (18 of 20) | `signoff-hns3_lane-6`, `signoff-hns3-10` |
 
 ## Status
 
 Closed: both products are built by `make` from synthesis to GDS and hand-off views at full size,
-and judged by whole sign-off runs (but the top of `hns3` at release 1.2, see Open) and the
+and judged by whole sign-off runs, each SIGNOFF PASS at release 1.2, and the
 project's own checks, each of which was seen to fail on its bad input. Releases are described in `runs/release.rst` (1.0), `runs/release_1_1.rst` (1.1)
 and `runs/release_1_2.rst` (1.2); the runs before them in `runs/history.rst`, `runs/top.rst`,
 `runs/checks3.rst` and the other records in `runs/` (table `runs/runs.csv`).
@@ -87,15 +87,8 @@ and `runs/release_1_2.rst` (1.2); the runs before them in `runs/history.rst`, `r
 Open:
 - Electromigration of `hns` on the sign-off run's own currents (`signoff/pending`, tool item):
   2.194 on the layout of release 1.2, while the stand-in `make em-check` passes at 0.516.
-- The top of `hns3` is not signed off at release 1.2. Its whole run on the new layout
-  (`signoff-hns3-9`) passed the 27 checks it reached, timing, IR, power, bench, coverage, mutants,
-  rtl and crossings among them, and was stopped during DRC at the end of the session: it had
-  started before the lane's run ended, so the lanes were checked flat (32 GB, over an hour). A run of the top's drc, lvs and levels checks alone, started after the lane's run, passed them
-  in 18 minutes (`top-drc12`; its goals item errs without the other checks' figures). The next
-  whole run of the top must start after the lane's (`runs/release_1_2.rst`). The lane's whole run
-  gives SIGNOFF PASS (`signoff-hns3_lane-6`).
-- Mutant survivors without a test (hns 4 of 30 and the lane 1 of 30 in this release's runs, the
-  top 4 of 30 at release 1.1, argued in `runs/survivors3.rst` with no proof); the bars pass.
+- Mutant survivors without a test (hns 4 of 30, the lane 1 of 30 and the top 4 of 30 in this
+  release's runs, argued in `runs/survivors3.rst` with no proof); the bars pass.
 - The bench runs of the derivative take about 74 s on this machine, over the 40 s at which the
   sign-off command notes that gate-level and mutant runs slow down.
 - The flow, and the committed views of `hns` and `hns3_lane`, use the kit's 0.1.4 cell Liberty and
