@@ -270,9 +270,35 @@ def cavity(lanes):
     return dict(network=builder.network(initial), steps=steps, frames=frames)
 
 
+# boundary heads and conductances of the channels that the basic network leaves free
+UNDERRUN_HEADS = {5: 25.0, 7: 30.0, 9: 35.0, 11: 45.0, 13: 50.0, 15: 15.0}
+UNDERRUN_OPENINGS = {6: 0.2, 8: 0.4, 10: 0.7, 12: 0.5, 14: 0.8}
+
+
 def underrun(lanes):
-    """The basic network with some valve frames withheld, so the previous values stay in use."""
+    """The basic network with some valve frames withheld, so the previous values stay in use. Step 0 has no
+    frame and runs on the loaded channel values, which differ in every channel. Six extra boundary valves
+    read channels 5 to 15, so a channel load that lands in the wrong channel changes the sense frames."""
     case = basic(lanes)
+    network = case["network"]
+    a = [0, 1, 2, 3]
+    b = [4, 5, 6]
+    ports = [(a[1], 5, 6), (a[1], 7, 8), (b[0], 9, 10), (b[0], 11, 12), (a[0], 13, 14), (a[3], 15, None)]
+    for node, boundary, channel in ports:
+        network["valves"].append(dict(a=node, g=ORIFICE, channel=channel, boundary=boundary))
+
+    initial = [SUPPLY, TANK, 0.3, 0.6, 0.9] + [0.0] * 11
+    for channel, head in UNDERRUN_HEADS.items():
+        initial[channel] = head
+    for channel, opening in UNDERRUN_OPENINGS.items():
+        initial[channel] = opening
+    network["valve_init"] = initial
+
+    for step, frame in enumerate(case["frames"]):
+        values = [fp32.to_float(bits) for bits in frame[1]]
+        for channel, head in UNDERRUN_HEADS.items():
+            values[channel] = head + 2.0 * math.sin(0.5 * step + channel)
+        frame[1] = _bits(values)
     for step in (0, 3, 4, 8):
         case["frames"][step][0] = 0
     return case
