@@ -221,6 +221,73 @@ of the top passed on the same layout (``rel12-hns3-own``): floorplan, flat timin
 views, scan, reset, BIST, convergence and equivalence of the final netlist, each with its bad input
 failing, and the flat IR check above.
 
+Release bars and a clean rebuild
+--------------------------------
+
+Each product was then rebuilt from a clean clone with an empty HOME and judged with the release
+bars, ``make signoff-hns SIGNOFF_FLAGS="--release -j 7"`` on 152b917 (``rel12-hns``) and ``make
+signoff-hns3 HNS3_SIGNOFF_FLAGS="--release -j 7"`` on b82ed22, two runs side by side. The rebuilt check
+found the rebuilt views equal to the committed ones, and the record check found the 21 recorded
+figures of ``hns`` and the 20 of the lane within 2%.
+
+The lane's run gives SIGNOFF PASS with its one fault and its record (``rel12-lane-rel``). The run of
+``hns`` passed 30 checks and its record but failed its faults check, since the release-only fault
+em_current could not run its command without the fault::
+
+  ERROR faults       5 of 6 items passed, 59 s
+          error em_current: the command fails without the fault: make[2]: *** [Makefile:323:
+          em-check-built] Error 1
+  em_check: FAIL: missing input build/hns/grid/VDD.current.csv
+
+The fault plants an overload in the grid currents that ``make em-check`` solves from a sign-off
+run's instance powers, and a clean checkout has none before its first run. The own checks that
+followed passed but ``em-check-signoff``, the tool item (2.194, stand-in 0.516), and proved the
+final netlist equal to the RTL in about 44 minutes. A second run with the release bars on the same
+clone, after those checks (``rel12-hns-rel``), gives SIGNOFF PASS::
+
+  PASS  faults       6 of 6 items passed, 85 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS hns: 31 passed; not applicable: lock, frozen, levels
+
+Mutant survivors
+----------------
+
+The mutants that the release runs drew differ from those of release 1.1 wherever the RTL changed.
+Three survivors were new. Mutant 107 of ``hns`` sticks the channel compare of the valve register
+at 1 for channel 11, so every load of space 8 also writes channel 11. Every case loaded 0.5 into
+channels 5 to 15 and no valve read them, and only the underrun case runs a step on loaded values,
+so nothing showed it. The underrun case now loads a different value into every channel and adds
+six boundary valves that read channels 5 to 15 (heads in the odd channels, openings in the even
+ones), and its first step runs on those values. The streams run then fails under the mutant, on
+the bench at every level::
+
+  error: sense frame of step 0 word 1 is 4173bd8841742f0e, expected 420dfc0e42313a91
+  BENCH FAIL: 8 errors in test streams
+
+A compare stuck at 1 on the channel that a load writes last (channel 15) stays unseen by any load
+order, because that channel's own value is written last. A load between two runs would show it,
+but the bench has no such run.
+
+===========  =====  ================================  ==============================================
+Mutant       Level  Change                            Why the ports do not show it
+===========  =====  ================================  ==============================================
+100          hns    the core reset pin no longer      test_mode rises only while both resets are
+                    clears BIST_EN and its next       held. BIST_EN then keeps its value through
+                    value in test_mode                test mode, where no access reaches a macro,
+                                                      and is cleared at once when test_mode falls
+                                                      with the reset still held. Only the macros'
+                                                      BIST_EN pins, which are no ports, see it.
+92           top    BIST_EN without its clear         In function it loads its cleared next value
+                                                      one core edge later, still with both enables
+                                                      low. In test_mode it is as for mutant 100.
+===========  =====  ================================  ==============================================
+
+The other survivors are those argued at earlier releases: 12, 13, 27 and 30 of ``hns`` as 12, 13,
+27 and 29 in ``runs/mutants.rst``, and the lane's and the top's in ``runs/survivors3.rst``.
+
+``hns-bench13`` and ``lane-bench13`` ran the bench, coverage, gate-level and mutants checks on the
+new cases (commit a924dd8). ``hns`` now catches 26 of 30 and 19 of 20 control mutants.
+
 CI
 --
 

@@ -90,3 +90,8 @@ signoff-hns3-9,567b0c2,signoff run signoff/hns3.toml --record,3,,,,,,,13716864 d
 ci-15,681ac74,.ci/run from a clean clone with an empty HOME,1 and 3,,,,,,,,"passed in 11,450 s beside the sign-off runs: both benches with mutants and coverage at every level, both derivative route summaries, check-floorplan3, equivalence of all three routed netlists (hns 41 min, lane 45 min, top under a minute)"
 top-drc12,de49f15,"signoff run signoff/hns3.toml --only drc,lvs,levels,goals after the lane run",3,,,,,,0,13716864 die,"drc 3 of 3, lvs 10 of 10, levels pass in 1,081 s with the lanes as boxes; goals errs without the other checks (partial run)"
 signoff-hns3-10,152b917,signoff run signoff/hns3.toml --record -j 14 after the lane run,3,26480,0.2336,0,0.0747,,0,13716864 die,"SIGNOFF PASS: 32 passed in 3,600 s; hold is the shift removal at the core reset synchronizer (fast); ir 0.851%/0.879%; 424.3 mW; mutants 26 of 30, control 18 of 20; coverage 97.65% lines"
+rel12-hns,152b917,"make signoff-hns SIGNOFF_FLAGS=""--release -j 7"" from a clean clone with an empty HOME",1,145209,0.2232,0,0.0751,,0,4340408 die,"flow rebuilt and views byte-identical (rebuilt 4 of 4); sign-off 30 passed, record 21 of 21, but the release-only fault em_current errs: its command needs the grid currents that make em-check writes after a sign-off run; own checks pass but em-check-signoff (tool item, 2.194; em-check 0.516); equivalence EQUIVALENT in about 44 min"
+hns-bench13,a924dd8,"signoff run signoff/hns.toml --only bench,mutants,coverage,gatesim -j 4 on the new underrun case",1,,,,,,,,"PASS: bench 16 of 16, gatesim 24 of 24, mutants 26 of 30 and control 19 of 20 (mutant 107 caught), coverage 97.31% lines, 97.35% branches"
+lane-bench13,a924dd8,"signoff run signoff/hns3_lane.toml --only bench,mutants,coverage,gatesim -j 4 on the new underrun case",3,,,,,,,,"PASS: bench 15 of 15, gatesim 24 of 24, mutants 29 of 30 and control 16 of 20 (the survivors of signoff-hns3_lane-6), coverage 98.16% lines, 98.64% branches"
+rel12-lane-rel,b82ed22,"make signoff-hns3 HNS3_SIGNOFF_FLAGS=""--release -j 7"" from a clean clone with an empty HOME, lane part",3,126556,0.2552,0,0.0353,,0,4089454 die,"SIGNOFF PASS at the release bars: 30 passed, faults 1 of 1, record 20 of 20; lane layout and views rebuilt byte-identical"
+rel12-hns-rel,152b917,"signoff run signoff/hns.toml --release -j 7 on the rel12-hns clone, after its own checks",1,145209,0.2232,0,0.0751,,0,4340408 die,"SIGNOFF PASS at the release bars: 31 passed, faults 6 of 6 (em_current among them), record 21 of 21"

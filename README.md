@@ -26,7 +26,9 @@ routed one-lane block of release 1.0 is `runs/route.png`.
 
 Release 1.2 mends the BIST_EN clear under a core reset (both products), times both reset pins in
 shift at every flip-flop, proves every level's final netlist equal to the RTL, and extends the
-derivative's CI to its routed layouts (`runs/release_1_2.rst`). CI passed on a clean clone of
+derivative's CI to its routed layouts (`runs/release_1_2.rst`). From a clean clone with an empty
+HOME, `make` rebuilt the layouts and views of `hns` and the lane byte for byte, and their runs with
+the release bars (`--release`) give SIGNOFF PASS (`rel12-hns-rel`, `rel12-lane-rel`). CI passed on a clean clone of
 681ac74 (`ci-15`, 11,450 s beside the sign-off runs). `hns` and the top of `hns3` were
 laid out again; the lane's layout and views are unchanged.
 
@@ -50,7 +52,7 @@ Figures from the whole sign-off run `signoff-hns-12` (commit 82ef45b) and its ow
 | DRC, LVS, router markers | clean | clean | `signoff-hns-12` |
 | Scan, four-state reset, gate-level BIST, equivalence of the final netlist (own checks) | pass | pass; equivalence proved in 49 minutes | `rel12-hns-own` |
 | Cells | 200,000 at synthesis | 145,209 | `signoff-hns-12` size |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 control | 97.31% lines, 97.35% branches; 26 of 30, 18 of 20 | `signoff-hns-12` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 control | 97.31% lines, 97.35% branches; 26 of 30, 18 of 20 (19 of 20 with the bench of a924dd8) | `signoff-hns-12`, `hns-bench13` |
 
 ## Targets and results of hns3 (release 1.2)
 
@@ -87,8 +89,10 @@ and `runs/release_1_2.rst` (1.2); the runs before them in `runs/history.rst`, `r
 Open:
 - Electromigration of `hns` on the sign-off run's own currents (`signoff/pending`, tool item):
   2.194 on the layout of release 1.2, while the stand-in `make em-check` passes at 0.516.
-- Mutant survivors without a test (hns 4 of 30, the lane 1 of 30 and the top 4 of 30 in this
-  release's runs, argued in `runs/survivors3.rst` with no proof); the bars pass.
+- Mutant survivors without a test: `hns` 4 of 30 and 1 of 20 control mutants, the lane 1 of 30
+  and 4 of 20, the top 4 of 30 and 2 of 20, each argued with no proof (`runs/mutants.rst`,
+  `runs/survivors3.rst`, `runs/release_1_2.rst`); the bars pass. A stuck channel compare on the
+  channel that a load writes last (channel 15) is unseen by the bench.
 - The bench runs of the derivative take about 74 s on this machine, over the 40 s at which the
   sign-off command notes that gate-level and mutant runs slow down.
 - The flow, and the committed views of `hns` and `hns3_lane`, use the kit's 0.1.4 cell Liberty and
@@ -98,7 +102,10 @@ Open:
 - Equivalence of `hns` took 41 to 49 minutes on a loaded machine since the BIST_EN change (176 s
   before it), against a budget of 60 minutes; the derivative's lane took 32 to 45 minutes. CI therefore takes
   about three hours here, far over its 30-minute aim.
-- No run with the release bars (`--release`) was made at release 1.2.
+- `make signoff-hns SIGNOFF_FLAGS=--release` fails its first run on a clean checkout: the
+  release-only fault em_current needs the grid currents that `make em-check` writes after a
+  sign-off run. The release runs are therefore made after a first run and its own checks, as the
+  Makefile's note on the derivative says.
 - The tester's window for each reset pin in shift (0 to 2 ns after its clock's edge) is the
   project's own budget (`doc/integration.rst`).
 
