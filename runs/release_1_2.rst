@@ -285,8 +285,10 @@ Mutant       Level  Change                            Why the ports do not show 
 The other survivors are those argued at earlier releases: 12, 13, 27 and 30 of ``hns`` as 12, 13,
 27 and 29 in ``runs/mutants.rst``, and the lane's and the top's in ``runs/survivors3.rst``.
 
-``hns-bench13`` and ``lane-bench13`` ran the bench, coverage, gate-level and mutants checks on the
-new cases (commit a924dd8). ``hns`` now catches 26 of 30 and 19 of 20 control mutants.
+``hns-bench13``, ``lane-bench13`` and ``top-bench13`` ran the bench, coverage, gate-level and
+mutants checks on the new cases (commit a924dd8), and each passes. ``hns`` now catches 26 of 30 and
+19 of 20 control mutants; the lane and the top catch what they did (29 of 30 and 16 of 20, 26 of 30
+and 18 of 20), with coverage unchanged.
 
 CI
 --
