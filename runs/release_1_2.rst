@@ -249,6 +249,20 @@ clone, after those checks (``rel12-hns-rel``), gives SIGNOFF PASS::
   PASS  record       21 of 21 items passed, 0 s
   SIGNOFF PASS hns: 31 passed; not applicable: lock, frozen, levels
 
+The top's run with the release bars on the clean clone (``rel12-top-rel``) reproduced the figures of
+``signoff-hns3-10`` (record 21 of 21, setup +0.234 ns, hold +0.075 ns) and passed 31 checks, but
+its release-only fault flat_em_power erred::
+
+  ERROR faults       9 of 10 items passed, 793 s
+          error flat_em_power: the command fails without the fault: make[2]: ***
+          [tools/em3.mk:53: flat-em] Error 1
+  flat_grid: FAIL: missing input build/signoff/hns/power/instances.tsv
+
+``make flat-em`` takes both levels' instance powers from their sign-off runs and, when either file
+is missing, spreads the released block's power instead. In the fault's copy of the clone neither
+was found, and the clone holds no run of ``hns``. The top of release 1.2 is signed off by
+``signoff-hns3-10``; its release bars are not met.
+
 Mutant survivors
 ----------------
 

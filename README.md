@@ -28,7 +28,8 @@ Release 1.2 mends the BIST_EN clear under a core reset (both products), times bo
 shift at every flip-flop, proves every level's final netlist equal to the RTL, and extends the
 derivative's CI to its routed layouts (`runs/release_1_2.rst`). From a clean clone with an empty
 HOME, `make` rebuilt the layouts and views of `hns` and the lane byte for byte, and their runs with
-the release bars (`--release`) give SIGNOFF PASS (`rel12-hns-rel`, `rel12-lane-rel`). CI passed on a clean clone of
+the release bars (`--release`) give SIGNOFF PASS (`rel12-hns-rel`, `rel12-lane-rel`); the top's
+gives the same figures but errs in one release-only fault (see Open). CI passed on a clean clone of
 681ac74 (`ci-15`, 11,450 s beside the sign-off runs). `hns` and the top of `hns3` were
 laid out again; the lane's layout and views are unchanged.
 
@@ -102,6 +103,9 @@ Open:
 - Equivalence of `hns` took 41 to 49 minutes on a loaded machine since the BIST_EN change (176 s
   before it), against a budget of 60 minutes; the derivative's lane took 32 to 45 minutes. CI therefore takes
   about three hours here, far over its 30-minute aim.
+- The top of `hns3` fails the release bars on a clean clone (`rel12-top-rel`): every check and
+  the record pass, but the release-only fault flat_em_power errs because its command finds no
+  instance powers in the fault's copy of the project (`runs/release_1_2.rst`).
 - `make signoff-hns SIGNOFF_FLAGS=--release` fails its first run on a clean checkout: the
   release-only fault em_current needs the grid currents that `make em-check` writes after a
   sign-off run. The release runs are therefore made after a first run and its own checks, as the
