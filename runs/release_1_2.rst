@@ -260,8 +260,15 @@ its release-only fault flat_em_power erred::
 
 ``make flat-em`` takes both levels' instance powers from their sign-off runs and, when either file
 is missing, spreads the released block's power instead. In the fault's copy of the clone neither
-was found, and the clone holds no run of ``hns``. The top of release 1.2 is signed off by
-``signoff-hns3-10``; its release bars are not met.
+was found, and the clone holds no run of ``hns``. The top's power file lies in the run's own output folder,
+which a run empties at its start, so the fault's copy probably never holds it; the command then
+needs a run of ``hns`` in the same tree, which ``make signoff`` provides and this clone did not.
+The top of release 1.2 is signed off by ``signoff-hns3-10``; its release bars are not met.
+
+Every own check of both derivative levels passed on the clean clone (``rel12-hns3-clean-own``):
+equivalence of both final netlists, views, floorplan, flat timing (+0.2547 / +0.0502 ns), flat clock,
+typical timing, scan, reset and BIST checks, and the flat IR check on the clone's own powers (top
+share to the hub's rails 1.165% VDD, EM 0.723), each with its bad input failing.
 
 Mutant survivors
 ----------------

@@ -97,3 +97,4 @@ rel12-lane-rel,b82ed22,"make signoff-hns3 HNS3_SIGNOFF_FLAGS=""--release -j 7"" 
 rel12-hns-rel,152b917,"signoff run signoff/hns.toml --release -j 7 on the rel12-hns clone, after its own checks",1,145209,0.2232,0,0.0751,,0,4340408 die,"SIGNOFF PASS at the release bars: 31 passed, faults 6 of 6 (em_current among them), record 21 of 21"
 top-bench13,a924dd8,"signoff run signoff/hns3.toml --only bench,mutants,coverage,gatesim -j 3 on the new underrun case",3,,,,,,,,"PASS: bench 16 of 16, gatesim 24 of 24, mutants 26 of 30 and control 18 of 20 (the survivors of signoff-hns3-10), coverage 97.65% lines, 97.57% branches"
 rel12-top-rel,b82ed22,"make signoff-hns3 HNS3_SIGNOFF_FLAGS=""--release -j 7"" from a clean clone with an empty HOME, top part",3,26480,0.2336,0,0.0747,,0,13716864 die,"SIGNOFF FAIL at the release bars: 31 passed, record 21 of 21, rebuilt views equal; the release-only fault flat_em_power errs, its command finding neither the level's nor the released block's instance powers in the fault's copy of the clone (flat_grid: missing input build/signoff/hns/power/instances.tsv)"
+rel12-hns3-clean-own,b82ed22,"own checks of both derivative levels in the rel12-lane-rel / rel12-top-rel clean clone (make signoff-hns3)",3,,0.2547,,0.0502,,,,"own checks failed: none at both levels; lane and top equivalence EQUIVALENT; flat timing +0.2547 / +0.0502 ns; flat IR top share to the hub rails 1.165% VDD, 0.936% VSS on the clone's own powers; EM 0.723; every bad input fails"
