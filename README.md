@@ -30,7 +30,9 @@ derivative's CI to its routed layouts (`runs/release_1_2.rst`). From a clean clo
 HOME, `make` rebuilt the layouts and views of `hns` and the lane byte for byte, and their runs with
 the release bars (`--release`) give SIGNOFF PASS (`rel12-hns-rel`, `rel12-lane-rel`); the top's
 gives the same figures but errs in one release-only fault (see Open). CI passed on a clean clone of
-681ac74 (`ci-15`, 11,450 s beside the sign-off runs). `hns` and the top of `hns3` were
+681ac74 (`ci-15`, 11,450 s beside the sign-off runs). It was not run again here on the later
+commits, which change the underrun case (judged at every level by `hns-bench13`, `lane-bench13`
+and `top-bench13`), records and documents. `hns` and the top of `hns3` were
 laid out again; the lane's layout and views are unchanged.
 
 ## Targets and results of hns (release 1.2)
