@@ -347,6 +347,12 @@ endif
 equivalence: $(BUILD)/synth.v
 	$(run_equivalence)
 
+# the same on the saved netlist as it stands, remaking no stage
+.PHONY: equivalence-built
+equivalence-built:
+	@test -f $(EQUIVALENCE_NETLIST) -a -d $(BUILD)/synth/hints || { echo "equivalence FAIL: no $(EQUIVALENCE_NETLIST) or hints"; exit 1; }
+	$(run_equivalence)
+
 # the final netlist against the RTL, as make signoff judges each level
 .PHONY: equivalence-final
 equivalence-final: $(BUILD)/final.odb
@@ -407,46 +413,97 @@ converge-check:
 clean:
 	rm -rf $(BUILD)
 
-# continuous integration of the released block: model and unit checks, the bench, mutants and coverage through the
-# sign-off command, the flow at full size through detailed routing and the ECO stage, the floorplan check, the early
-# sign-off run on the placed design, router markers and slack against the pending list, the scan,
-# reset and BIST simulations of the routed netlist with their failing inputs, and equivalence of
-# the routed netlist with the RTL
-ci: ci-hns ci-hns3
+# Continuous integration of both products. For the released block: model and unit checks, the
+# bench with mutants and coverage through the sign-off command, the flow at full size through
+# detailed routing and the ECO stage, the floorplan checks, the early sign-off run on the placed
+# design, router markers and slack against the pending list, the scan, reset and BIST
+# simulations of the routed netlist with their failing inputs, and equivalence of the routed
+# netlist with the RTL. For the derivative: the bench of each level with mutants and coverage,
+# both levels through the ECO stage (the top on the committed lane views), the early run of
+# each level, router markers and slack of each level, the floorplan checks of both levels,
+# equivalence of each level's routed netlist (the top with the lanes as boxes), and the scan,
+# reset and BIST simulations of the routed top with the routed lane netlist.
+#
+# The steps run side by side on CI_JOBS of make's job slots, each after the steps whose files it
+# reads; every step's own make runs its targets one at a time. Thread counts are fixed (the
+# layout and simulation steps at 4, equivalence at its job file's count, the bench runs at
+# CI_BENCH_CORES), and the bench runs yield the processor to the flows, which lie on the longest
+# chain. Each sign-off run has its own output folder. Steps after a flow read its saved files
+# and remake no stage, so no two makes judge the same stage's inputs at once.
+CI_JOBS ?= 10
+CI_BENCH_CORES ?= 5
+CI_BENCH = nice -n 10 $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants,coverage -j $(CI_BENCH_CORES) --out build/signoff/$(1)-ci
+CI_EARLY = $(SIGNOFF) run signoff/$(1).toml --early build/$(1)/place.def -j 2 --out build/signoff/$(1)-early
+CI_MAKE = $(MAKE) --no-print-directory -j1 DESIGN=$(1) BUILD=build/$(1)
 
-.PHONY: ci-hns ci-hns3
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target --keep-going ci-hns ci-hns3
 
-ci-hns:
+CI_HNS_STEPS := ci-hns-flow ci-hns-equivalence ci-hns-bench ci-hns-unit ci-hns-sims ci-hns-scan ci-hns-early ci-hns-floorplan
+CI_HNS3_STEPS := ci-lane-flow ci-top-flow ci-lane-equivalence ci-top-bench ci-lane-bench ci-top-equivalence \
+  ci-lane-early ci-top-early ci-hns3-floorplan ci-hns3-sims
+.PHONY: ci-hns ci-hns3 $(CI_HNS_STEPS) $(CI_HNS3_STEPS)
+
+ci-hns: $(CI_HNS_STEPS)
+ci-hns3: $(CI_HNS3_STEPS)
+
+ci-hns-unit:
 	python3 model/test_fp32.py
 	python3 model/test_compiler.py
 	python3 tests/fp/run.py
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
-	$(MAKE) eco
-	$(MAKE) check-floorplan CHECK_STAGE=floorplan
-	$(MAKE) check-floorplan CHECK_STAGE=place
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def
-	python3 scripts/flow_check.py $(BUILD)/route.summary signoff/pending
-	$(MAKE) scan-check scan-check-broken SCAN_NETLIST=$(BUILD)/eco.v
-	$(MAKE) x-check x-check-bad bist-fault bist-fault-bad NETLIST=$(BUILD)/eco.v
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/eco.v
 
-# The derivative: the bench of each level with mutants and coverage, both levels through
-# detailed routing and the ECO stage (the top on the committed lane views), the early sign-off
-# run of each level on its placement, router markers and slack of each level against the
-# pending list, the floorplan checks of both levels, equivalence of each level's routed
-# netlist with the RTL (the top with the lanes as boxes), and the scan, reset and BIST
-# simulations of the routed top with the routed lane netlist, each with its failing inputs.
-ci-hns3:
-	$(SIGNOFF) run signoff/hns3_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/hns3_lane-ci
-	$(SIGNOFF) run signoff/hns3.toml --only lock,design,bench,mutants,coverage --out build/signoff/hns3-ci
-	$(MAKE) DESIGN=hns3_lane BUILD=build/hns3_lane eco
-	$(SIGNOFF) run signoff/hns3_lane.toml --early build/hns3_lane/place.def --out build/signoff/hns3_lane-early
+ci-hns-bench:
+	$(call CI_BENCH,hns)
+
+ci-hns-flow:
+	$(call CI_MAKE,hns) eco
+
+ci-hns-floorplan: ci-hns-flow
+	$(call CI_MAKE,hns) check-floorplan-built CHECK_STAGE=floorplan
+	$(call CI_MAKE,hns) check-floorplan-built CHECK_STAGE=place
+
+ci-hns-early: ci-hns-flow
+	$(call CI_EARLY,hns)
+	python3 scripts/flow_check.py build/hns/route.summary signoff/pending
+
+ci-hns-scan: ci-hns-flow
+	$(call CI_MAKE,hns) scan-check scan-check-broken SCAN_NETLIST=build/hns/eco.v
+
+ci-hns-sims: ci-hns-flow
+	$(call CI_MAKE,hns) x-check x-check-bad bist-fault bist-fault-bad NETLIST=build/hns/eco.v
+
+ci-hns-equivalence: ci-hns-flow
+	$(call CI_MAKE,hns) equivalence-built EQUIVALENCE_NETLIST=build/hns/eco.v
+
+ci-lane-bench:
+	$(call CI_BENCH,hns3_lane)
+
+ci-top-bench:
+	$(call CI_BENCH,hns3)
+
+ci-lane-flow:
+	$(call CI_MAKE,hns3_lane) eco
+
+ci-top-flow:
+	$(call CI_MAKE,hns3) eco
+
+ci-lane-early: ci-lane-flow
+	$(call CI_EARLY,hns3_lane)
 	python3 scripts/flow_check.py build/hns3_lane/route.summary signoff/pending
-	$(MAKE) DESIGN=hns3_lane BUILD=build/hns3_lane equivalence EQUIVALENCE_NETLIST=build/hns3_lane/eco.v
-	$(MAKE) DESIGN=hns3 BUILD=build/hns3 eco
-	$(SIGNOFF) run signoff/hns3.toml --early build/hns3/place.def --out build/signoff/hns3-early
+
+ci-top-early: ci-top-flow
+	$(call CI_EARLY,hns3)
 	python3 scripts/flow_check.py build/hns3/route.summary signoff/pending
-	$(MAKE) DESIGN=hns3 BUILD=build/hns3 check-floorplan3
-	$(MAKE) DESIGN=hns3 BUILD=build/hns3 equivalence EQUIVALENCE_NETLIST=build/hns3/eco.v
-	$(MAKE) DESIGN=hns3 BUILD=build/hns3 scan-check3 scan-check3-broken x-check3 x-check3-bad bist-fault3 bist-fault3-bad \
+
+ci-lane-equivalence: ci-lane-flow
+	$(call CI_MAKE,hns3_lane) equivalence-built EQUIVALENCE_NETLIST=build/hns3_lane/eco.v
+
+ci-top-equivalence: ci-top-flow
+	$(call CI_MAKE,hns3) equivalence-built EQUIVALENCE_NETLIST=build/hns3/eco.v
+
+ci-hns3-floorplan: ci-lane-flow ci-top-flow
+	$(call CI_MAKE,hns3) check-floorplan3
+
+ci-hns3-sims: ci-lane-flow ci-top-flow
+	$(call CI_MAKE,hns3) scan-check3 scan-check3-broken x-check3 x-check3-bad bist-fault3 bist-fault3-bad \
 	  TOP3_NETLIST=build/hns3/eco.v LANE3_NETLIST=build/hns3_lane/eco.v
