@@ -395,8 +395,19 @@ signoff-hns3:
 signoff-level: finish views
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP); \
 	  status=$$?; failed=""; \
+	  if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory keep-power || failed=" keep-power"; fi; \
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  echo "own checks failed:$${failed:- none}"; test $$status -eq 0 -a -z "$$failed"
+
+# A level's instance powers from its last whole run, kept in its build folder. A run empties its
+# output folder when it starts, so the flat grid of the derivative and the faults of a release
+# run read this copy, of the run before on the same layout.
+KEEP_POWER_FROM ?= build/signoff/$(DESIGN_TOP)
+.PHONY: keep-power
+keep-power:
+	@test -s $(KEEP_POWER_FROM)/power/instances.tsv || { echo "keep-power: no $(KEEP_POWER_FROM)/power/instances.tsv"; exit 1; }
+	mkdir -p $(BUILD)/power
+	cp $(KEEP_POWER_FROM)/power/instances.tsv $(BUILD)/power/instances.tsv
 
 # The kit's extra DRC rules, which the configuration leaves out above 10,000 cells, on the
 # released layout once: a copy of the configuration with them on, judged by the drc check alone.

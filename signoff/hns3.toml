@@ -246,12 +246,12 @@ patch = "tests/faults/converge_no_pairs.patch"
 command = "make converge-check DESIGN=hns3"
 says = "FAIL workload"
 
-# The flat grid takes each level's instance powers from its sign-off run, which exist only
-# after that run, so this fault waits for a release run.
+# The flat grid takes each level's instance powers from the copy that make signoff keeps in the
+# level's build after a whole run, so this fault waits for a release run.
 [[fault]]
 name = "flat_em_power"
-build = "make fault-em-power3 DESIGN=hns3"
-command = "make flat-em DESIGN=hns3 EM3_TOP_DEF=$build/final.def EM3_LANE_DEF=$lane_build/final.def"
+build = "make fault-em-power3 DESIGN=hns3 EM3_TOP_POWER=$build/power/instances.tsv EM3_LANE_POWER=$lane_build/power/instances.tsv"
+command = "make flat-em DESIGN=hns3 EM3_TOP_DEF=$build/final.def EM3_LANE_DEF=$lane_build/final.def EM3_TOP_POWER=$build/power/instances.tsv EM3_LANE_POWER=$lane_build/power/instances.tsv"
 says = "segments over the limit"
-needs = ["$build/final.def", "$lane_build/final.def", "build/signoff/hns3/power/instances.tsv", "build/signoff/hns3_lane/power/instances.tsv"]
+needs = ["$build/final.def", "$lane_build/final.def", "$build/power/instances.tsv", "$lane_build/power/instances.tsv"]
 release = true
