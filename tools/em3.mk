@@ -6,14 +6,15 @@
 EM3_DIR ?= build/em3
 EM3_TOP_DEF ?= build/hns3/final.def
 EM3_LANE_DEF ?= build/hns3_lane/final.def
-EM3_TOP_POWER ?= build/signoff/hns3/power/instances.tsv
-EM3_LANE_POWER ?= build/signoff/hns3_lane/power/instances.tsv
+EM3_TOP_POWER ?= build/hns3/power/instances.tsv
+EM3_LANE_POWER ?= build/hns3_lane/power/instances.tsv
 EM3_CONFIG ?= signoff/hns3.toml
 EM3_SOURCE_UM ?= 10
 EM3_BAD_RING_UM ?= 6
 
-# Until both levels have a sign-off run, the released run's power stands in: its power per
-# instance of the released layout at the stage of each level's DEF, shared by each master's
+# Each level's instance powers are those that make signoff keeps in its build after a whole run
+# (make keep-power). Until both levels have them, the released run's power stands in: its power
+# per instance of the released layout at the stage of each level's DEF, shared by each master's
 # mean power.
 EM3_RELEASED_POWER ?= build/signoff/hns/power/instances.tsv
 EM3_RELEASED_TOP_DEF ?= build/hns/final.def
