@@ -442,7 +442,7 @@ clean:
 # chain. Each sign-off run has its own output folder. Steps after a flow read its saved files
 # and remake no stage, so no two makes judge the same stage's inputs at once.
 CI_JOBS ?= 10
-CI_BENCH_CORES ?= 5
+CI_BENCH_CORES ?= 6
 CI_BENCH = nice -n 10 $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants,coverage -j $(CI_BENCH_CORES) --out build/signoff/$(1)-ci
 CI_EARLY = $(SIGNOFF) run signoff/$(1).toml --early build/$(1)/place.def -j 2 --out build/signoff/$(1)-early
 CI_MAKE = $(MAKE) --no-print-directory -j1 DESIGN=$(1) BUILD=build/$(1)
