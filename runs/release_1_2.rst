@@ -263,7 +263,25 @@ is missing, spreads the released block's power instead. In the fault's copy of t
 was found, and the clone holds no run of ``hns``. The top's power file lies in the run's own output folder,
 which a run empties at its start, so the fault's copy probably never holds it; the command then
 needs a run of ``hns`` in the same tree, which ``make signoff`` provides and this clone did not.
-The top of release 1.2 is signed off by ``signoff-hns3-10``; its release bars are not met.
+The top of release 1.2 is signed off by ``signoff-hns3-10``.
+
+``make signoff`` now keeps each level's instance powers in its build (``build/LEVEL/power``) after a
+whole run that passes, and ``make flat-em`` and the fault read those copies, which a later run does
+not empty. The machine was then replaced, and all three levels were rebuilt by ``make`` at 1bec455,
+their views equal to the committed ones. The lane's whole run ``s13-lane`` (``-j 8``) gives SIGNOFF
+PASS with the figures of ``signoff-hns3_lane-6`` (setup +0.2552 ns, hold +0.0353 ns, 128.72 mW,
+record 20 of 20). ``s13-top-power`` (``--only power``) gave the top's instance powers at 424.32 mW,
+which ``make keep-power`` kept, and the top's run with the release bars (``s13-top-rel``, ``-j 12``)
+then gives SIGNOFF PASS::
+
+  PASS  faults       10 of 10 items passed, 404 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS hns3: 33 passed; not applicable: frozen
+
+Setup is +0.2336 ns and hold +0.0747 ns, as in ``signoff-hns3-10``.
+``make DESIGN=hns3 flat-em flat-em-bad`` on the kept powers (``s13-flat-em``) gives the figures of
+``rel12-flat-em``: the top's share to the hub's rails 1.165% VDD and 0.936% VSS, the lanes 0.284% at
+most, electromigration 0.723, and the narrowed ring fails at 1.611.
 
 Every own check of both derivative levels passed on the clean clone (``rel12-hns3-clean-own``):
 equivalence of both final netlists, views, floorplan, flat timing (+0.2547 / +0.0502 ns), flat clock,
@@ -322,3 +340,33 @@ flow check on both route summaries, ``check-floorplan3``, equivalence of all thr
 gate-level scan, reset and BIST checks of the top. Later commits change only records, the README,
 ``signoff/pending`` and ``tools/README.rst``. Two earlier tries on d4dafd0 and 82ef45b were stopped,
 the second by the kernel for lack of memory.
+
+A CI system that stops a run at 10,800 s then stopped ``.ci/run`` on a later commit in the
+derivative's floorplan check, its last steps left. CI now runs its steps side by side on ten of
+make's job slots: each level's bench run (six cores, at a lower priority) beside its flow, and the
+checks of a routed level once its flow ends. Each sign-off run has its own output folder, and a
+step after a flow reads the saved files and remakes no stage (``make equivalence-built``,
+``check-floorplan-built``), so no two makes judge one stage's inputs at once.
+
+``ci-16`` (3ee3e2a, equivalence budget 5,400 s) passed in 4,169 s beside the lane's whole run
+``s13-lane``. Its longest steps were the two equivalence proofs, 3,640 s for ``hns`` and 3,606 s for
+the lane, against 2,958 s for ``hns`` at the earlier budget of 3,600 s. By the wall times at other
+budgets, the checker stops the ladder of the synthesis hints at two thirds of its budget, which
+leaves 6,981 compare points of ``hns`` and 8,933 of the lane undecided, and then decides them in 6
+to 270 s (``eq-budget``, table in ``tools/README.rst``). The budget is now 2,400 s, and the bench
+runs take six cores each.
+
+``ci-17`` (3e25865) passed in 2,270 s, beside a power and IR run of ``hns`` for its first half.
+A bench run's time is that of its last check, the mutants, and the equivalence time is the checker's
+own.
+
+==========  ============  ============  =====================  ================
+Level       Bench run     Equivalence   Setup, slow (flow)     Router markers
+==========  ============  ============  =====================  ================
+hns         1,069 s       1,794 s       +0.3177 ns             0
+hns3_lane   1,677 s       1,802 s       +0.2662 ns             0
+hns3        2,094 s       5 s           +0.1361 ns             0
+==========  ============  ============  =====================  ================
+
+Every scan, reset and BIST simulation and each of its failing inputs gave its expected outcome.
+That is 38 minutes, over the aim of 30.

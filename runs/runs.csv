@@ -98,3 +98,11 @@ rel12-hns-rel,152b917,"signoff run signoff/hns.toml --release -j 7 on the rel12-
 top-bench13,a924dd8,"signoff run signoff/hns3.toml --only bench,mutants,coverage,gatesim -j 3 on the new underrun case",3,,,,,,,,"PASS: bench 16 of 16, gatesim 24 of 24, mutants 26 of 30 and control 18 of 20 (the survivors of signoff-hns3-10), coverage 97.65% lines, 97.57% branches"
 rel12-top-rel,b82ed22,"make signoff-hns3 HNS3_SIGNOFF_FLAGS=""--release -j 7"" from a clean clone with an empty HOME, top part",3,26480,0.2336,0,0.0747,,0,13716864 die,"SIGNOFF FAIL at the release bars: 31 passed, record 21 of 21, rebuilt views equal; the release-only fault flat_em_power errs, its command finding neither the level's nor the released block's instance powers in the fault's copy of the clone (flat_grid: missing input build/signoff/hns/power/instances.tsv)"
 rel12-hns3-clean-own,b82ed22,"own checks of both derivative levels in the rel12-lane-rel / rel12-top-rel clean clone (make signoff-hns3)",3,,0.2547,,0.0502,,,,"own checks failed: none at both levels; lane and top equivalence EQUIVALENT; flat timing +0.2547 / +0.0502 ns; flat IR top share to the hub rails 1.165% VDD, 0.936% VSS on the clone's own powers; EM 0.723; every bad input fails"
+ci-16,3ee3e2a,".ci/run on a clean clone with an empty HOME, steps side by side (make -j10), beside s13-lane",,,,,,,,,"PASS in 4,169 s: benches hns 1,362 s, lane 2,248 s, top 2,618 s (mutants last); flows through the ECO stage, early runs, flow checks (setup +0.3177 / +0.2662 / +0.1361 ns, no router markers), floorplan, scan, reset and BIST checks; equivalence hns 3,640 s, lane 3,606 s, top 5 s at a budget of 5,400 s"
+s13-lane,1bec455,"signoff run signoff/hns3_lane.toml -j 8 on the rebuild of the replaced machine",3,126556,0.2552,0,0.0353,,0,4089454 die,"SIGNOFF PASS: 31 passed, record 20 of 20, rebuilt 4 of 4; 128.72 mW"
+eq-budget,3ee3e2a,"eqcheck on the eco.v netlists of ci-16 at budgets of 900 and 1,800 s, eight threads",,,,,,,,,"all EQUIVALENT: hns 870 s (900), 1,378 s (1,800); lane 1,395 s (1,800); the hint ladder stops at two thirds of the budget; without hints the search had not ended after 1,700 s and was stopped"
+s13-top-power,1bec455,"signoff run signoff/hns3.toml --only power -j 8, then make keep-power",3,26480,,,,,,,"424.32 mW, the lanes at 128.7 mW each; instance powers kept in build/hns3/power"
+s13-top-rel,1bec455,"signoff run signoff/hns3.toml --release -j 12 after s13-lane and s13-top-power",3,26480,0.2336,0,0.0747,,0,13716864 die,"SIGNOFF PASS at the release bars: 33 passed, faults 10 of 10 (flat_em_power among them), record 21 of 21"
+s13-flat-em,1bec455,"make DESIGN=hns3 flat-em flat-em-bad on the kept instance powers",3,,,,,,,,"flat IR PASS, top share to the hub rails 1.165% VDD, 0.936% VSS, lanes 0.284% at most; EM 0.723 PASS; the narrowed ring fails at 1.611 as it must"
+s13-hns-em,1bec455,"signoff run signoff/hns.toml --only power,ir -j 4, then make em-check-signoff and em-check, on the rebuild of the replaced machine",1,,,,,,,,"power 4 of 4 and ir 2 of 2 PASS; em-check-signoff 2.194 FAIL (tool item, unchanged); stand-in em-check 0.516 PASS"
+ci-17,3e25865,".ci/run on a clean clone with an empty HOME, steps side by side (make -j10), equivalence budget 2,400 s, bench runs -j 6",,,,,,,,,"PASS in 2,270 s: mutants done at hns 1,069 s, lane 1,677 s, top 2,094 s; equivalence hns 1,794 s, lane 1,802 s, top 5 s; flow checks PASS at every level; every scan, reset and BIST simulation and failing input as expected"

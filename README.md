@@ -28,12 +28,11 @@ Release 1.2 mends the BIST_EN clear under a core reset (both products), times bo
 shift at every flip-flop, proves every level's final netlist equal to the RTL, and extends the
 derivative's CI to its routed layouts (`runs/release_1_2.rst`). From a clean clone with an empty
 HOME, `make` rebuilt the layouts and views of `hns` and the lane byte for byte, and their runs with
-the release bars (`--release`) give SIGNOFF PASS (`rel12-hns-rel`, `rel12-lane-rel`); the top's
-gives the same figures but errs in one release-only fault (see Open). CI passed on a clean clone of
-681ac74 (`ci-15`, 11,450 s beside the sign-off runs). It was not run again here on the later
-commits, which change the underrun case (judged at every level by `hns-bench13`, `lane-bench13`
-and `top-bench13`), records and documents. `hns` and the top of `hns3` were
-laid out again; the lane's layout and views are unchanged.
+the release bars (`--release`) give SIGNOFF PASS (`rel12-hns-rel`, `rel12-lane-rel`). The top's run
+with the release bars gives SIGNOFF PASS on a rebuild of all three levels at commit 1bec455
+(`s13-top-rel`), after the lane's whole run `s13-lane` (SIGNOFF PASS). `hns` and the top of `hns3`
+were laid out again for release 1.2; the lane's layout and views are unchanged. CI runs its steps
+side by side and passed on a clean clone of 3e25865 with an empty HOME in 2,270 s (`ci-17`).
 
 ## Targets and results of hns (release 1.2)
 
@@ -91,27 +90,27 @@ and `runs/release_1_2.rst` (1.2); the runs before them in `runs/history.rst`, `r
 
 Open:
 - Electromigration of `hns` on the sign-off run's own currents (`signoff/pending`, tool item):
-  2.194 on the layout of release 1.2, while the stand-in `make em-check` passes at 0.516.
+  2.194 on the layout of release 1.2, again on its rebuild (`s13-hns-em`), while the stand-in
+  `make em-check` passes at 0.516.
 - Mutant survivors without a test: `hns` 4 of 30 and 1 of 20 control mutants, the lane 1 of 30
   and 4 of 20, the top 4 of 30 and 2 of 20, each argued with no proof (`runs/mutants.rst`,
   `runs/survivors3.rst`, `runs/release_1_2.rst`); the bars pass. A stuck channel compare on the
   channel that a load writes last (channel 15) is unseen by the bench.
-- The bench runs of the derivative take about 74 s on this machine, over the 40 s at which the
-  sign-off command notes that gate-level and mutant runs slow down.
+- The bench runs of the derivative take 46 s (lane) and 50 s (top) on this machine, over the 40 s
+  at which the sign-off command notes that gate-level and mutant runs slow down.
 - The flow, and the committed views of `hns` and `hns3_lane`, use the kit's 0.1.4 cell Liberty and
   the router's extraction; sign-off and flat timing read the platform's 0.1.3 Liberty and OpenRCX.
   Inside the lane the flow reads setup up to 0.26 ns worse than sign-off; the effect on the lane
   views' hold arcs was not measured (`runs/flat_gap.rst`).
-- Equivalence of `hns` took 41 to 49 minutes on a loaded machine since the BIST_EN change (176 s
-  before it), against a budget of 60 minutes; the derivative's lane took 32 to 45 minutes. CI therefore takes
-  about three hours here, far over its 30-minute aim.
-- The top of `hns3` fails the release bars on a clean clone (`rel12-top-rel`): every check and
-  the record pass, but the release-only fault flat_em_power errs because its command finds no
-  instance powers in the fault's copy of the project (`runs/release_1_2.rst`).
-- `make signoff-hns SIGNOFF_FLAGS=--release` fails its first run on a clean checkout: the
-  release-only fault em_current needs the grid currents that `make em-check` writes after a
-  sign-off run. The release runs are therefore made after a first run and its own checks, as the
-  Makefile's note on the derivative says.
+- CI took 38 minutes here (`ci-17`), against its aim of 30. The equivalence proofs of `hns` and
+  the lane take 30 minutes each, since the checker's time follows its budget of 40 minutes
+  (`tools/README.rst`), and the bench run of the top with its mutants 35 minutes, side by side with
+  them.
+- A run with the release bars fails on a clean checkout unless a whole run of the same level and
+  its own checks came first: the release-only faults em_current of `hns` and flat_em_power of the
+  top of `hns3` read the grid currents that `make em-check` writes and the instance powers that
+  `make signoff` keeps in each level's build after a whole run. The release runs are therefore made
+  after a first run, as the Makefile's note on the derivative says.
 - The tester's window for each reset pin in shift (0 to 2 ns after its clock's edge) is the
   project's own budget (`doc/integration.rst`).
 
@@ -123,7 +122,7 @@ ImageMagick for the pictures, and Python 3 with NumPy.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): model and unit checks, the bench of every level with mutants and coverage, all three levels through the ECO stage with their early sign-off runs, router markers and slack against `signoff/pending`, the floorplan checks, equivalence of every level's routed netlist, and the gate-level scan, reset and BIST checks with their failing inputs |
+| `make ci` | the test command (`.ci/run`), its steps side by side on ten of make's job slots: model and unit checks, the bench of every level with mutants and coverage, all three levels through the ECO stage with their early sign-off runs, router markers and slack against `signoff/pending`, the floorplan checks, equivalence of every level's routed netlist, and the gate-level scan, reset and BIST checks with their failing inputs |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, saved under `build/DESIGN/`, redone when its inputs' content changes; `DESIGN=hns` (default), `hns3_lane` or `hns3` |
 | `make views`, `views-check`, `copy-views` | hand-off views in `build/DESIGN/views/`, read back against the layout, and the LEF and Liberty copied to `views/` |
 | `make signoff` | every level of both products, each a whole sign-off run and its own checks, equivalence of its final netlist among them; `signoff-hns`, `signoff-hns3` do one product, and `HNS3_SIGNOFF_FLAGS=--record` writes the derivative's figures to `runs/signoff.csv`, which a later `signoff run ... --release` compares with |
