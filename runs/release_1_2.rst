@@ -369,4 +369,6 @@ hns3        2,094 s       5 s           +0.1361 ns             0
 ==========  ============  ============  =====================  ================
 
 Every scan, reset and BIST simulation and each of its failing inputs gave its expected outcome.
-That is 38 minutes, over the aim of 30.
+That is 38 minutes, over the aim of 30. ``ci-18`` on 35bdb71, which changes only records, ran alone
+and passed in 2,176 s with the same figures (bench runs 955, 1,537 and 1,955 s, equivalence 1,800,
+1,784 and 4 s).

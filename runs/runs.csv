@@ -106,3 +106,4 @@ s13-top-rel,1bec455,"signoff run signoff/hns3.toml --release -j 12 after s13-lan
 s13-flat-em,1bec455,"make DESIGN=hns3 flat-em flat-em-bad on the kept instance powers",3,,,,,,,,"flat IR PASS, top share to the hub rails 1.165% VDD, 0.936% VSS, lanes 0.284% at most; EM 0.723 PASS; the narrowed ring fails at 1.611 as it must"
 s13-hns-em,1bec455,"signoff run signoff/hns.toml --only power,ir -j 4, then make em-check-signoff and em-check, on the rebuild of the replaced machine",1,,,,,,,,"power 4 of 4 and ir 2 of 2 PASS; em-check-signoff 2.194 FAIL (tool item, unchanged); stand-in em-check 0.516 PASS"
 ci-17,3e25865,".ci/run on a clean clone with an empty HOME, steps side by side (make -j10), equivalence budget 2,400 s, bench runs -j 6",,,,,,,,,"PASS in 2,270 s: mutants done at hns 1,069 s, lane 1,677 s, top 2,094 s; equivalence hns 1,794 s, lane 1,802 s, top 5 s; flow checks PASS at every level; every scan, reset and BIST simulation and failing input as expected"
+ci-18,35bdb71,".ci/run on a clean clone with an empty HOME, alone on the machine",,,,,,,,,"PASS in 2,176 s: mutants done at hns 955 s, lane 1,537 s, top 1,955 s; equivalence hns 1,800 s, lane 1,784 s, top 4 s; flow checks PASS at every level (setup +0.3177, +0.2662, +0.1361 ns); every simulation and failing input as expected"

@@ -32,7 +32,7 @@ the release bars (`--release`) give SIGNOFF PASS (`rel12-hns-rel`, `rel12-lane-r
 with the release bars gives SIGNOFF PASS on a rebuild of all three levels at commit 1bec455
 (`s13-top-rel`), after the lane's whole run `s13-lane` (SIGNOFF PASS). `hns` and the top of `hns3`
 were laid out again for release 1.2; the lane's layout and views are unchanged. CI runs its steps
-side by side and passed on a clean clone of 3e25865 with an empty HOME in 2,270 s (`ci-17`).
+side by side and passed on a clean clone of 35bdb71 with an empty HOME in 2,176 s (`ci-18`).
 
 ## Targets and results of hns (release 1.2)
 
@@ -102,9 +102,9 @@ Open:
   the router's extraction; sign-off and flat timing read the platform's 0.1.3 Liberty and OpenRCX.
   Inside the lane the flow reads setup up to 0.26 ns worse than sign-off; the effect on the lane
   views' hold arcs was not measured (`runs/flat_gap.rst`).
-- CI took 38 minutes here (`ci-17`), against its aim of 30. The equivalence proofs of `hns` and
+- CI took 36 minutes here (`ci-18`), against its aim of 30. The equivalence proofs of `hns` and
   the lane take 30 minutes each, since the checker's time follows its budget of 40 minutes
-  (`tools/README.rst`), and the bench run of the top with its mutants 35 minutes, side by side with
+  (`tools/README.rst`), and the bench run of the top with its mutants 33 minutes, side by side with
   them.
 - A run with the release bars fails on a clean checkout unless a whole run of the same level and
   its own checks came first: the release-only faults em_current of `hns` and flat_em_power of the
